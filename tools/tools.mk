@@ -2,7 +2,8 @@
 
 # Design
 TOP ?= mattock_cvd
-LANES ?= 3
+# The lane count defaults to the top's own parameter
+LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/mattock_cvd.sv)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -42,12 +43,22 @@ define synthesize
 	    || { tail -20 $(3)/synth.log; exit 1; }
 endef
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_CONSTRAINTS) tools/synth.tcl
+# Synthesis runs again only when the content of its inputs or the lane count changes
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_CONSTRAINTS) tools/synth.tcl
+
+$(SYNTH_DIR)/synth.sum: $(SYNTH_INPUTS) SYNTH_FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ cat $(SYNTH_INPUTS); echo "LANES=$(LANES)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SYNTH_FORCE:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	$(call synthesize,$(LANES),$@,$(SYNTH_DIR))
 
 $(SYNTH_SDC): $(SYNTH_NETLIST)
 
-.PHONY: synth trial-synth equiv
+.PHONY: synth trial-synth equiv SYNTH_FORCE
 synth: $(SYNTH_NETLIST)
 
 # Trial synthesis at each lane count, into build/synth/lanes_N
