@@ -22,6 +22,7 @@ module cvd_assemble #(
   input  logic [3:0][2:0]        read_corner,
   input  logic [3:0][15:0]       next_entry,
   input  logic [3:0][2:0]        next_corner,
+  input  logic [3:0]             next_walk,
   input  logic [3:0][48:0]       read_data,
 
   // Requests that carry an error
@@ -46,6 +47,7 @@ module cvd_assemble #(
 );
 
   localparam int ENTRIES = 12;
+  localparam int AGE_CYCLES = 3;
 
   // Entry state
   logic [ENTRIES-1:0]                busy;
@@ -197,18 +199,47 @@ module cvd_assemble #(
     end
   end
 
-  // Pick the oldest complete triangle. A triangle counts as complete in the cycle that its last vertex
-  // arrives, which the completion register learns a cycle ahead from the returns and marks being issued.
-  logic [ENTRIES-1:0] complete;
-  logic [ENTRIES-1:0] pick;
-  logic               pick_valid;
+  // Mark triangles with a walked vertex or an error, as the register will stand in the next cycle
+  logic [ENTRIES-1:0] slow;
+  logic [ENTRIES-1:0] slow_next;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      slow_next[entry] = slow[entry] | (|mark_vector_next[entry]);
+      for (int bank = 0; bank < 4; bank++) begin
+        if (next_entry[bank][entry] && next_walk[bank]) begin
+          slow_next[entry] = 1'b1;
+        end
+      end
+      for (int corner = 0; corner < 3; corner++) begin
+        if (vertex_write[entry][corner] && vertex_value[entry][corner][48]) begin
+          slow_next[entry] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Pick a complete triangle. Memo-only triangles without an error go first, because at two lanes they
+  // have no cycle to spare for a walked triangle or an error triangle's zeroing cycle. A triangle that has
+  // waited AGE_CYCLES cycles goes ahead of both, so none starves. Within a rank the oldest goes first.
+  // A triangle counts as complete in the cycle that its last vertex arrives, which the completion register
+  // learns a cycle ahead from the returns and marks being issued.
+  logic [ENTRIES-1:0]                           complete;
+  logic [ENTRIES-1:0][$clog2(AGE_CYCLES+1)-1:0] wait_count;
+  logic [ENTRIES-1:0][$clog2(AGE_CYCLES+1)-1:0] wait_count_next;
+  logic [ENTRIES-1:0][1:0]                      rank;
+  logic [ENTRIES-1:0][1:0]                      rank_next;
+  logic [ENTRIES-1:0]                           pick;
+  logic                                         pick_valid;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       pick[entry] = complete[entry];
       for (int other = 0; other < ENTRIES; other++) begin
-        if ((other != entry) && complete[other] && older[other][entry]) begin
-          pick[entry] = 1'b0;
+        if ((other != entry) && complete[other]) begin
+          if ((rank[other] > rank[entry]) || ((rank[other] == rank[entry]) && older[other][entry])) begin
+            pick[entry] = 1'b0;
+          end
         end
       end
     end
@@ -246,6 +277,8 @@ module cvd_assemble #(
       busy <= '0;
       done <= '0;
       hit_error <= '0;
+      slow <= '0;
+      wait_count <= '0;
       older <= '0;
       free_entries <= 5'(ENTRIES);
     end
@@ -255,12 +288,16 @@ module cvd_assemble #(
           busy[entry] <= 1'b1;
           done[entry] <= 3'b000;
           hit_error[entry] <= alloc_error;
+          slow[entry] <= alloc_error;
+          wait_count[entry] <= '0;
         end
         else begin
           if (take && pick[entry]) begin
             busy[entry] <= 1'b0;
           end
           done[entry] <= done[entry] | vertex_write[entry];
+          slow[entry] <= slow_next[entry];
+          wait_count[entry] <= wait_count_next[entry];
         end
         for (int other = 0; other < ENTRIES; other++) begin
           if (alloc_onehot[entry] && (other != entry)) begin
@@ -272,6 +309,34 @@ module cvd_assemble #(
         end
       end
       free_entries <= free_entries - 5'(alloc_valid) + 5'(take);
+    end
+  end
+
+  // Count the cycles that each complete triangle waits, and rank it for the next cycle's pick
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      wait_count_next[entry] = wait_count[entry];
+      if (complete[entry] && advance && !(take && pick[entry]) && (wait_count[entry] != $clog2(AGE_CYCLES+1)'(AGE_CYCLES))) begin
+        wait_count_next[entry] = wait_count[entry] + 1'b1;
+      end
+      if (alloc_onehot[entry]) begin
+        rank_next[entry] = {1'b0, ~alloc_error};
+      end
+      else if (wait_count_next[entry] == $clog2(AGE_CYCLES+1)'(AGE_CYCLES)) begin
+        rank_next[entry] = 2'd2;
+      end
+      else begin
+        rank_next[entry] = {1'b0, ~slow_next[entry]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rank <= '0;
+    end
+    else begin
+      rank <= rank_next;
     end
   end
 
@@ -507,6 +572,29 @@ module cvd_assemble #(
       );
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the bound on waiting. Before a complete triangle ages it waits AGE_CYCLES cycles at most. Once
+  // aged, only an older aged triangle or a zeroing cycle goes ahead of it. At most ENTRIES - 1 entries are
+  // older, and a zeroing cycle follows only a take, so it waits 2 * ENTRIES - 1 more cycles at most.
+  localparam int WAIT_BOUND = AGE_CYCLES + 2 * ENTRIES - 1;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_wait_check
+    logic [5:0] waited;
+
+    always_ff @(posedge clk) begin
+      if (rst || !complete[entry] || (take && pick[entry])) begin
+        waited <= 6'd0;
+      end
+      else if (advance) begin
+        waited <= waited + 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst) waited <= 6'(WAIT_BOUND))
+      else $error("assembly entry %0d waited %0d cycles while complete", entry, waited);
+  end
+`endif
 
   // Transfer events for the counters
   always_ff @(posedge clk) begin

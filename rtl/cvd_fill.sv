@@ -2,6 +2,7 @@
 
 module cvd_fill (
   input  logic              clk,
+  input  logic              port_rst,
   input  logic              rst,
   input  logic              scan_en,
   input  logic              fill_tvalid,
@@ -82,15 +83,22 @@ module cvd_fill (
     if (rst) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      fill_tready <= 1'b0;
       expect_header <= 1'b1;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      fill_tready <= ~spare_valid_next;
       if (push) begin
         expect_header <= fill_tlast;
       end
+    end
+  end
+
+  // Keep fill_tready low while the port flip-flops' reset or the parser's reset is applied
+  always_ff @(posedge clk) begin
+    if (port_rst | rst) begin
+      fill_tready <= 1'b0;
+    end else begin
+      fill_tready <= ~spare_valid_next;
     end
   end
 

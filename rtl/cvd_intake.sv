@@ -6,6 +6,7 @@ module cvd_intake #(
   parameter int MISS_DEPTH = 8
 ) (
   input  logic                  clk,
+  input  logic                  port_rst,
   input  logic                  rst,
 
   // Hit port
@@ -312,12 +313,16 @@ module cvd_intake #(
 
   assign miss_count_next = miss_count + miss_pushes - (MISS_POINTER + 1)'(miss_pop);
 
+  // Stop the lanes only when the queue, the staged misses and a full set of new misses could overflow it. The
+  // bound is formed from this cycle's registers, because one registered a cycle ahead must allow for two full
+  // sets, which at four lanes is the whole queue.
+  assign miss_space = ((MISS_POINTER + 2)'(miss_count) + (MISS_POINTER + 2)'(miss_pushes) + (MISS_POINTER + 2)'(LANES) <= (MISS_POINTER + 2)'(MISS_DEPTH));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_head <= '0;
       miss_tail <= '0;
       miss_count <= '0;
-      miss_space <= 1'b0;
     end
     else begin
       miss_count <= miss_count_next;
@@ -325,7 +330,6 @@ module cvd_intake #(
       if (miss_pop) begin
         miss_head <= miss_head + 1'b1;
       end
-      miss_space <= ((MISS_POINTER + 2)'(miss_count_next) + (lanes_stall ? (MISS_POINTER + 2)'(0) : (MISS_POINTER + 2)'(LANES)) <= (MISS_POINTER + 2)'(MISS_DEPTH - LANES));
     end
   end
 
@@ -395,13 +399,32 @@ module cvd_intake #(
   assign buffer_need = (BUFFER_POINTER + 3)'(buffer_count_next) + (BUFFER_POINTER + 3)'(3 * (int'(first_valid) + int'(hit_ready) + 1));
   assign buffer_credit = (buffer_need <= (BUFFER_POINTER + 3)'(BUFFER_DEPTH));
 
+  // Pace hits to the lanes: take a hit only if, with no stall, its requests will be taken as soon as on an
+  // empty buffer. The bounds are the buffer's leftover in each of the next three cycles, solved into sums of
+  // registers to keep the decision shallow and off the lanes' stall path.
+  localparam int TAKE_LIMIT = LANES * ((3 + LANES - 1) / LANES);
+  localparam int PACE_SLACK = TAKE_LIMIT - 3;
+
+  logic [1:0] pace_recent;
+  logic [1:0] pace_hits;
+  logic       pace_credit;
+
+  assign pace_recent = 2'(first_valid) + 2'(hit_ready);
+  assign pace_hits = pace_recent + 2'(second_valid);
+  assign pace_credit = (3 * int'(hit_ready) <= PACE_SLACK + LANES) & (3 * int'(pace_recent) <= PACE_SLACK + 2 * LANES) & (int'(buffer_count) + 3 * int'(pace_hits) <= PACE_SLACK + 3 * LANES);
+
+  // Keep hit_ready low while the port flip-flops' reset or the logic's reset is applied
+  logic ready_rst;
+
+  assign ready_rst = port_rst | rst;
+
   // Leave every other cycle free while a lane or the fill unit waits for the directory
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ready_rst) begin
       hit_ready <= 1'b0;
     end
     else begin
-      hit_ready <= ~hit_hold & entry_credit & buffer_credit & ~(dir_wanted & hit_ready);
+      hit_ready <= ~hit_hold & entry_credit & buffer_credit & pace_credit & ~(dir_wanted & hit_ready);
     end
   end
 

@@ -40,6 +40,7 @@ module cvd_memo #(
   output logic [3:0][2:0]        read_corner,
   output logic [3:0][15:0]       next_entry,
   output logic [3:0][2:0]        next_corner,
+  output logic [3:0]             next_walk,
   output logic [3:0][48:0]       read_data,
 
   output logic [15:0][63:0]      valid_bits,
@@ -383,9 +384,11 @@ module cvd_memo #(
     for (int bank = 0; bank < 4; bank++) begin
       next_entry[bank] = queue_read[bank] ? (16'd1 << head_tag[bank][5:2]) : 16'd0;
       next_corner[bank] = queue_read[bank] ? (3'd1 << head_tag[bank][1:0]) : 3'd0;
+      next_walk[bank] = 1'b0;
       if (deliver_take && (idle_bank == 2'(bank))) begin
         next_entry[bank] = 16'd1 << deliver_tag[deliver_pick][5:2];
         next_corner[bank] = 3'd1 << deliver_tag[deliver_pick][1:0];
+        next_walk[bank] = 1'b1;
       end
     end
   end

@@ -2,6 +2,7 @@
 
 module cvd_reg_bridge (
   input  logic        cfg_clk,
+  input  logic        cfg_port_rst,
   input  logic        cfg_rst,
   input  logic        reg_req,
   input  logic        reg_write,
@@ -56,7 +57,6 @@ module cvd_reg_bridge (
       stale <= 1'b0;
       req_level <= 1'b0;
       done <= 1'b0;
-      reg_ack <= 1'b0;
     end else begin
       settle <= {settle[0], 1'b1};
       stale <= core_ack & (stale | core_reset);
@@ -70,11 +70,17 @@ module cvd_reg_bridge (
       end else if (finish) begin
         done <= 1'b0;
       end
-      if (core_reset | finish) begin
-        reg_ack <= 1'b0;
-      end else if (accept) begin
-        reg_ack <= 1'b1;
-      end
+    end
+  end
+
+  // Keep reg_ack low while the port flip-flop's reset or the bridge's reset is applied
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_port_rst | cfg_rst) begin
+      reg_ack <= 1'b0;
+    end else if (core_reset | finish) begin
+      reg_ack <= 1'b0;
+    end else if (accept) begin
+      reg_ack <= 1'b1;
     end
   end
 

@@ -1,7 +1,7 @@
 // Mattock-CVD vertex decoder
 
 module mattock_cvd #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -46,14 +46,17 @@ module mattock_cvd #(
   // Scan chains are stitched by the flow
   assign scan_out = 9'd0;
 
-  // Resets
+  // Resets, each a cycle earlier at the port flip-flops than in the logic
+  logic port_rst;
   logic rst;
+  logic cfg_port_rst;
   logic cfg_rst;
 
   cvd_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
     .scan_mode   (scan_mode),
+    .port_rst    (port_rst),
     .rst         (rst)
   );
 
@@ -61,14 +64,16 @@ module mattock_cvd #(
     .clk         (cfg_clk),
     .rst_n_async (cfg_rst_n),
     .scan_mode   (scan_mode),
+    .port_rst    (cfg_port_rst),
     .rst         (cfg_rst)
   );
 
-  // Register the core reset for the bridge's synchronizer
+  // Register the early core reset for the bridge's synchronizer, so that it changes a cycle before the core's
+  // acknowledge can
   logic core_rst_flop;
 
   always_ff @(posedge clk) begin
-    core_rst_flop <= rst;
+    core_rst_flop <= port_rst;
   end
 
   // Pass-through
@@ -105,6 +110,7 @@ module mattock_cvd #(
 
   cvd_fill u_fill (
     .clk              (clk),
+    .port_rst         (port_rst),
     .rst              (rst),
     .scan_en          (scan_en),
     .fill_tvalid      (fill_tvalid),
@@ -207,6 +213,7 @@ module mattock_cvd #(
   logic [3:0][2:0]         memo_read_corner;
   logic [3:0][15:0]        memo_next_entry;
   logic [3:0][2:0]         memo_next_corner;
+  logic [3:0]              memo_next_walk;
   logic [3:0][48:0]        memo_read_data;
   logic [15:0][63:0]       memo_valid;
   logic [15:0]             write_busy;
@@ -244,6 +251,7 @@ module mattock_cvd #(
     .read_corner (memo_read_corner),
     .next_entry  (memo_next_entry),
     .next_corner (memo_next_corner),
+    .next_walk   (memo_next_walk),
     .read_data   (memo_read_data),
     .valid_bits  (memo_valid),
     .write_busy  (write_busy)
@@ -284,6 +292,7 @@ module mattock_cvd #(
     .LANES (LANES)
   ) u_intake (
     .clk              (clk),
+    .port_rst         (port_rst),
     .rst              (rst),
     .hit_valid        (hit_valid),
     .hit_ready        (hit_ready),
@@ -414,6 +423,7 @@ module mattock_cvd #(
     .read_corner       (memo_read_corner),
     .next_entry        (memo_next_entry),
     .next_corner       (memo_next_corner),
+    .next_walk         (memo_next_walk),
     .read_data         (memo_read_data),
     .error_mark        (error_mark),
     .error_tag         (error_tag),
@@ -440,6 +450,7 @@ module mattock_cvd #(
 
   cvd_reg_bridge u_reg_bridge (
     .cfg_clk         (cfg_clk),
+    .cfg_port_rst    (cfg_port_rst),
     .cfg_rst         (cfg_rst),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
