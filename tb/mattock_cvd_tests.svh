@@ -1,0 +1,1281 @@
+// Mattock-CVD bench runs
+
+  // Pick the good triangle of a slot whose deepest vertex sits farthest from its group anchor
+  function automatic int deep_triangle(int slot);
+    int list [$];
+    int best;
+    int best_depth;
+    good_triangles(slot, 1'b0, list);
+    best = (list.size() > 0) ? list[0] % 64 : 0;
+    best_depth = -1;
+    foreach (list[index]) begin
+      for (int corner = 0; corner < 3 + unroll_guard; corner++) begin
+        int depth;
+        depth = triangle_vertex(slot_content[slot], list[index] % 64, corner) % 8;
+        if (depth > best_depth) begin
+          best_depth = depth;
+          best = list[index] % 64;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void restore_traffic();
+    hit_gap_percent = 0;
+    hit_gap_longest = 0;
+    tri_ready_percent = 100;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sustained memo hits
+
+  task automatic test_workload();
+    int conflict_free [$];
+    int mixed [$];
+    int walks_before;
+    int walks_after;
+    int latency;
+    int rate;
+    int random_rate;
+
+    load_set(BASE);
+    good_triangles(0, 1'b1, conflict_free);
+    note($sformatf("slot 0 holds %0d error-free triangles in distinct memo banks", conflict_free.size()));
+    if (conflict_free.size() < 16) begin
+      fail("too few conflict-free triangles for the workload");
+      return;
+    end
+
+    // Warm the memo, then see that a second pass needs no walk
+    warm(0);
+    read_counter(WALK_COUNT, walks_before);
+    foreach (conflict_free[index]) begin
+      hit(0, conflict_free[index] % 64, 0, -1, 0);
+    end
+    drain("second pass over slot 0");
+    read_counter(WALK_COUNT, walks_after);
+    note($sformatf("second pass over slot 0 started %0d walks", walks_after - walks_before));
+
+    // Measure conflict-free memo hits
+    note("phase 1: 1200 conflict-free memo hits, tri_ready high");
+    for (int number = 0; number < 1200; number++) begin
+      hit(0, conflict_free[number % conflict_free.size()] % 64, TIMED | (1 << 1), -1, 0);
+    end
+    drain("conflict-free hits");
+    read_counter(WALK_COUNT, walks_before);
+    note($sformatf("phase 1: %0d triangles from cycle %0d to %0d, %0d walks, largest latency %0d",
+                   phase_count[1], phase_first[1], phase_last[1], walks_before - walks_after,
+                   phase_largest_latency[1]));
+    if (walks_before != walks_after) begin
+      fail($sformatf("phase 1 started %0d walks on a warm memo with no header since", walks_before - walks_after));
+    end
+    if (phase_count[1] != 1200 || phase_last[1] - phase_first[1] + 1 < 1000) begin
+      fail("phase 1 did not run 1200 triangles over at least 1000 cycles");
+    end
+
+    // Repeat them while packets fill two other slots
+    note("phase 2: 600 conflict-free memo hits while slots 5 and 9 fill");
+    for (int number = 0; number < 600; number++) begin
+      hit(0, conflict_free[number % conflict_free.size()] % 64, TIMED | (2 << 1), -1, 0);
+    end
+    cycles(40);
+    fill(content_packet[BASE * 16 + 5]);
+    fill(content_packet[REFILL * 16 + 9], 20);
+    drain("conflict-free hits during fills");
+    note($sformatf("phase 2: %0d triangles, largest latency %0d, slot 9 now holds its second cluster",
+                   phase_count[2], phase_largest_latency[2]));
+    if (phase_first[2] > slot_tlast_cycle[9]) begin
+      fail("the fills did not overlap the hits of phase 2");
+    end
+
+    // Measure memo hits on random triangles of the random set
+    load_set(RANDOM);
+    for (int slot = 0; slot < slot_total; slot++) begin
+      warm(slot);
+      good_triangles(slot, 1'b0, mixed);
+    end
+    foreach (mixed[index]) begin
+      hit(mixed[index] / 64, mixed[index] % 64, 0, -1, 0);
+    end
+    drain("second pass over the random set");
+    read_counter(WALK_COUNT, walks_before);
+    note($sformatf("phase 3: 1200 memo hits on random triangles of %0d in the random set", mixed.size()));
+    for (int number = 0; number < 1200; number++) begin
+      int entry;
+      entry = mixed[random_below(mixed.size())];
+      hit(entry / 64, entry % 64, 3 << 1, -1, 0);
+    end
+    drain("random memo hits");
+    read_counter(WALK_COUNT, walks_after);
+    note($sformatf("phase 3: %0d triangles from cycle %0d to %0d, %0d walks", phase_count[3], phase_first[3],
+                   phase_last[3], walks_after - walks_before));
+    if (walks_before != walks_after) begin
+      fail($sformatf("phase 3 started %0d walks on a warm memo with no header since", walks_after - walks_before));
+    end
+
+    rate = rate_of(1);
+    random_rate = rate_of(3);
+    latency = (phase_largest_latency[1] > phase_largest_latency[2]) ? phase_largest_latency[1] :
+              phase_largest_latency[2];
+    if (rate < throughput_bar()) begin
+      fail($sformatf("%0d triangles per 1000 cycles on conflict-free memo hits, below %0d for %0d lanes", rate,
+                     throughput_bar(), lanes));
+    end
+    if (random_rate < PLANNED_RANDOM_RATE) begin
+      note($sformatf("random memo hits give %0d triangles per 1000 cycles, below the planned %0d", random_rate,
+                     PLANNED_RANDOM_RATE));
+    end
+    check_counters("end of workload");
+    $display("FIGURE triangles_per_kilocycle %0d", rate);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+    $display("FIGURE random_triangles_per_kilocycle %0d", random_rate);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Misses and walks
+
+  task automatic strip_walks(input int slot);
+    int triangles;
+    int walks;
+    int vertices;
+    int groups;
+    logic [63:0] seen;
+    fill(content_packet[BASE * 16 + slot]);
+    drain("refilling the strip");
+    reg_write_word(WALK_COUNT, 32'h0);
+    triangles = content_triangle_count(slot_content[slot]);
+    seen = '0;
+    for (int triangle = 0; triangle < triangles; triangle++) begin
+      for (int corner = 0; corner < 3 + unroll_guard; corner++) begin
+        seen[triangle_vertex(slot_content[slot], triangle, corner)] = 1'b1;
+      end
+      hit(slot, triangle, 6 << 1, -1, 0);
+    end
+    drain("strip");
+    read_counter(WALK_COUNT, walks);
+    vertices = $countones(seen);
+    groups = 0;
+    for (int group = 0; group < 8 + unroll_guard; group++) begin
+      groups += (seen[8 * group +: 8] != 0) ? 1 : 0;
+    end
+    note($sformatf("strip in slot %0d: %0d triangles over %0d vertices in %0d groups started %0d walks", slot,
+                   triangles, vertices, groups, walks));
+    if (walks < groups) begin
+      fail($sformatf("strip in slot %0d: %0d walks for %0d groups of a fresh cluster", slot, walks, groups));
+    end
+    if (walks >= triangles) begin
+      fail($sformatf("strip in slot %0d: %0d walks for %0d triangles, so misses do not join running walks", slot,
+                     walks, triangles));
+    end
+  endtask
+
+  task automatic test_miss();
+    int conflict_free [$];
+    int cold_slots [6] = '{15, 9, 4, 12, 8, 6};
+
+    load_set(BASE);
+    good_triangles(0, 1'b1, conflict_free);
+    warm(0);
+
+    // Send a miss, then conflict-free memo hits behind it
+    note("six misses, each followed by 24 conflict-free memo hits");
+    for (int round = 0; round < 6 + unroll_guard; round++) begin
+      int triangle;
+      triangle = deep_triangle(cold_slots[round]);
+      note($sformatf("miss: tag %04h slot %0d triangle %0d, vertices %0d %0d %0d", next_tag, cold_slots[round],
+                     triangle, triangle_vertex(slot_content[cold_slots[round]], triangle, 0),
+                     triangle_vertex(slot_content[cold_slots[round]], triangle, 1),
+                     triangle_vertex(slot_content[cold_slots[round]], triangle, 2)));
+      hit(cold_slots[round], triangle, 4 << 1, -1, 0);
+      for (int number = 0; number < 24 + unroll_guard; number++) begin
+        hit(0, conflict_free[random_below(conflict_free.size())] % 64, TIMED | (5 << 1), -1, 0);
+      end
+      drain("a miss and the hits behind it");
+    end
+    note($sformatf("misses took up to %0d cycles, the hits behind them up to %0d, %0d triangles overtook",
+                   phase_largest_latency[4], phase_largest_latency[5], reordered));
+    if (reordered == 0) begin
+      fail("no memo hit overtook the miss ahead of it");
+    end
+
+    // Walk cold clusters at full rate
+    note("every triangle of slots 3, 10 and 14 at full rate on a cold memo, then again");
+    for (int pass = 0; pass < 2 + unroll_guard; pass++) begin
+      for (int triangle = 0; triangle < triangle_total; triangle++) begin
+        hit(3, triangle, 0, -1, 0);
+        hit(10, 63 - triangle, 0, -1, 0);
+        hit(14, triangle, 0, -1, 0);
+      end
+      drain("cold clusters");
+    end
+
+    // Count walks on strips of fresh clusters
+    strip_walks(1);
+    strip_walks(10);
+    check_counters("end of the miss run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Refill races
+
+  task automatic test_refill();
+    load_set(BASE);
+
+    // Hit slot 2 before, during and right after its refill
+    warm(2);
+    note("slot 2: hits before, during and right after its refill");
+    hits_during_fill = 0;
+    first_hit_after_fill.delete();
+    for (int number = 0; number < 300; number++) begin
+      hit(2, random_below(64), 0, -1, random_below(2));
+    end
+    cycles(20);
+    fill(content_packet[REFILL * 16 + 2], 20);
+    drain("hits around the refill of slot 2");
+    if (hits_during_fill == 0 || first_hit_after_fill.size() == 0) begin
+      fail($sformatf("slot 2: %0d hits during the fill, %0d after it", hits_during_fill,
+                     first_hit_after_fill.size()));
+    end
+    else begin
+      note($sformatf("slot 2: %0d hits answered with an error during the fill, the first hit after it %0d cycles after fill_tlast",
+                     hits_during_fill, first_hit_after_fill[0]));
+    end
+    for (int triangle = 0; triangle < triangle_total; triangle++) begin
+      hit(2, triangle, 0, -1, 0);
+    end
+    drain("slot 2 after its refill");
+
+    // Send the header of slot 5 while its hits wait behind tri_ready low
+    warm(5);
+    note("slot 5: refill header while its hits wait with tri_ready low");
+    tri_ready_percent = 0;
+    for (int triangle = 0; triangle < 12 + unroll_guard; triangle++) begin
+      hit(5, triangle, 0, -1, 0);
+    end
+    for (int waited = 0; waited < 200 && !hit_driver_idle(); waited++) begin
+      @(posedge clk);
+    end
+    in_flight_at_header = 0;
+    fill(content_packet[REFILL * 16 + 5]);
+    cycles(120);
+    tri_ready_percent = 100;
+    drain("hits in flight at the header of slot 5");
+    note($sformatf("slot 5: %0d hits were in flight when the header transferred", in_flight_at_header));
+    if (in_flight_at_header == 0) begin
+      fail("no hit of slot 5 was in flight when its header transferred");
+    end
+    for (int triangle = 0; triangle < triangle_total; triangle++) begin
+      hit(5, triangle, 0, -1, 0);
+    end
+    drain("slot 5 after its refill");
+
+    // Refill slot 9 behind misses in flight, then read every triangle
+    note("slot 9: refill behind misses in flight, then every triangle of the new cluster");
+    for (int triangle = 0; triangle < 20 + unroll_guard; triangle++) begin
+      hit(9, triangle, 0, -1, 0);
+    end
+    fill(content_packet[REFILL * 16 + 9]);
+    for (int number = 0; number < 40 + unroll_guard; number++) begin
+      hit(9, random_below(64), 0, -1, 1);
+    end
+    drain("misses in flight at the refill of slot 9");
+    for (int triangle = 0; triangle < triangle_total; triangle++) begin
+      hit(9, triangle, 0, -1, 0);
+    end
+    drain("slot 9 after its refill");
+
+    // Refill a warm slot and read the same triangles
+    note("slot 12: warm memo, slow refill under hits, then every triangle");
+    warm(12);
+    hit_gap_percent = 30;
+    hit_gap_longest = 2;
+    for (int number = 0; number < 150; number++) begin
+      hit(12, random_below(64));
+    end
+    fill(content_packet[REFILL * 16 + 12], 40);
+    drain("hits around the refill of slot 12");
+    restore_traffic();
+    for (int triangle = 0; triangle < triangle_total; triangle++) begin
+      hit(12, triangle, 0, -1, 0);
+    end
+    drain("slot 12 after its refill");
+
+    // Return slots to their first clusters
+    note("slots 2, 9 and 12 back to their first clusters");
+    warm(9);
+    fill(content_packet[BASE * 16 + 2]);
+    fill(content_packet[BASE * 16 + 9]);
+    fill(content_packet[BASE * 16 + 12]);
+    drain("third generation");
+    for (int pass = 0; pass < 2 + unroll_guard; pass++) begin
+      for (int triangle = 0; triangle < triangle_total; triangle++) begin
+        hit(2, triangle, 0, -1, 0);
+        hit(9, triangle, 0, -1, 0);
+        hit(12, triangle, 0, -1, 0);
+      end
+      drain("third generation hits");
+    end
+    compare_slots(BASE, 16'hffdf);
+    check_counters("end of the refill run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset
+
+  task automatic core_reset_start();
+    hit_drop = 1'b1;
+    fill_drop = 1'b1;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_traffic(input int count);
+    hit_gap_percent = 30;
+    hit_gap_longest = 2;
+    for (int number = 0; number < count; number++) begin
+      hit(random_below(16), random_below(64));
+    end
+    restore_traffic();
+  endtask
+
+  // An acknowledge seen at the port once the bridge must see the reset carries a value read after it
+  task automatic check_read_across_reset(input string what, input logic [31:0] value, input bit done,
+                                         input real reset_ns, input int earlier);
+    bit late;
+    late = reg_ack_seen_ns >= reset_ns + 4.0 * CORE_RESET_CFG_EDGES;
+    if (!done) begin
+      fail($sformatf("the HIT_COUNT read across %s was not completed", what));
+    end
+    else if (int'(value) > count_hits && (late || int'(value) > earlier + 8)) begin
+      fail($sformatf("HIT_COUNT read across %s gave %0d, acknowledged %0.1f ns after the reset began; %0d hits since the reset, %0d before it",
+                     what, value, reg_ack_seen_ns - reset_ns, count_hits, earlier));
+    end
+    else begin
+      note($sformatf("HIT_COUNT read across %s gave %0d, acknowledged %0.1f ns after the reset began (%0d hits before it)",
+                     what, value, reg_ack_seen_ns - reset_ns, earlier));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit done;
+    int earlier;
+    real reset_ns;
+
+    load_set(BASE);
+    warm(0, 0, 15);
+
+    // Reset with hits, a fill and a read in flight, and the ports held valid through it
+    note("core reset 1: hits, a fill and a HIT_COUNT read in flight, hit and fill ports held valid");
+    core_traffic(400);
+    fill(packet_for_slot(BASE * 16 + 7, 7), 30);
+    cycles(120);
+    earlier = count_hits;
+    fork
+      reg_access(1'b0, HIT_COUNT, '0, value, done);
+    join_none
+    wait (reg_req === 1'b1);
+    #3.1;
+    core_reset_start();
+    reset_ns = $realtime;
+    earlier = count_hits;
+    cycles(3);
+    hit(0, 1, 0, -1, 0);
+    fill(content_packet[BASE * 16 + 3]);
+    #37.3;
+    rst_n = 1'b1;
+    wait (!reg_busy);
+    check_read_across_reset("core reset 1", value, done, reset_ns, earlier);
+    drain("after core reset 1");
+    expect_register(STATUS, 32'(valid_slots()), "STATUS after core reset 1");
+
+    // Hit every slot that was valid before the reset
+    note("every slot after core reset 1: errors except slot 3, filled after it");
+    for (int slot = 0; slot < slot_total; slot++) begin
+      hit(slot, 0, 0, -1, 0);
+      hit(slot, 5, 0, -1, 0);
+    end
+    drain("hits after core reset 1");
+    check_counters("after core reset 1");
+
+    // Reset with a write in flight, then a hit and a packet in the first cycle after it
+    note("core reset 2: a SCRATCH write in flight, a hit and a packet presented in the first cycle after it");
+    fill(content_packet[BASE * 16 + 1]);
+    fill(content_packet[BASE * 16 + 2]);
+    drain("refilling slots 1 and 2");
+    reg_write_word(SCRATCH, 32'h1111_2222);
+    core_traffic(200);
+    cycles(60);
+    fork
+      reg_access(1'b1, SCRATCH, 32'h3c3c_5a5a, value, done);
+    join_none
+    wait (reg_req === 1'b1);
+    #2.2;
+    core_reset_start();
+    #40.0;
+    rst_n = 1'b1;
+    hit(1, 0, 0, -1, 0);
+    fill(content_packet[BASE * 16 + 4]);
+    wait (!reg_busy);
+    if (!done) begin
+      fail("the SCRATCH write across core reset 2 was not completed");
+    end
+    expect_register(SCRATCH, 32'h3c3c_5a5a, "SCRATCH written across core reset 2");
+    drain("after core reset 2");
+    expect_register(STATUS, 32'(valid_slots()), "STATUS after core reset 2");
+    for (int triangle = 0; triangle < triangle_total; triangle++) begin
+      hit(4, triangle, 0, -1, 0);
+      hit(1, triangle, 0, -1, 0);
+    end
+    drain("hits after core reset 2");
+
+    // Reset with no access in flight, then a read in the first cfg_clk cycle after it
+    note("core reset 3: a read of ID in the first cfg_clk cycle after it");
+    core_traffic(150);
+    cycles(50);
+    core_reset_start();
+    #40.0;
+    rst_n = 1'b1;
+    hit(4, 0, 0, -1, 0);
+    reg_read(ID, value);
+    if (value[31:8] !== 24'h435601) begin
+      fail($sformatf("ID read in the first cycle after core reset 3 gave %08h", value));
+    end
+    drain("after core reset 3");
+
+    // Reset late in a read, when the core may already have answered it
+    note("core reset 4: late in a HIT_COUNT read");
+    load_set(BASE, 1'b0);
+    core_traffic(300);
+    cycles(80);
+    earlier = count_hits;
+    fork
+      reg_access(1'b0, HIT_COUNT, '0, value, done);
+    join_none
+    wait (reg_req === 1'b1);
+    #9.7;
+    core_reset_start();
+    reset_ns = $realtime;
+    earlier = count_hits;
+    #40.0;
+    rst_n = 1'b1;
+    wait (!reg_busy);
+    check_read_across_reset("core reset 4", value, done, reset_ns, earlier);
+
+    // Repeat earlier and later in the handshake
+    note("core reset 5: early in a HIT_COUNT read");
+    core_traffic(200);
+    cycles(60);
+    fork
+      reg_access(1'b0, HIT_COUNT, '0, value, done);
+    join_none
+    wait (reg_req === 1'b1);
+    #6.1;
+    core_reset_start();
+    reset_ns = $realtime;
+    earlier = count_hits;
+    #40.0;
+    rst_n = 1'b1;
+    wait (!reg_busy);
+    check_read_across_reset("core reset 5", value, done, reset_ns, earlier);
+
+    note("core reset 6: later still in a HIT_COUNT read");
+    core_traffic(200);
+    cycles(60);
+    fork
+      reg_access(1'b0, HIT_COUNT, '0, value, done);
+    join_none
+    wait (reg_req === 1'b1);
+    #14.3;
+    core_reset_start();
+    reset_ns = $realtime;
+    earlier = count_hits;
+    #40.0;
+    rst_n = 1'b1;
+    wait (!reg_busy);
+    check_read_across_reset("core reset 6", value, done, reset_ns, earlier);
+    reg_write_word(SCRATCH, 32'h0f0f_0f0f);
+    expect_register(SCRATCH, 32'h0f0f_0f0f, "SCRATCH after core reset 4");
+    drain("after core reset 4");
+    check_counters("end of the core reset run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration reset
+
+  task automatic cfg_reset_after(input int edges, input real offset_ns);
+    wait (reg_req === 1'b1);
+    repeat (edges) @(posedge cfg_clk);
+    #(offset_ns);
+    cfg_rst_n = 1'b0;
+    #40.0;
+    wait (!reg_busy);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [31:0] written;
+    bit done;
+    int offsets [5] = '{0, 1, 2, 4, 7};
+
+    load_set(BASE);
+    note("core traffic runs through every configuration reset");
+    hit_gap_percent = 40;
+    hit_gap_longest = 3;
+    tri_ready_percent = 80;
+    for (int number = 0; number < 2500; number++) begin
+      hit(random_below(16), random_below(64));
+    end
+    reg_write_word(SCRATCH, 32'ha0a0_0000);
+    held = 32'ha0a0_0000;
+
+    for (int round = 0; round < 5 + unroll_guard; round++) begin
+      // Cut a SCRATCH write, then read in the first cycle after the reset
+      written = 32'hb0b0_0000 + 32'(round);
+      note($sformatf("configuration reset %0d cycles into a SCRATCH write", offsets[round]));
+      fork
+        reg_access(1'b1, SCRATCH, written, value, done);
+      join_none
+      cfg_reset_after(offsets[round], 0.9);
+      reg_read(SCRATCH, value);
+      if (value !== held && value !== written) begin
+        fail($sformatf("SCRATCH reads %08h after a write of %08h cut by a reset, held %08h", value, written, held));
+      end
+      if (done && value !== written) begin
+        fail($sformatf("SCRATCH reads %08h after an acknowledged write of %08h", value, written));
+      end
+      note($sformatf("SCRATCH reads %08h (write %s)", value, (value === written) ? "took effect" : "dropped"));
+      held = value;
+      expect_register(SCRATCH, held, "SCRATCH read again");
+      expect_register(FILL_COUNT, 32'd16, "FILL_COUNT after a configuration reset");
+      expect_register(FILL_ERROR, 32'h0, "FILL_ERROR after a configuration reset");
+
+      // Cut a read, then write in the first cycle after the reset
+      note($sformatf("configuration reset %0d cycles into a FILL_COUNT read", offsets[4 - round]));
+      fork
+        reg_access(1'b0, FILL_COUNT, '0, value, done);
+      join_none
+      cfg_reset_after(offsets[4 - round], 1.3);
+      if (done && value !== 32'd16) begin
+        fail($sformatf("FILL_COUNT read before a configuration reset gave %08h", value));
+      end
+      written = 32'hc0c0_0000 + 32'(round);
+      reg_write_word(SCRATCH, written);
+      held = written;
+      expect_register(SCRATCH, held, "SCRATCH written in the first cycle after a configuration reset");
+    end
+
+    // Cut a counter clear: only its own counter may change
+    note("configuration reset during a FILL_COUNT clear");
+    fork
+      reg_access(1'b1, FILL_COUNT, 32'h0, value, done);
+    join_none
+    cfg_reset_after(2, 0.5);
+    reg_read(FILL_COUNT, value);
+    if (value !== 32'd16 && value !== 32'd0) begin
+      fail($sformatf("FILL_COUNT reads %08h after a clear cut by a reset", value));
+    end
+    expect_register(SCRATCH, held, "SCRATCH after a cut counter clear");
+    expect_register(FILL_ERROR_COUNT, 32'h0, "FILL_ERROR_COUNT after a cut counter clear");
+    if (hit_driver_idle()) begin
+      fail("the core traffic ended before the last configuration reset");
+    end
+    drain("core traffic", 20000);
+    restore_traffic();
+    check_counters("end of the configuration reset run", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-pressure
+
+  task automatic test_backpressure();
+    load_set(BASE);
+
+    note("tri_ready at 50 percent, gaps between hits and beats, three slots refilled");
+    tri_ready_percent = 50;
+    hit_gap_percent = 30;
+    hit_gap_longest = 3;
+    for (int number = 0; number < 700; number++) begin
+      hit(random_below(16), random_below(64));
+    end
+    fill(content_packet[REFILL * 16 + 2], 30);
+    fill(content_packet[REFILL * 16 + 12], 30);
+    fill(content_packet[ERRORS * 16 + 7], 30);
+    drain("hits under random back-pressure");
+
+    note("tri_ready low for 40 cycles at a time under back-to-back hits");
+    hit_gap_percent = 0;
+    for (int number = 0; number < 400; number++) begin
+      hit(random_below(16), random_below(64));
+    end
+    repeat (8 + unroll_guard) begin
+      tri_ready_percent = 0;
+      cycles(40);
+      tri_ready_percent = 100;
+      cycles(12);
+    end
+    drain("hits behind long stalls");
+
+    note("tri_ready at 10 percent");
+    tri_ready_percent = 10;
+    for (int number = 0; number < 200; number++) begin
+      hit(random_below(16), random_below(64));
+    end
+    drain("hits under heavy back-pressure", 20000);
+    restore_traffic();
+    check_counters("end of the back-pressure run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Malformed packets and error responses
+
+  function automatic int first_with_cause(int cause);
+    for (int number = 0; number < set_packet_count[MALFORMED]; number++) begin
+      if (packet_cause[set_first_packet[MALFORMED] + number] == cause) begin
+        return set_first_packet[MALFORMED] + number;
+      end
+    end
+    fail($sformatf("the malformed set has no packet of cause %0d", cause));
+    return set_first_packet[MALFORMED];
+  endfunction
+
+  task automatic test_malformed();
+    logic [31:0] status;
+    int decoy;
+    int causes [6];
+
+    note("a hit to every slot before any fill");
+    for (int slot = 0; slot < slot_total; slot++) begin
+      hit(slot, random_below(64), 0, -1, 0);
+    end
+    drain("hits before any fill");
+
+    load_set(BASE, 1'b0);
+    load_set(REFILL, 1'b0);
+    load_set(ERRORS, 1'b0);
+    load_set(LIMITS);
+    clear_counters();
+
+    // Send each packet with hits to its slot during the fill
+    for (int cause = 0; cause < 6 + unroll_guard; cause++) begin
+      causes[cause] = 0;
+    end
+    for (int number = 0; number < set_packet_count[MALFORMED]; number++) begin
+      int packet;
+      int cause;
+      packet = set_first_packet[MALFORMED] + number;
+      cause = packet_cause[packet];
+      causes[cause]++;
+      note($sformatf("malformed set packet %0d: slot %0d, %0d beats, cause %0d", number, packet_slot[packet],
+                     packet_beats[packet], cause));
+      reg_write_word(FILL_ERROR, 32'h0);
+      fill_error_cause = 0;
+      hit_gap_percent = 50;
+      hit_gap_longest = 2;
+      for (int count = 0; count < 12 + unroll_guard; count++) begin
+        hit(packet_slot[packet], random_below(64));
+      end
+      restore_traffic();
+      fill(packet, 10);
+      drain("malformed packet");
+      expect_register(FILL_ERROR, (cause != 0) ? (32'h100 | 32'(cause)) : 32'h0,
+                      $sformatf("FILL_ERROR after malformed set packet %0d", number));
+      reg_read(STATUS, status);
+      if (status[15:0] !== valid_slots() || status[16] !== (cause != 0) || status[17] !== 1'b0) begin
+        fail($sformatf("STATUS %08h after malformed set packet %0d, expected slots %04h and error %0b", status,
+                       number, valid_slots(), cause != 0));
+      end
+      for (int triangle = 0; triangle < 4 + unroll_guard; triangle++) begin
+        hit(packet_slot[packet], triangle, 0, -1, 0);
+      end
+      drain("hits after a malformed packet");
+    end
+    for (int cause = 1; cause <= 5 + unroll_guard; cause++) begin
+      if (causes[cause] == 0) begin
+        fail($sformatf("no packet of cause %0d in the malformed set", cause));
+      end
+    end
+    compare_slots(MALFORMED);
+
+    // Keep the first cause until a clear
+    note("a width error and then a corner error: FILL_ERROR keeps the first");
+    reg_write_word(FILL_ERROR, 32'h0);
+    fill_error_cause = 0;
+    fill(first_with_cause(3));
+    fill(first_with_cause(2));
+    drain("two failing packets");
+    expect_register(FILL_ERROR, 32'h103, "FILL_ERROR after causes 3 and 2");
+    reg_write_word(FILL_ERROR, 32'h5a5a_5a5a);
+    fill_error_cause = 0;
+    expect_register(FILL_ERROR, 32'h0, "FILL_ERROR after a clear");
+    reg_read(STATUS, status);
+    if (status[16] !== 1'b0) begin
+      fail("STATUS keeps the fill error after FILL_ERROR was cleared");
+    end
+
+    // Drop the rest of a failing packet even where it looks like a header
+    note("a format error whose dropped stream beats hold a header for slot 15");
+    decoy = copy_packet(content_packet[BASE * 16 + 8], packet_beats[content_packet[BASE * 16 + 8]]);
+    beat_memory[packet_first[decoy]][2:0] = 3'b100;
+    beat_memory[packet_first[decoy] + 17] = beat_memory[packet_first[content_packet[BASE * 16 + 2]]];
+    beat_memory[packet_first[decoy] + 17][6:3] = 4'd15;
+    for (int row = 1; row <= 16 && 17 + row < packet_beats[decoy]; row++) begin
+      beat_memory[packet_first[decoy] + 17 + row] = beat_memory[packet_first[content_packet[BASE * 16 + 2]] + row];
+    end
+    packet_cause[decoy] = 1;
+    packet_content[decoy] = NO_CONTENT;
+    fill(decoy);
+    drain("decoy packet");
+    expect_register(FILL_ERROR, 32'h101, "FILL_ERROR after the decoy packet");
+    for (int triangle = 0; triangle < triangle_total; triangle++) begin
+      hit(15, triangle, 0, -1, 0);
+    end
+    hit(8, 0, 0, -1, 0);
+    drain("slot 15 after the decoy packet");
+
+    // Every hit error response
+    note("every triangle of the error clusters in slots 3, 7 and 11, and hits to invalid slots");
+    tri_ready_percent = 70;
+    for (int triangle = 0; triangle < triangle_total; triangle++) begin
+      hit(3, triangle);
+      hit(7, triangle);
+      hit(11, triangle);
+    end
+    for (int slot = 0; slot < slot_total; slot++) begin
+      if (!valid_slots()[slot]) begin
+        hit(slot, random_below(64));
+      end
+    end
+    drain("error responses");
+    restore_traffic();
+    for (int number = 0; number < CLASSES + unroll_guard; number++) begin
+      note($sformatf("%0d hits of class %s", class_count[number], class_name[number]));
+      if (class_count[number] == 0) begin
+        fail($sformatf("no hit covered the class %s", class_name[number]));
+      end
+    end
+    check_counters("end of the malformed run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] patterns [5] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'h1357_9bdf};
+    logic [7:0] unmapped [8] = '{8'h28, 8'h2c, 8'h30, 8'h40, 8'h80, 8'hfc, 8'h01, 8'h0e};
+    int conflict_free [$];
+    int tightest;
+
+    note("registers after reset");
+    expect_register(STATUS, 32'h0, "STATUS after reset");
+    expect_register(FILL_ERROR, 32'h0, "FILL_ERROR after reset");
+    for (logic [7:0] address = HIT_COUNT; address <= FILL_ERROR_COUNT + unroll_guard; address += 4) begin
+      expect_register(address, 32'h0, "counter after reset");
+    end
+
+    note("SCRATCH patterns");
+    for (int index = 0; index < $size(patterns) + unroll_guard; index++) begin
+      reg_write_word(SCRATCH, patterns[index]);
+      expect_register(SCRATCH, patterns[index], "SCRATCH");
+    end
+
+    note("writes to ID and STATUS change nothing");
+    reg_read(ID, value);
+    reg_write_word(ID, ~value);
+    expect_register(ID, value, "ID after a write");
+    reg_write_word(STATUS, 32'hffff_ffff);
+    expect_register(STATUS, 32'h0, "STATUS after a write");
+
+    note("unmapped addresses read zero and take no write");
+    for (int index = 0; index < $size(unmapped) + unroll_guard; index++) begin
+      reg_write_word(unmapped[index], 32'hffff_ffff);
+      expect_register(unmapped[index], 32'h0, $sformatf("unmapped address %02h", unmapped[index]));
+    end
+    expect_register(SCRATCH, patterns[4], "SCRATCH after writes to unmapped addresses");
+    expect_register(FILL_ERROR, 32'h0, "FILL_ERROR after writes to unmapped addresses");
+    for (logic [7:0] address = HIT_COUNT; address <= FILL_ERROR_COUNT + unroll_guard; address += 4) begin
+      expect_register(address, 32'h0, "counter after writes to unmapped addresses");
+    end
+
+    note("slot valid bits and fill counts");
+    load_set(BASE);
+    expect_register(STATUS, 32'h0000_ffff, "STATUS after the base set");
+    check_counters("after the base set");
+
+    note("STATUS while a packet waits after its fifth beat");
+    fill(content_packet[BASE * 16 + 2], 0, 4);
+    for (int waited = 0; waited < 500 && !fill_paused; waited++) begin
+      @(posedge clk);
+    end
+    reg_read(STATUS, status);
+    if (status !== 32'h0002_fffb) begin
+      fail($sformatf("STATUS reads %08h during the fill of slot 2, expected 0002fffb", status));
+    end
+    fill_resume = 1'b1;
+    drain("paused packet");
+    expect_register(STATUS, 32'h0000_ffff, "STATUS after the paused packet");
+
+    note("counters after 300 hits of every kind");
+    for (int number = 0; number < 300; number++) begin
+      hit(random_below(16), random_below(64));
+    end
+    drain("hits for the counters");
+    check_counters("after 300 hits");
+    reg_read(WALK_COUNT, value);
+    note($sformatf("WALK_COUNT %0d", value));
+    if (value == 0) begin
+      fail("WALK_COUNT stays zero after hits on cold clusters");
+    end
+
+    note("writes clear the counters, twice");
+    for (int repeat_number = 0; repeat_number < 2 + unroll_guard; repeat_number++) begin
+      for (logic [7:0] address = HIT_COUNT; address <= FILL_ERROR_COUNT + unroll_guard; address += 4) begin
+        reg_write_word(address, random32());
+        expect_register(address, 32'h0, "counter after a write");
+      end
+    end
+    count_hits = 0;
+    count_triangles = 0;
+    count_error_triangles = 0;
+    count_fills = 0;
+    count_fill_errors = 0;
+
+    note("FILL_ERROR keeps its first cause, and a write clears it");
+    fill(first_with_cause(3));
+    drain("width error");
+    expect_register(FILL_ERROR, 32'h103, "FILL_ERROR after a width error");
+    reg_read(STATUS, status);
+    if (status[16] !== 1'b1) begin
+      fail($sformatf("STATUS %08h does not show the fill error", status));
+    end
+    fill(first_with_cause(2));
+    drain("corner error");
+    expect_register(FILL_ERROR, 32'h103, "FILL_ERROR after a second error");
+    expect_register(FILL_ERROR_COUNT, 32'd2, "FILL_ERROR_COUNT after two errors");
+    for (int repeat_number = 0; repeat_number < 2 + unroll_guard; repeat_number++) begin
+      reg_write_word(FILL_ERROR, 32'h0000_0103);
+      expect_register(FILL_ERROR, 32'h0, "FILL_ERROR after a write");
+    end
+    fill_error_cause = 0;
+    reg_read(STATUS, status);
+    if (status[16] !== 1'b0 || status[15:0] !== valid_slots()) begin
+      fail($sformatf("STATUS %08h after the fill errors, expected slots %04h", status, valid_slots()));
+    end
+    expect_register(FILL_ERROR_COUNT, 32'd2, "FILL_ERROR_COUNT after FILL_ERROR was cleared");
+
+    // Read counters while memo hits run at full rate
+    note("60 counter reads under sustained memo hits");
+    good_triangles(0, 1'b1, conflict_free);
+    warm(0);
+    clear_counters();
+    for (int number = 0; number < 5000; number++) begin
+      hit(0, conflict_free[number % conflict_free.size()] % 64, 0, -1, 0);
+    end
+    cycles(20);
+    tightest = 1000000;
+    for (int number = 0; number < 60 + unroll_guard; number++) begin
+      int low;
+      int high;
+      int loaded;
+      logic [7:0] address;
+      address = (number % 2 == 1) ? TRIANGLE_COUNT : HIT_COUNT;
+      low = (number % 2 == 1) ? count_triangles : count_hits;
+      reg_read(address, value);
+      high = (number % 2 == 1) ? count_triangles : count_hits;
+      if (int'(value) < low || int'(value) > high) begin
+        fail($sformatf("register %02h read %0d under traffic, outside %0d to %0d", address, value, low, high));
+      end
+
+      // The core loads the value as it raises its acknowledge, which then passes two synchronizer flip-flops
+      // and the reg_ack flip-flop, so the count two cfg_clk periods before reg_ack rose bounds it
+      loaded = count_at(number % 2 == 1, reg_ack_seen_ns - 0.5 - 8.0);
+      if (int'(value) > loaded) begin
+        fail($sformatf("register %02h read %0d under traffic, above the %0d counted two cfg_clk periods before reg_ack rose",
+                       address, value, loaded));
+      end
+      if (loaded - int'(value) < tightest) begin
+        tightest = loaded - int'(value);
+      end
+      if (number >= 58) begin
+        note($sformatf("register %02h read %0d within %0d to %0d, %0d counted two cfg_clk periods before reg_ack", address,
+                       value, low, high, loaded));
+      end
+    end
+    note($sformatf("the reads came to within %0d counts of that bound", tightest));
+    if (hit_driver_idle()) begin
+      fail("the hits ended before the counter reads");
+    end
+    drain("hits under counter reads", 20000);
+    check_counters("end of the register run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random mix
+
+  task automatic test_random();
+    int pool [$];
+    int failing [$];
+    int ready_choices [4] = '{100, 90, 50, 20};
+    int gap_choices [3] = '{0, 20, 60};
+
+    load_set(BASE);
+    for (int content = 0; content < CONTENTS; content++) begin
+      if (content_packet[content] != NO_CONTENT) begin
+        pool.push_back(content);
+      end
+    end
+    for (int number = 0; number < set_packet_count[MALFORMED]; number++) begin
+      if (packet_cause[set_first_packet[MALFORMED] + number] != 0) begin
+        failing.push_back(set_first_packet[MALFORMED] + number);
+      end
+    end
+    note($sformatf("random mix over %0d clusters and %0d failing packets", pool.size(), failing.size()));
+
+    for (int segment = 0; segment < 40 + unroll_guard; segment++) begin
+      int count;
+      tri_ready_percent = ready_choices[random_below(4)];
+      hit_gap_percent = gap_choices[random_below(3)];
+      hit_gap_longest = 1 + random_below(4);
+      count = 20 + random_below(60);
+      for (int number = 0; number < count; number++) begin
+        int slot;
+        int limit;
+        slot = random_below(16);
+        limit = (slot_content[slot] != NO_CONTENT && random_below(4) != 0) ?
+                content_triangle_count(slot_content[slot]) : 64;
+        hit(slot, random_below(limit));
+      end
+      if (random_below(100) < 40) begin
+        int slot;
+        slot = random_below(16);
+        if (random_below(100) < 12) begin
+          fill(retarget(failing[random_below(failing.size())], slot), random_below(40));
+        end
+        else begin
+          fill(packet_for_slot(pool[random_below(pool.size())], slot), random_below(40));
+        end
+      end
+      if (random_below(100) < 15) begin
+        drain("random segment", 20000);
+        expect_register(STATUS, 32'(valid_slots()) | ((fill_error_cause != 0) ? 32'h1_0000 : 32'h0),
+                        "STATUS in the random mix");
+      end
+      else begin
+        for (int waited = 0; waited < 4000 && hit_queue.size() > 10; waited++) begin
+          @(posedge clk);
+        end
+      end
+    end
+    drain("random mix", 20000);
+    restore_traffic();
+    check_counters("end of the random mix");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Dequantizer limits
+
+  // Build a one-vertex packet whose anchor carries three vectors that share a step
+  function automatic int vector_packet(int slot, logic [87:0] x, logic [87:0] y, logic [87:0] z);
+    int packet;
+    int first;
+    int content;
+    logic [127:0] header;
+    logic [127:0] row;
+    logic [127:0] stream;
+    if (packet_count >= MAX_PACKETS || scratch_next + 18 > BEAT_SPACE || built_count >= BUILT) begin
+      fail("no room for another vector packet");
+      return -1;
+    end
+    packet = packet_count++;
+    first = scratch_next;
+    scratch_next += 18;
+    content = CONTENTS + built_count;
+    built_count++;
+    header = '0;
+    header[2:0] = 3'b101;
+    header[6:3] = 4'(slot);
+    header[31:24] = x[55:48];
+    header[63:32] = x[87:56];
+    header[95:64] = y[87:56];
+    header[127:96] = z[87:56];
+    row = '0;
+    row[88:84] = 5'd4;
+    row[93:89] = 5'd4;
+    row[98:94] = 5'd4;
+    stream = '0;
+    stream[15:0] = x[47:32];
+    stream[31:16] = y[47:32];
+    stream[47:32] = z[47:32];
+    beat_memory[first] = header;
+    beat_memory[first + 1] = row;
+    for (int beat = 2; beat <= slot_total; beat++) begin
+      beat_memory[first + beat] = '0;
+    end
+    beat_memory[first + 17] = stream;
+    packet_first[packet] = first;
+    packet_beats[packet] = 18;
+    packet_slot[packet] = slot;
+    packet_cause[packet] = 0;
+    packet_content[packet] = content;
+    content_packet[content] = packet;
+    built_expect[content - CONTENTS] = {1'b0, {3{z[31:0], y[31:0], x[31:0]}}};
+    return packet;
+  endfunction
+
+  logic [87:0] vector_memory [4096];
+
+  task automatic dequant_vectors();
+    int bucket [256][$];
+    int count;
+    int packets;
+    int slot;
+    for (int line = 0; line < 4096; line++) begin
+      vector_memory[line] = '1;
+    end
+    $readmemh({case_folder, "/dequant.hex"}, vector_memory);
+    count = 0;
+    while (count < 4096 && vector_memory[count] !== '1) begin
+      if (vector_memory[count][86:79] != 8'hff) begin
+        bucket[int'(vector_memory[count][55:48])].push_back(count);
+      end
+      count++;
+    end
+    if (count == 0) begin
+      fail("no dequantizer vectors");
+      return;
+    end
+    note($sformatf("%0d dequantizer vectors, three to a one-vertex packet, a hit behind each fill_tlast", count));
+    hits_after_fill = 1'b1;
+    packets = 0;
+    slot = 0;
+    for (int step = 0; step < 256; step++) begin
+      while (bucket[step].size() > 0) begin
+        logic [87:0] vectors [3];
+        for (int axis = 0; axis < 3 + unroll_guard; axis++) begin
+          vectors[axis] = vector_memory[(bucket[step].size() > 0) ? bucket[step].pop_front() : 0];
+          if (axis > 0 && vectors[axis][55:48] != vectors[0][55:48]) begin
+            vectors[axis] = vectors[0];
+          end
+        end
+        fill(vector_packet(slot, vectors[0], vectors[1], vectors[2]));
+        packets++;
+        slot = (slot + 1) % 16;
+        while (fill_queue.size() > 4) begin
+          @(posedge clk);
+        end
+      end
+    end
+    drain("dequantizer vectors", 20000);
+    hits_after_fill = 1'b0;
+    note($sformatf("%0d vector packets", packets));
+  endtask
+
+  task automatic test_dequant();
+    note("every triangle of the limits set, twice");
+    load_set(LIMITS, 1'b0);
+    compare_slots(LIMITS, 16'h6550);
+    for (int pass = 0; pass < 2 + unroll_guard; pass++) begin
+      for (int triangle = 0; triangle < triangle_total; triangle++) begin
+        hit(4, triangle, 0, -1, 0);
+        hit(6, triangle, 0, -1, 0);
+        hit(8, triangle, 0, -1, 0);
+        hit(10, triangle, 0, -1, 0);
+        hit(13, triangle, 0, -1, 0);
+        hit(14, triangle, 0, -1, 0);
+      end
+      drain("limits set");
+    end
+
+    note("every triangle of the random set, random corners and steps");
+    load_set(RANDOM);
+    for (int slot = 0; slot < slot_total; slot++) begin
+      for (int triangle = 0; triangle < triangle_total; triangle++) begin
+        hit(slot, triangle, 0, -1, 0);
+      end
+    end
+    drain("random set");
+
+    dequant_vectors();
+    check_counters("end of the dequantizer run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Arbitration of the stream banks
+
+  task automatic test_arbitration();
+    int fresh_slots [4] = '{15, 9, 4, 12};
+
+    load_set(BASE);
+
+    // Walk one group in three lanes right after a fill
+    note("three lanes walking one group, and three groups at once, right after each fill");
+    for (int index = 0; index < $size(fresh_slots) + unroll_guard; index++) begin
+      int slot;
+      int content;
+      int one_group;
+      int three_groups;
+      slot = fresh_slots[index];
+      fill(content_packet[BASE * 16 + slot]);
+      drain("refill before the walks");
+      content = slot_content[slot];
+      one_group = 0;
+      three_groups = 0;
+      for (int triangle = 0; triangle < content_triangle_count(content); triangle++) begin
+        int mask;
+        int v0;
+        int v1;
+        int v2;
+        if (content_expect(content, triangle)[288]) begin
+          continue;
+        end
+        mask = triangle_group_mask(content, triangle);
+        v0 = triangle_vertex(content, triangle, 0);
+        v1 = triangle_vertex(content, triangle, 1);
+        v2 = triangle_vertex(content, triangle, 2);
+        if ($countones(mask) == 1 && v0 != v1 && v1 != v2 && v0 != v2 && one_group < 3) begin
+          hit(slot, triangle, 6 << 1, -1, 0);
+          one_group++;
+        end
+        else if ($countones(mask) == 3 && three_groups < 3) begin
+          hit(slot, triangle, 6 << 1, -1, 0);
+          three_groups++;
+        end
+      end
+      drain("walks right after a fill");
+      note($sformatf("slot %0d: %0d triangles within one group, %0d across three groups", slot, one_group,
+                     three_groups));
+    end
+    note($sformatf("those hits completed within %0d cycles", phase_largest_latency[6]));
+    if (phase_largest_latency[6] > ARBITRATION_LIMIT) begin
+      fail($sformatf("a walk after a fill took %0d cycles, over the bound of %0d", phase_largest_latency[6],
+                     ARBITRATION_LIMIT));
+    end
+
+    // Walk group after group, so that each new walk finds the lane of its request busy
+    note("slot 12: triangles within one group, eight groups in turn, back to back on a fresh memo");
+    fill(content_packet[BASE * 16 + 12]);
+    drain("refill of slot 12");
+    for (int triangle = 0; triangle < 33; triangle++) begin
+      hit(12, triangle, 6 << 1, -1, 0);
+    end
+    drain("group after group");
+    note($sformatf("those hits completed within %0d cycles", phase_largest_latency[6]));
+    if (phase_largest_latency[6] > ARBITRATION_LIMIT) begin
+      fail($sformatf("a walk took %0d cycles, over the bound of %0d", phase_largest_latency[6], ARBITRATION_LIMIT));
+    end
+
+    // Walk cold clusters while packets stream into other slots
+    note("walks in slots 0 to 7 while packets stream into slots 8 to 15");
+    for (int round = 0; round < 2 + unroll_guard; round++) begin
+      for (int slot = 8; slot < slot_total; slot++) begin
+        fill(content_packet[BASE * 16 + slot]);
+      end
+    end
+    hit_gap_percent = 60;
+    hit_gap_longest = 8;
+    for (int number = 0; number < 250; number++) begin
+      int slot;
+      int list [$];
+      slot = random_below(8);
+      good_triangles(slot, 1'b0, list);
+      if (list.size() > 0) begin
+        hit(slot, list[random_below(list.size())] % 64, 7 << 1);
+      end
+    end
+    restore_traffic();
+    drain("walks during fills", 20000);
+    note($sformatf("walks during fills completed within %0d cycles", phase_largest_latency[7]));
+    if (phase_largest_latency[7] > ARBITRATION_LIMIT) begin
+      fail($sformatf("a hit during fills took %0d cycles, over the bound of %0d", phase_largest_latency[7],
+                     ARBITRATION_LIMIT));
+    end
+
+    // Walk at full rate while packets stream without gaps, then read back what they wrote
+    note("walks at full rate in slots 1, 3, 5 and 7 while the random set streams into slots 8 to 15");
+    fill(content_packet[BASE * 16 + 1]);
+    fill(content_packet[BASE * 16 + 3]);
+    fill(content_packet[BASE * 16 + 5]);
+    fill(content_packet[BASE * 16 + 7]);
+    drain("fresh slots 1, 3, 5 and 7");
+    for (int slot = 8; slot < slot_total; slot++) begin
+      fill(content_packet[RANDOM * 16 + slot]);
+    end
+    for (int triangle = 0; triangle < triangle_total; triangle++) begin
+      hit(1, triangle, 7 << 1, -1, 0);
+      hit(3, triangle % 5, 7 << 1, -1, 0);
+      hit(5, triangle % 18, 7 << 1, -1, 0);
+      hit(7, triangle, 7 << 1, -1, 0);
+    end
+    drain("walks at full rate during fills", 20000);
+    note($sformatf("those hits completed within %0d cycles; reading back slots 8 to 15", phase_largest_latency[7]));
+    for (int slot = 8; slot < slot_total; slot++) begin
+      for (int triangle = 0; triangle < triangle_total; triangle++) begin
+        hit(slot, triangle, 0, -1, 0);
+      end
+    end
+    drain("slots 8 to 15 after the stream");
+
+    // Random triangles with bank conflicts
+    note("random triangles of slots 0 to 3 at full rate, bank conflicts included");
+    for (int number = 0; number < 600; number++) begin
+      int slot;
+      slot = random_below(4);
+      hit(slot, random_below(content_triangle_count(slot_content[slot])), 8 << 1, -1, 0);
+    end
+    drain("random triangles with bank conflicts");
+    note($sformatf("%0d triangles at %0d per 1000 cycles, largest latency %0d", phase_count[8], rate_of(8),
+                   phase_largest_latency[8]));
+    check_counters("end of the arbitration run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tags
+
+  task automatic test_tags();
+    int conflict_free [$];
+    int cold_slots [8] = '{4, 6, 8, 9, 11, 12, 14, 15};
+
+    load_set(BASE);
+    good_triangles(0, 1'b1, conflict_free);
+    warm(0);
+
+    note("a miss and a memo hit with the same tag to different slots");
+    for (int index = 0; index < $size(cold_slots) + unroll_guard; index++) begin
+      hit(cold_slots[index], deep_triangle(cold_slots[index]), 0, 16'h0042, 0);
+      hit(0, conflict_free[random_below(conflict_free.size())] % 64, TIMED | (9 << 1), 16'h0042, 0);
+      drain("equal tags");
+    end
+    note($sformatf("%0d triangles overtook an earlier hit", reordered));
+
+    note("the same tag, slot and triangle twice in a row");
+    for (int repeat_number = 0; repeat_number < 2 + unroll_guard; repeat_number++) begin
+      hit(0, 5, 0, 16'h1234, 0);
+      hit(0, 5, 0, 16'h1234, 0);
+      hit(15, 63, 0, 16'h1234, 0);
+      hit(15, 63, 0, 16'h1234, 0);
+      hit(2, 1, 0, 16'h1234, 0);
+      hit(2, 1, 0, 16'h1234, 0);
+      hit(3, 4, 0, 16'h1234, 0);
+      hit(3, 4, 0, 16'h1234, 0);
+    end
+    drain("repeated keys");
+
+    note("tags 0 and 1 only, under back-pressure");
+    tri_ready_percent = 60;
+    hit_gap_percent = 20;
+    hit_gap_longest = 2;
+    for (int number = 0; number < 400; number++) begin
+      hit(random_below(16), random_below(64), 0, random_below(2));
+    end
+    drain("two tags");
+    restore_traffic();
+    note($sformatf("%0d triangles overtook an earlier hit", reordered));
+    if (reordered == 0) begin
+      fail("no triangle completed out of hit order");
+    end
+    check_counters("end of the tag run");
+  endtask
