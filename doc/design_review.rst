@@ -1,0 +1,287 @@
+=========================
+Mattock-CVD design review
+=========================
+
+The plan was reviewed before any design work, against the requirements alone.
+Every finding below is a concrete case that fails under the plan as it then
+stood, worked through step by step. The plan was then fixed, and the
+specification carries every fix. The changed plan was reviewed again, and the
+cases S1 to S5 came from that second pass.
+
+A test named ``+test=NAME`` is a run of the top-level testbench. The
+testbench runs at the chosen ``LANES``, and ``tests/run_lanes.sh`` runs it in
+the project's own simulation at ``LANES`` = 2 and 4.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1
+     - Triangles left in hit order. A memo-hit triangle taken one cycle after
+       a miss waited for the whole walk, about 18 cycles, with ``hit_ready``
+       low all the while, and the next triangle of a strip walked the same
+       group a second time.
+     - serious
+     - Triangles leave in the order they complete and are matched to hits. A
+       miss parks its triangle in the assembly buffer, and a miss joins a
+       running walk of the same slot and group.
+     - ``+test=miss`` (the hits behind a miss overtake it and stay within 8
+       edges, walks counted on strips), ``+test=backpressure``,
+       ``+test=random``
+   * - R2
+     - With two or four lanes, one batch of requests spanned two triangles,
+       so an all-hit triangle waited for another triangle's miss.
+     - serious
+     - Vertex requests retire on their own, and nothing moves in lockstep.
+     - ``+test=miss`` at three lanes, and ``tests/run_lanes.sh``, which runs
+       every test at two and four
+   * - R3
+     - Per-bank alternation on the stream banks livelocked requests that need
+       two banks: three lanes walking right after a fill, or a fill beat and a
+       window, each got one bank of the pair, cycle after cycle.
+     - serious
+     - The four stream banks are granted together in one rotating order, and
+       a requester gets both its banks or neither.
+     - ``+test=arbitration`` (walks of one group in three lanes right after
+       its fill, and walks while packets stream into other slots, each hit
+       answered within 200 cycles)
+   * - R4
+     - With memo bank v mod 4, random all-hit triangles share a bank 40 times
+       in 64, about 593 triangles per 1,000 cycles, and the workload measured
+       only conflict-free triangles.
+     - serious
+     - A request queue per memo bank and lane, and an assembly buffer
+       collected by request. The locked figure counts conflict-free hits, and
+       a second figure counts random hits, planned at 950 or more.
+     - ``+test=workload`` (``triangles_per_kilocycle`` and
+       ``random_triangles_per_kilocycle``), ``+test=arbitration`` (random
+       triangles with bank conflicts)
+   * - R5
+     - A counter read under traffic was sampled by the configuration domain on
+       an edge asynchronous to the core, so 0x0000FFFF turning into
+       0x00010000 could read as 0x0001FFFF.
+     - serious
+     - The core loads the read data into a holding register as it raises its
+       acknowledge, and holds it until the request falls.
+     - ``+test=registers`` (counter reads under traffic), sign-off crossings
+   * - R6
+     - The synchronous reset of registers behind a closed clock gate never
+       reached them, so a slot stayed valid through a core reset and the
+       first hit after it returned the old triangle without an error.
+     - serious
+     - Every clock gate's enable includes its domain's reset.
+     - ``+test=core_reset``, the four-state simulation
+   * - R7
+     - A core reset cleared the acknowledge and read data while the
+       configuration domain sampled them, so ``reg_ack`` rose with data that
+       no register held. A configuration reset cleared the held address and
+       data in the middle of a write, so another register could be written.
+     - serious
+     - Only the handshake flip-flops are reset, and the held fields change
+       only when a request starts. The bridge keeps ``reg_ack`` low while it
+       sees the core reset, and after its own reset it waits for fresh
+       synchronizer samples.
+     - ``+test=core_reset``, ``+test=cfg_reset``
+   * - R8
+     - A hit to a slot during its fill walked the half-written stream with the
+       new group table and wrote valid memo entries, which later hits returned
+       without an error.
+     - serious
+     - A request that carries an error never reads the memo or walks. A memo
+       write needs the slot valid and the fill generation of the walk's start.
+       A header waits for pending memo writes as well as for hits.
+     - ``+test=refill`` (hits before, during and right after a refill, and
+       misses in flight at a header), ``+test=random``
+   * - R9
+     - Packet fields went unchecked. A forward reference read a register left
+       by another slot, group offsets and widths could point outside the
+       stream, and the dequantizer rounded the product on its own, so a
+       finite sum overflowed and a needed small product was flushed.
+     - serious
+     - A reference at or above the vertex's index is a decode error. The
+       parser checks every used group's widths and offsets. The dequantizer
+       rounds the exact sum once and flushes only the corner and the result.
+     - ``+test=malformed``, ``+test=dequant``, the gate-level runs of the
+       sign-off testbench
+   * - R10
+     - The directory in the middle of the north edge sat on the
+       pass-through's crossing, and its blockage of M1 to M4 left 265 M4
+       tracks for 385 wires.
+     - serious
+     - The directory moves to the north-east corner, and the pass-through runs
+       on M6 alone in a band about 30 um tall in the lower middle.
+     - ``scripts/check_floorplan.py``: gcell use in the crossing region after
+       global routing, in a later stage of the flow
+   * - R11
+     - Pin channels of 10 um leave 6 um of rows after the halos, which get no
+       tap cells, so the SRAMs' hold buffers cannot be placed legally.
+     - serious
+     - Macros stand in facing pairs that share an 18 um channel.
+     - sign-off placement and the ``--early`` tap check,
+       ``scripts/check_floorplan.py`` channel widths
+   * - R12
+     - Supply pins on M8 cannot be reached from straps on M5 and M6 alone,
+       because M6 and M8 both run horizontally.
+     - serious
+     - Straps on M7 and M8, with the pitch chosen from a computed drop and the
+       M7 tracks that they take counted in the crossbar budget.
+     - sign-off grid and ir checks (3% per rail), the drop computation in
+       Mattock-CVD specification, section Power grid
+   * - R13
+     - During a fill, an accepted memo hit waited for the fill's directory
+       writes and left after 9 cycles or more.
+     - serious
+     - The intake has the directory port in the cycle after every accepted
+       hit, so an accepted hit never waits. While a walk or a fill write waits,
+       the intake lowers ``hit_ready`` every other cycle to leave the port
+       free.
+     - ``+test=workload`` (conflict-free hits while two slots fill, latency
+       at 8 or less)
+   * - R14
+     - The locked goals assume three lanes, so two lanes could never meet
+       1,000 triangles per 1,000 cycles, and a count that includes the
+       pipeline's start reads 993 with three.
+     - serious
+     - The goals stand for three lanes and are locked again at the two-lane
+       rate if trial synthesis chooses two. Throughput counts from the first
+       ``tri_valid`` to the last.
+     - ``+test=workload`` figures, the trial synthesis record
+   * - R15
+     - The kit's simulation model of the SRAM ORs every write into the old
+       word, so a refill fails in simulation for a reason outside the design.
+     - medium
+     - The project's simulations use a corrected model, named as the macro's
+       model in the sign-off configuration.
+     - ``+test=refill`` (every triangle of each new generation) in the
+       project's simulation and in the sign-off testbench
+   * - R16
+     - The locked ceiling of 100,000 cells lets synthesis reach three times
+       the estimate of 50,000.
+     - note
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The size is held to the estimate by
+       trial synthesis, which sets ``LANES``.
+     - the trial synthesis record, with counts at ``LANES`` = 2, 3 and 4
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - S1
+     - Two hits with the same tag whose triangles leave out of order cannot be
+       matched to their hits.
+     - serious
+     - ``tri_slot`` and ``tri_triangle`` echo the hit, and a triangle is
+       matched by tag, slot and triangle.
+     - ``+test=tags`` (equal tags on a miss and a hit to different slots,
+       repeated keys, with at least one triangle overtaking an earlier hit)
+   * - S2
+     - After its vertex requests had retired, a triangle waiting in the
+       assembly buffer for the dequantizers took the corner and step of a
+       refill of its slot.
+     - serious
+     - A hit counts as in flight for its slot until the dequantizers have
+       taken the slot's corner and step, and a header waits for that count.
+     - ``+test=refill`` (a header sent while the slot's triangles wait
+       behind a low ``tri_ready``)
+   * - S3
+     - A decode error did not pass to the vertices that refer to the faulty
+       one, so stale lane data could leave as a good triangle.
+     - serious
+     - Every entry of the group register file carries an error bit, and a
+       vertex that refers to an entry in error is in error itself.
+     - ``+test=malformed`` (the decode-error clusters and every hit error
+       class)
+   * - S4
+     - A core reset cleared the core's acknowledge while the request was still
+       high, so the core carried a write out again after the reset, the
+       bridge reported the erased write as done, and a read could mix bits of
+       the old and new values.
+     - serious
+     - The bridge discards every core acknowledge from before a core reset,
+       and a request not yet acknowledged at the port is carried out again
+       after it.
+     - ``+test=core_reset`` (a read and a write in flight, and a read late
+       enough that the core may already have answered it)
+   * - S5
+     - The user could not tell when a filled slot becomes usable, so a hit
+       right after ``fill_tlast`` could return an error.
+     - medium
+     - ``hit_ready`` is held low after a ``fill_tlast`` transfer until the
+       packet has taken effect, so every hit after that edge sees the new
+       cluster.
+     - ``+test=refill`` (hits right after the ``fill_tlast`` edge must see
+       the new cluster)
+
+Testbench runs
+==============
+
+The testbench drives the hit, fill, triangle and register ports and takes
+every expected triangle from the reference model's test cases, looked up by the
+cluster that the slot holds when the hit transfers. It matches each triangle to
+an outstanding hit with the same tag, slot and triangle, in any order among
+equal keys. A run fails on an unexpected, wrong or missing triangle, on nonzero
+``tri_data`` with ``tri_error`` high, on a change of the triangle port while it
+waits, and on an unknown control output after reset. Every run also checks that
+``ray_state_out`` is ``ray_state_in`` of exactly two edges earlier, that
+``hit_ready``, ``fill_tready`` and ``tri_valid`` stay low once the core reset
+has been held for five edges, and that ``reg_ack`` stays low in either reset
+and never rises without a request. ``tests/run_bench.sh`` runs all twelve, and
+``tests/run_lanes.sh`` runs them on copies of the RTL with ``LANES`` set to 2
+and 4, where the throughput bar is the two-lane rate of 666 triangles per
+1,000 cycles.
+
+=================== ===========================================================
+run                 contents
+=================== ===========================================================
+``workload``        1,200 conflict-free memo hits (the throughput and latency
+                    figures), 600 more while two other slots fill, and 1,200
+                    memo hits on random triangles
+``miss``            misses followed by conflict-free memo hits, cold clusters
+                    at full rate, walks counted on strips of fresh clusters
+``refill``          hits around refills, a header while its slot's triangles
+                    wait behind a low ``tri_ready``, misses in flight at a
+                    header, every triangle of each new cluster
+``core_reset``      core resets under hit, fill and register traffic, with an
+                    access of each kind in the first cycle after the reset
+``cfg_reset``       configuration resets in a write, a read and a counter
+                    clear, with a request in the first cycle after the reset
+``backpressure``    random and long ``tri_ready`` stalls, gaps between hits
+                    and beats, refills under traffic, exact counts
+``malformed``       every failing packet (causes 1 to 5, early and late
+                    ``fill_tlast``), the kept first cause, dropped beats that
+                    look like a header, every hit error class
+``registers``       every register, unmapped addresses, a fill in progress,
+                    counter reads under sustained hits
+``random``          with ``+seed=7``, 40 segments of random hits, refills,
+                    failing packets and back-pressure
+``dequant``         the limit and random clusters, and the model's
+                    dequantizer vectors in one-vertex packets
+``arbitration``     walks of one group in three lanes and of three groups right
+                    after a fill, walks while other slots fill, bank conflicts
+``tags``            equal tags on different slots, repeated keys, tags under
+                    back-pressure
+=================== ===========================================================
+
+The testbench sees only the ports. It checks the stream arbiter's bound as the
+time from a hit to its triangle, not as a grant time, and it checks walk counts
+as at least one walk per group of a fresh cluster and fewer walks than
+triangles, because no exact count is specified. The layout findings R10, R11
+and R12 and the size finding R16 are covered by the scripts and sign-off checks
+named in their rows, not by the testbench.

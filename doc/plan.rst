@@ -1,0 +1,941 @@
+=========================
+Mattock-CVD specification
+=========================
+
+Design
+======
+
+Mattock-CVD decodes compressed geometry clusters for the ray-tracing unit. A
+leaf hit names a cluster slot, a triangle and a 16-bit ray tag, and the block
+returns the triangle's three vertices as nine FP32 values. It is one flat
+ASAP7 hard macro, ``mattock_cvd``, with nine SRAM macros, and it runs at
+1.0 GHz at SS (0.63 V, 100 C) with 5% OCV.
+
+Sixteen clusters are resident at a time, one per slot. A cluster holds up to 64
+vertices in eight groups of eight and up to 64 triangles. Positions are
+quantized to 16 bits per axis against the cluster's FP32 minimum corner and a
+power-of-two step. The first vertex of a group is stored raw, and every later
+one is a signed delta from the parallelogram prediction a + b - c over earlier
+vertices of its group. Clusters arrive as fill packets on an AXI4-Stream port.
+
+The memories are:
+
+================ ======================= ======================================
+memory           macros                  contents
+================ ======================= ======================================
+stream           four ``fakeram_256x64`` the 4096-bit compressed stream of each
+                                         slot
+directory        one ``fakeram_256x128`` vertex indices of every triangle, and
+                                         each group's bit offset and widths
+memo             four ``fakeram_256x64`` 1,024 decoded vertices, one entry for
+                                         every slot and vertex
+================ ======================= ======================================
+
+A hit is checked against its slot, and the triangle's vertex indices are read
+from the directory. The hit becomes three vertex requests, which the lanes take
+in order. A request whose vertex is valid in the memo is read from its memo
+bank. On a miss a lane's walk engine walks the vertex's group from the anchor,
+pulling 128-bit windows from the stream banks and rebuilding one vertex per
+cycle, and it writes what it builds back to the memo. When all three vertices
+of a triangle are in the assembly buffer, nine dequantizers turn them into
+FP32, and the 288-bit triangle leaves on the south edge. Triangles leave in the
+order they complete, not in hit order.
+
+The number of lanes is the RTL parameter ``LANES``. It is set from trial
+synthesis to 3, and the RTL is correct for 2, 3 and 4. The block was planned at
+about 50,000 placed cells. The first synthesis at three lanes gave 70,848
+cells, and the trial synthesis record gives the counts at each lane count.
+
+==================== ===========================================================
+unit                 work
+==================== ===========================================================
+``cvd_intake``       hit register, slot and index checks, directory read, three
+                     vertex requests per hit
+``cvd_directory``    the directory bank and the arbiter of its port
+``cvd_lane``         memo check of one request a cycle, and a walk engine with
+                     a window funnel shifter, the reference select, a carry-save
+                     stage, an 18-bit adder and an eight-entry group register
+                     file (one per lane)
+``cvd_stream``       the four stream banks, the window crossbar, arbitration of
+                     the four banks as one resource, fill writes
+``cvd_memo``         the four memo banks with one request queue per lane each,
+                     the 1,024 valid bits, read and write crossbars, write
+                     checks
+``cvd_assemble``     the assembly buffer, the dequantizer input registers and
+                     output stages, credits to the intake
+``cvd_dequant``      FP32 dequantizer in two stages (nine of them)
+``cvd_fill``         packet parser and checks, slot registers, directory and
+                     stream writes, refill hazard
+``cvd_regs``         register file in the core domain
+``cvd_reg_bridge``   request and acknowledge bridge in the configuration domain
+``cvd_pass``         the two ray-state pass-through stages
+wrappers             ``cvd_sram_256x64``, ``cvd_sram_256x128``,
+                     ``cvd_clock_gate``, ``cvd_sync``, ``cvd_reset_sync``
+==================== ===========================================================
+
+The ports, the register map and the outcome of every pair of requests that can
+meet are given in Mattock-CVD interface.
+
+Clocks, resets and modes
+========================
+
+============ =========== =====================================================
+clock        period      reaches
+============ =========== =====================================================
+``clk``      1.0 ns      all of the core, the nine macros and the pass-through
+``cfg_clk``  4.0 ns      the register bridge, asynchronous to ``clk``
+============ =========== =====================================================
+
+The block has two modes. In ``func`` both clocks run at their periods. In
+``shift`` both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
+
+Each clock domain has its own active-low reset, ``rst_n`` for the core and
+``cfg_rst_n`` for the configuration domain. Each reset port passes a two-stage
+synchronizer (``cvd_reset_sync``) and becomes an active-high synchronous reset,
+because no ASAP7 scan flip-flop has an asynchronous reset. The logic is
+therefore reset from the third rising edge of its clock after the port falls,
+or the fourth when the port changes close to an edge, and it runs again from
+the third edge after the port rises. A reset must be held low for at least 8
+``cfg_clk`` cycles (32 ns) with both clocks running. In ``scan_mode`` the
+synchronizer is bypassed and the reset port reaches the logic directly.
+
+Only control state is reset. Datapath registers, SRAM contents and the
+pass-through are not. A slot's contents cannot be used after a reset, because
+its valid bit and all its memo valid bits are cleared.
+
+Every clock gate's enable includes the reset of its domain, so gated registers
+are clocked while the reset is held. Without that, a gate that was closed when
+the reset came would keep its registers, a slot's valid bit for example, at
+their old value.
+
+A reset of the core alone does the following:
+
+- Every slot becomes invalid, its fill generation returns to 0, and all 1,024
+  memo valid bits clear.
+- The intake, lanes, queues, assembly buffer and dequantizers empty, so every
+  hit whose triangle has not transferred is dropped and returns no triangle.
+- A fill packet in progress is abandoned, and its slot stays invalid.
+- The registers take their reset values (Mattock-CVD interface, section
+  Registers).
+- ``hit_ready``, ``fill_tready`` and ``tri_valid`` are low until the reset ends.
+- The register bridge sees a synchronized copy of the core reset and keeps
+  ``reg_ack`` low while it is seen.
+
+The fill parser starts again with a header after a core reset. A sender that
+was cut off in the middle of a packet must send the packet again from its
+header, because the beats that it sends on are taken as a new packet, which
+will normally fail the format check.
+
+A reset of the configuration domain alone resets only the handshake flip-flops
+of the register bridge. ``reg_ack`` is low, the request that the bridge was
+carrying is dropped, and hits, fills and triangles go on unchanged. The
+address, data and write flag held by the bridge are not reset, so the core
+never sees them change under a request.
+
+Neither reset touches the pass-through, which has no reset and keeps
+delivering ``ray_state_in`` two cycles later.
+
+What a reset looks like at each port, including the first cycle after it ends,
+is given in Mattock-CVD interface, section Resets.
+
+Data formats
+============
+
+Fill packet
+-----------
+
+A fill packet is a header beat, 16 directory beats and L stream beats, where L
+is 1 to 32. ``fill_tlast`` is high on beat 16 + L and on no other beat.
+
+Header beat:
+
+=========== ===================================================================
+bits        field
+=========== ===================================================================
+[2:0]       format code, 3'b101
+[6:3]       slot, 0 to 15
+[12:7]      vertex count minus 1 (N = 1 to 64)
+[18:13]     triangle count minus 1 (1 to 64)
+[23:19]     stream length minus 1, in beats (L = 1 to 32)
+[31:24]     step exponent e, two's complement (-128 to 127)
+[63:32]     minimum corner x, FP32
+[95:64]     minimum corner y, FP32
+[127:96]    minimum corner z, FP32
+=========== ===================================================================
+
+Directory beat r (r = 0 to 15) is written as it stands to directory row
+{slot, r}:
+
+============================ ==================================================
+bits                         field
+============================ ==================================================
+[18k+17:18k], k = 0 to 3     triangle 4r + k, as {v2, v1, v0} with 6 bits each
+                             (v0 in the low bits)
+[83:72], rows 0 to 7         bit offset O of group r in the stream, 0 to 4095
+[88:84], rows 0 to 7         width of the x deltas of group r
+[93:89], rows 0 to 7         width of the y deltas
+[98:94], rows 0 to 7         width of the z deltas
+other bits                   not used, stored as given
+============================ ==================================================
+
+Stream beat k (k = 0 to L - 1) carries stream word 2k in bits [63:0] and word
+2k + 1 in bits [127:64]. Bit p of the 4096-bit stream is bit p[5:0] of word
+p[11:6].
+
+Stream banks
+------------
+
+Word w of slot s is stored in stream bank w mod 4 at row {s, w[5:2]}. A stream
+beat therefore writes one row in banks 0 and 1 (k even) or in banks 2 and 3 (k
+odd), at row {s, k[4:1]}. Any two consecutive words lie in different banks,
+which lets a lane read a 128-bit window in one cycle.
+
+Directory
+---------
+
+Row {s, r} of the directory holds directory beat r of the packet that last
+filled slot s. The intake reads row {s, t[5:2]} for triangle t and takes
+bits [18 t[1:0] + 17 : 18 t[1:0]]. A walk reads row {s, g} for group g.
+
+Memo
+----
+
+Vertex v of slot s sits in memo bank v mod 4 at row {s, v[5:2]}. The memo is
+direct-mapped over all 1,024 slot and vertex pairs, so it needs no tags. An
+entry is valid when its valid bit is set. The 1,024 valid bits are flip-flops,
+and a header clears the 64 bits of its slot.
+
+=========== ===================================================================
+bits        field
+=========== ===================================================================
+[15:0]      q_x
+[31:16]     q_y
+[47:32]     q_z
+[48]        decode error
+[63:49]     zero
+=========== ===================================================================
+
+Slot registers
+--------------
+
+Each slot holds its minimum corner, step exponent, vertex and triangle counts,
+a valid bit and a 4-bit fill generation in flip-flops, behind one clock gate
+per slot. A header loads them, clears the valid bit and steps the generation.
+The valid bit is set when the packet has passed every check.
+
+Vertex decode
+=============
+
+Vertex v belongs to group g = v[5:3] at index i = v[2:0]. Group g holds
+n = min(8, N - 8g) vertices, and a group with n of zero or less is not used.
+With the group's widths wx, wy and wz, every vertex after the anchor takes
+S = 9 + wx + wy + wz bits, and the group takes 48 + (n - 1) S bits, starting at
+its offset O.
+
+The anchor (i = 0) is stored raw:
+
+=========== ===================================================================
+bits        value
+=========== ===================================================================
+O + 0       x, 16 bits
+O + 16      y, 16 bits
+O + 32      z, 16 bits
+=========== ===================================================================
+
+Vertex i from 1 to 7 starts at P = O + 48 + (i - 1) S:
+
+=============== ===============================================================
+bits            value
+=============== ===============================================================
+P + 0           reference a, 3 bits
+P + 3           reference b, 3 bits
+P + 6           reference c, 3 bits
+P + 9           x delta, wx bits, two's complement
+P + 9 + wx      y delta, wy bits
+P + 9 + wx + wy z delta, wz bits
+=============== ===============================================================
+
+Fields are read from the low bit upward. A vertex record is at most 57 bits,
+so it lies inside the 128-bit window formed by words P[11:6] and P[11:6] + 1.
+When the second word would be word 64, beyond the stream, none of its bits are
+used.
+
+For each axis, vertex i is
+
+  value(i) = (R[a] + R[b] - R[c] + delta) mod 2^18
+
+where R[j] is vertex j of the same group. The exact sum lies between -98,303
+and 163,837, a span below 2^18, so 18 bits tell every result outside 0 to
+65535 apart from a valid one. The three 16-bit results are q_x, q_y and q_z.
+
+Vertex i is a decode error when:
+
+- a, b or c is i or more,
+- any axis result is 65536 or more (bits 17:16 not zero), or
+- R[a], R[b] or R[c] is itself a decode error.
+
+The anchor is never a decode error. Because a reference must point below i and
+errors pass on through references, no good vertex depends on what a lane's
+group register file held from an earlier walk, or on the value of a vertex in
+error.
+
+A lane rebuilds one vertex per cycle. The loop is the reference select from the
+eight-entry group register file, a 4:2 carry-save stage for
+R[a] + R[b] + ~R[c] + delta + 1 and an 18-bit adder, with the vertex's error bit
+formed alongside. Fields for vertex i + 1 are extracted while vertex i is
+built, since bit positions depend only on the group's widths.
+
+Dequantization
+==============
+
+Each of the nine dequantizers computes one axis of one vertex. With the slot's
+corner component m, its step exponent e and the vertex's 16-bit value q:
+
+1. A subnormal m is flushed to zero with its sign kept.
+2. The exact value V = m + q x 2^e is formed. The product is never rounded on
+   its own.
+3. If V is exactly zero, the result is +0.0 (0x00000000), whatever the sign of
+   m.
+4. Otherwise V is rounded once to a 24-bit significand, to nearest with ties to
+   even, with an unbounded exponent.
+5. A rounded magnitude of 2^128 or more gives infinity with V's sign.
+6. A rounded magnitude below 2^-126 gives zero with V's sign.
+7. Any other value is the normal FP32 number.
+
+Every step exponent from -128 to 127 is accepted. The product q x 2^e lies
+below 2^143, so a sum can overflow to infinity, and the smallest nonzero
+product is 2^-128, so a sum can flush to zero. Infinite and NaN corners are
+refused at fill time, so no NaN ever leaves the block. These cases show the
+rules at their limits:
+
+============ ===== ======= ============ =======================================
+m            e     q       result       note
+============ ===== ======= ============ =======================================
+0xFF7FFFFF   113   65535   0x7F7FFE01   the product alone exceeds FP32, the
+                                        exact sum does not
+0x00800000   -128  1       0x00A00000   the product alone would flush, the sum
+                                        is normal
+0x00000000   127   65535   0x7F800000   overflow to infinity
+0x3F800000   -24   1       0x3F800000   a tie, rounded to even
+0x3F800000   -24   3       0x3F800002   a tie, rounded to even
+0x80800000   -127  1       0x80000000   flushed, sign kept
+0xBF800000   0     1       0x00000000   exact zero is positive
+0x80000001   0     0       0x00000000   subnormal corner flushed, exact zero
+============ ===== ======= ============ =======================================
+
+The assembly buffer loads the dequantizer input registers with the corner,
+step and q of the triangle that it hands on. Each dequantizer then has two
+register stages, each behind its own clock gate, and stage 2 is the output
+register that drives ``tri_data``.
+
+Hits and triangles
+==================
+
+For a hit (slot s, triangle t, tag), the triangle's vertex indices come from
+directory row {s, t[5:2]}. The triangle returns with ``tri_error`` high and
+``tri_data`` all zero when:
+
+- slot s is not valid (never filled, filled by a packet that failed, being
+  filled, or after a core reset),
+- t is at or above the slot's triangle count,
+- any of its vertex indices is at or above the slot's vertex count, or
+- any of its vertices is a decode error.
+
+Otherwise ``tri_error`` is low and ``tri_data`` holds v0, v1 and v2
+dequantized. ``tri_tag``, ``tri_slot`` and ``tri_triangle`` always echo the
+hit. The slot and triangle checks are made in cycle 1 and the vertex index check
+in cycle 2. A request that fails one of them never reads the memo or walks,
+and reaches the assembly buffer as an error mark. A decode error is found by
+the walk and stored with the vertex in the memo, so a later memo hit on that
+vertex returns the error without a walk.
+
+Triangles leave in the order they complete. Tags need not be unique, and
+``tri_slot`` and ``tri_triangle`` tell apart two hits with the same tag. Hits
+with the same tag, slot and triangle return identical triangles unless a fill of
+the slot comes between them, and they may leave in either order.
+
+On a memo hit of all three vertices in distinct banks, with ``tri_ready`` high,
+the triangle transfers 7 edges after the hit's transfer edge, against the
+limit of 8. Under the same conditions the block takes one hit and returns one
+triangle per cycle with three or four lanes, and two triangles every three
+cycles with two. An error triangle takes one cycle more (8 edges on an idle
+block), and a stream of error triangles leaves at one every two cycles.
+
+Pipeline
+========
+
+Cycles are counted from the edge at which the hit transfers, edge 0. Cycle n
+ends with edge n, and a triangle transfers at the end of the cycle in which
+``tri_valid`` is high.
+
+The core's queues and buffers have these sizes. Only ``LANES`` is a parameter
+of the top level.
+
+================================= ========== ==================================
+resource                          size       contents
+================================= ========== ==================================
+lanes (walk engines)              ``LANES``  2 to 4, 3 as built
+request buffer                    16         vertex requests, in hit order
+miss queue                        8          requests waiting for a walk
+waiters per walk                  8          requests served by one walk
+memo queues                       5          per memo bank and lane
+assembly buffer                   12         entries, one per hit
+================================= ========== ==================================
+
+Memo hit
+--------
+
+A hit whose three vertices are valid in the memo and lie in distinct banks,
+with ``tri_ready`` high, takes these cycles:
+
+===== ==========================================================================
+cycle work
+===== ==========================================================================
+0     ``hit_valid`` and ``hit_ready`` high, and the hit register is loaded
+1     directory row {slot, triangle[5:2]} read, slot valid and triangle count
+      checked, and the slot's 64 memo valid bits, its vertex count and a free
+      assembly entry registered
+2     directory data in, the three vertex indices selected and checked against
+      the vertex count and their valid bits looked up, and the requests handed
+      to the lanes in order, each memo hit written into the queue of its bank
+3     the oldest queued request of each bank read, and the assembly buffer told
+      which entries complete in the next cycle
+4     read data in, the oldest complete triangle picked, and its values with
+      the slot's corner and step taken from the SRAM outputs straight into the
+      dequantizer input registers
+5     dequantizer stage 1
+6     dequantizer stage 2, whose output registers raise ``tri_valid`` at edge 6
+7     ``tri_valid`` high, and the triangle transfers at edge 7
+===== ==========================================================================
+
+SRAM read data are valid only in the cycle after the read (the macro's model
+gives X when ``ce_in`` is low), so every read is captured at once. A vertex that
+arrives from the memo is also stored in its assembly entry, so a triangle that
+is not picked in cycle 4, because an older one was complete or the output is
+held, leaves from the buffer later.
+
+With two lanes, the lanes take two requests a cycle from the request buffer,
+and the intake takes a hit only when the buffer has room for it, which gives
+two triangles every three cycles.
+
+Memo bank conflicts
+-------------------
+
+Each memo bank reads one request a cycle, so requests that meet on a bank wait
+in its queues and delay only their own triangles. Every bank has one queue per
+lane. A bank serves its requests in the order of the cycles in which they
+arrived, and among the requests of one cycle it serves the fullest lane queue
+first. When any memo queue could overflow in the next cycle, all lanes stop
+taking requests for a cycle, and the request buffer holds what arrives
+meanwhile. On random triangles that all hit the memo this costs about 2% of the
+throughput. In simulation it gave 981 triangles per 1,000 cycles in the worst
+cluster of the project's test cases and 995 to 999 in the others.
+
+Memo miss and group walk
+------------------------
+
+A request whose valid bit is clear goes through a stage register into the miss
+queue. Each cycle the head of the miss queue either joins a walk of the same
+slot and group that runs in any lane and has a free waiter entry, or starts a
+walk in an idle engine. It takes the engine of the lane that checked it if
+that one is idle, and the lowest idle engine otherwise. If neither is possible,
+the head and the requests behind it wait. At most one request leaves the miss
+queue per cycle. A joined request beyond the walk's target raises the target,
+and one whose vertex the walk has already built is served from the walk's
+register file. Requests retire on their own and never wait for other requests
+of their hit or cycle.
+
+A walk reads its group row from the directory, then fetches one 128-bit window
+per vertex from the anchor up to the highest vertex wanted. The window arrives
+in the cycle after the read and is funnel-shifted at once. The raw fields are
+registered, and in the next cycle the deltas are sign-extended at the group's
+widths. A single miss on vertex index i of a group, on an idle block, takes
+these cycles:
+
+======= ========================================================================
+cycle   work
+======= ========================================================================
+2       the valid bit is found clear and the request enters the miss stage
+3       the request is written into the miss queue
+4       the head of the miss queue starts a walk
+5       group row read from the directory
+6       group offset and widths registered
+7       anchor window read from two stream banks
+8       window shifted and raw fields registered
+9       fields sign-extended and registered
+10 + i  vertex i built into the walk's register file
+11 + i  the waiting request moves to the walk's delivery register
+12 + i  the result sent through a memo bank that reads nothing in this cycle
+13 + i  the triangle picked into the dequantizer input registers
+16 + i  the triangle transfers
+======= ========================================================================
+
+A triangle with more than one missing vertex leaves after the last of them, and
+misses queued behind one another start one cycle apart. A triangle whose vertex
+misses waits in the assembly buffer while later hits go on around it.
+
+Every built vertex is offered to the memo, except those whose valid bit was set
+when the walk's first request was checked, so that repeated walks of a group do
+not rewrite its vertices. A decode error is stored with its error bit.
+
+Assembly buffer and credits
+---------------------------
+
+Each accepted hit takes one of the 12 assembly entries in cycle 1 and keeps it
+until its triangle enters the dequantizer input registers. The three vertices
+arrive in any order, from the memo, from a walk, or as an error mark. Each
+cycle the oldest complete triangle, by acceptance order, moves on.
+
+The intake sets ``hit_ready`` for the next cycle only when all of these hold:
+
+- the assembly buffer has more free entries than hits that may still claim
+  one (the hit in cycle 1 and the hit that may transfer at the current edge),
+- the request buffer has room for the three requests of every hit that may
+  still arrive, counting none of those that the lanes may take,
+- the fill unit does not hold the intake (``hit_hold``), and
+- no directory cycle is due to a walk or a fill write (section Shared SRAM
+  ports).
+
+Because the intake takes only a hit that has room everywhere, ``tri_ready``
+never stalls the SRAM stages. The dequantizer input registers, the two
+dequantizer stages and the triangle output registers move together whenever
+``tri_valid`` is low or ``tri_ready`` is high, and all of them hold while a
+triangle waits at the port, which keeps the triangle's outputs stable until the
+transfer. ``tri_ready`` reaches only the enables of these stages and the release
+of the picked entry, each through one gate.
+
+A triangle that carries an error stays one extra cycle in the dequantizer input
+registers, which are then loaded with zeros, so that ``tri_data`` leaves as
++0.0 in all nine fields.
+
+Fill parser
+===========
+
+Beats enter a buffer of two entries. ``fill_tready`` comes from a flip-flop and
+is high whenever the second entry will be free after the current edge, so the
+port takes one beat per cycle as long as the parser keeps up. The parser works
+on the oldest entry. A beat that needs a memory write stays in the buffer until
+its write is granted, and a beat that needs none leaves in the cycle it reaches
+the front.
+
+================== =============================================================
+beat               work
+================== =============================================================
+0 (header)         format code and corner exponents checked, then a wait until
+                   no hit or memo write of the slot is in flight, then the
+                   header takes effect in one edge
+1 to 16            directory row r = beat - 1 written to row {slot, r}, rows 0
+                   to 7 of used groups also checked
+17 to 16 + L       stream beat k = beat - 17 written to row {slot, k[4:1]} of
+                   banks 0 and 1 (k even) or 2 and 3 (k odd)
+``fill_tlast``     the packet ends, and once its write is granted and every
+                   check has finished the slot becomes valid if the packet
+                   passed
+================== =============================================================
+
+When a header takes effect, its slot becomes invalid, the slot's fill
+generation steps, its corner, step and counts are loaded and its 64 memo valid
+bits clear. A header always takes effect on the slot in its slot field, even
+when the packet fails. The group checks run in a pipeline of four stages that
+takes one row per cycle, so they never slow the directory beats.
+
+No memory write is made for a packet whose header fails (causes 1 and 2, or a
+header that carries ``fill_tlast``). After any other failure at most four more
+beats are written. The slot stays invalid, so the partial contents are never
+used.
+
+Shared SRAM ports
+=================
+
+================ =============================== ==============================
+port             users                           rule
+================ =============================== ==============================
+directory        intake reads, walk group reads, the intake has cycle 1 of
+                 fill writes                     every accepted hit, and other
+                                                 cycles go to walks and fill
+stream banks     fill beats (two banks), lane    all four banks as one
+                 windows (two banks)             resource, one rotating order,
+                                                 both banks or neither
+memo bank        queued reads, walk writes, walk reads first, writes and
+                 results                         results only in a cycle
+                                                 without a read
+================ =============================== ==============================
+
+The intake reads the directory in cycle 1 of every accepted hit, and no other
+user can have the port in that cycle. Any other cycle goes to a waiting walk
+group read or fill write. When both wait they alternate, and the lanes take
+turns in a rotating order. While a walk read or fill write waits, the intake
+lowers ``hit_ready`` in every cycle after one in which it was high, so the port
+is free at least every other cycle and hits still flow at half rate. An
+accepted hit never waits for the port, so a fill slows the hit rate but never
+adds to a hit's latency.
+
+On the stream banks a window needs banks w mod 4 and (w + 1) mod 4, and a fill
+beat needs banks 0 and 1 or 2 and 3. Each cycle the requesters are taken in a
+rotating order, which moves on by one requester every cycle, and each gets
+both its banks or neither. A waiting requester comes first in the order once
+every LANES + 1 cycles and is then granted, so no requester waits longer than
+LANES + 1 cycles. Per-bank alternation would livelock, with two requesters
+each holding one bank that the other needs.
+
+A memo bank reads whenever one of its queues holds a request. Each bank has one
+write register. A walk write that finds it free waits there until the bank has
+a cycle without a read, and a write that finds it occupied is dropped. When
+several lanes write to one bank in the same cycle, one of them is taken in a
+rotating order and the others are dropped. A dropped write only leaves the
+vertex invalid, so a later request walks it again. A write lands only while its
+slot is valid and the slot's fill generation equals the one at the start of the
+walk, and it then sets the vertex's valid bit.
+
+Walk results reach the assembly buffer through the read-data path of a memo
+bank that reads nothing in that cycle, one result a cycle, lanes in a rotating
+order. At most one hit is taken per cycle, so the banks read at most three
+requests a cycle on average, and a free bank cycle always comes.
+
+Refill hazards
+==============
+
+A fill must never change a slot under a request that still uses it. The busy
+bit of slot s, which holds off a header for s, is set in the cycle after any of
+these held:
+
+- the hit register holds a hit to slot s,
+- an assembly entry holds a hit to slot s (from cycle 2 until its triangle has
+  entered the dequantizer input registers, which copy the slot's corner and
+  step),
+- a walk of slot s is running, or
+- a walk write of slot s waits in a lane's write register or a memo bank's
+  write register.
+
+Every request in the request buffer, the miss queue, the memo queues and the
+walks' waiter entries belongs to an assembly entry, so the second case covers
+it. A hit therefore counts as in flight until the dequantizers have taken its
+slot's corner and step, including any time that its triangle waits in the
+assembly buffer.
+
+``hit_hold`` tells the intake to keep ``hit_ready`` low in the next cycle. It is
+high in the cycle of every header or ``fill_tlast`` transfer, where it follows
+the port handshake directly, and it stays high while a header or last beat
+waits in the buffer, while a header waits for its slot, and until the final
+state of a packet is visible in the slot's valid bit. The parser trusts the
+busy bit only after ``hit_hold`` has been high for three cycles, one more than
+the registered busy view needs. With every write granted at once and nothing of
+the slot in flight, the earliest cycles are:
+
+=========================================================== =================
+event, for a header at edge n or a last beat at edge m      cycle or edge
+=========================================================== =================
+``hit_hold`` high, in the header's transfer cycle           cycle n
+busy bit first trusted                                      cycle n + 3
+header takes effect                                         edge n + 3
+``hit_hold`` low again                                      cycle n + 4
+first hit that can transfer                                 edge n + 5
+``hit_hold`` high, in the last beat's transfer cycle        cycle m
+slot's final state registered                               edge m + 6
+``hit_hold`` low again                                      cycle m + 7
+first hit that can transfer, seeing the new cluster         edge m + 8
+=========================================================== =================
+
+A hit transferred at or before the header's edge therefore sees the old
+cluster, and the header waits until it has left the slot's busy count. A hit
+transferred after the header has taken effect, up to and including the
+``fill_tlast`` edge, finds the slot invalid and returns an error. Every hit
+after that sees the new cluster. A walk that started before the header cannot
+write into the new cluster, because the fill generation no longer matches, and
+a hit taken while the slot was invalid carries an error and never reads the
+memo or walks.
+
+A header that arrives while the previous packet is still closing waits in the
+buffer with ``hit_hold`` high. Note that a header also waits for triangles of
+its slot that are held in the assembly buffer by a low ``tri_ready``, so a
+stalled triangle port can hold off a refill of the same slot for as long as it
+stays low.
+
+Errors
+======
+
+A fill packet is checked as it arrives. When a check fails, the slot stays
+invalid, the fill error is set with the cause unless an earlier error is still
+held, and the rest of the packet up to ``fill_tlast`` is taken and dropped.
+
+===== =========== ==============================================================
+cause beat        failing condition
+===== =========== ==============================================================
+1     header      format code is not 3'b101
+2     header      a corner component has exponent field 255 (infinity or NaN)
+3     rows 0 to 7 a width of a used group is below 4 or above 16
+4     rows 0 to 7 the offset of group 0 is not 0, the offset of group g is not
+                  the end of group g - 1, or a used group ends beyond 128 L bits
+5     any         ``fill_tlast`` on a beat before beat 16 + L, or missing on
+                  beat 16 + L
+===== =========== ==============================================================
+
+Group g is used when 8g is less than the vertex count. The cause reported is
+that of the first failing beat in packet order. When one beat fails several
+checks, the lowest cause is reported, so a header with a bad format code and
+an infinite corner reports 1, and a directory row with a bad width and an early
+``fill_tlast`` reports 3. An early ``fill_tlast`` ends the packet at that beat,
+and the next beat is taken as a header. After a missing ``fill_tlast`` every
+beat is dropped up to and including the next beat that carries it. Unused
+groups and directory rows 8 to 15 are stored as given and never checked.
+
+The counts cannot be out of range, because they are coded minus one. A
+triangle's vertex indices are not checked at fill time but when a hit reads
+them.
+
+Hit errors and decode errors are described in section Hits and triangles. No
+error stops the block, and every error is counted (Mattock-CVD interface,
+section Registers).
+
+Progress
+========
+
+No resource waits on another within a cycle, so the core cannot deadlock:
+
+- a walk always ends, because the directory port is free at least every other
+  cycle, the stream banks grant within LANES + 1 cycles, memo writes never
+  wait, and walk results wait only for a memo bank without a read,
+- the memo queues drain one request per bank and cycle, and the lanes stop only
+  while a memo queue or the miss queue is nearly full,
+- the head of the miss queue waits only for a running walk to end, and
+- every request has its assembly entry before it is made, so a full assembly
+  buffer or a long low ``tri_ready`` only stops the intake, and everything in
+  flight completes into its entry.
+
+The only unbounded wait is the refill of a slot whose triangle is held at the
+port by a low ``tri_ready``.
+
+Scan and clock gating
+=====================
+
+Every flip-flop is a scan flip-flop, swapped in after the floorplan. There are
+eight core chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``), about
+1,700 flip-flops each at the first synthesis's 13,662, and one configuration
+chain on ``cfg_clk`` (``scan_in[8]`` to ``scan_out[8]``). ``scan_out`` is tied
+to zero in the RTL, and the flow stitches the chains by location after global
+placement. No chain ends on the first stage of a synchronizer.
+
+The ASAP7 scan flip-flops (SDFH) have only an inverting output, and the chain
+runs from QN to the next SI, so every stage inverts. A bit that passes through
+n flip-flops leaves the chain inverted when n is odd. The shift simulation
+predicts each chain's output from its length.
+
+Clock gates wrap ``ICGx1_ASAP7_75t_L`` with ``SE`` tied to ``scan_en``, so every
+gate is open during shift. Every gate's enable includes the reset of its
+domain, so gated registers are clocked while the reset is held.
+
+======================================= =======================================
+gate                                    enable, besides the reset
+======================================= =======================================
+one per lane: walk registers, fields,   a walk running or being assigned
+group register file, delivery
+one per slot: its 64 memo valid bits    a memo write or clear of the slot
+one per slot: corner, step, counts,     the slot's header taking effect or its
+valid bit and generation                packet closing
+one for the parser's header registers   a header reaching the parser
+one per assembly entry: tag, slot and   the entry being allocated
+triangle
+one per assembly entry and vertex       that vertex being written
+dequantizer input values                a triangle picked or zeroed
+dequantizer input hit fields            a triangle picked
+hit fields beside stages 1 and 2        the stage loading
+one per dequantizer stage (18)          the stage loading
+one for the counters                    a counted event or a clear
+======================================= =======================================
+
+The flip-flops behind these gates hold data, apart from the memo valid bits
+and the slot valid bits and generations, which are reset through their gates.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The macros take 8 x 16.72 x 42 + 16.72 x 84 = 7,022 um2. The plan estimated
+the standard cells at about 7,000 um2 for 50,000 cells, which gives a core of
+(7,000 + 7,022) / 0.46 = 30,500 um2 at the starting utilization of 46%, about
+214 x 143 um at 3:2. The first synthesis at three lanes came to 10,071 um2 of
+standard cells (70,848 cells, run record First synthesis of the RTL), and with
+it the core is (10,071 + 7,022) / 0.46 = 37,160 um2, about 236 x 158 um. The
+floorplan computes the core from the netlist that it reads, so these sizes
+follow the synthesis. Heights are rounded up to 2.16 um and widths to 0.432 um,
+so that rows, sites and the M3 to M5 tracks all land on the core edges. The
+figures below are for the 236 x 158 um core.
+
+Macros are flush with the core edge, in R0 or MY, and stand in facing pairs
+that share one pin channel. The channel carries the pair's logic and the
+SRAMs' hold buffers, about five on each input. It is 18 um wide: two 2 um
+halos and 14 um of rows, which take tap cells. A 10 um channel would leave
+rows of 6 um, which get no taps, and no cell could be placed in them legally.
+A pair of 256x64 banks has 2 x 74 data and control inputs, so about 740 hold
+buffers of 0.073 um2 each take about 55 um2 of the 590 um2 of rows beside
+them.
+
+=================== ==========================================================
+macros              place
+=================== ==========================================================
+stream banks 0, 1   facing pair in the north-west corner
+stream banks 2, 3   facing pair in the middle of the north edge
+directory           north-east corner, pins facing west
+memo banks 0, 1     facing pair in the south-west corner
+memo banks 2, 3     facing pair in the south-east corner
+=================== ==========================================================
+
+A facing pair of 256x64 macros is 2 x 16.72 + 18 = 51.4 um wide and 42 um
+tall. The fill and intake logic and the north pins (hits, fill and register
+port) sit between and beside the stream pairs. The directory is near the intake
+but out of the middle. The assembly buffer and dequantizers sit between the
+memo pairs, at the triangle pins on the south edge. The lanes fill the middle
+band, lane 0 west and the last lane east.
+
+Pass-through
+------------
+
+The 258 ray-state wires enter in the lower middle of the west edge and leave
+at the same height on the east edge. Each bit takes every second M6 track, so
+the band is 258 x 2 x 0.064 = 33 um tall, and it is placed directly below the
+directory's halo. The directory starts 158 - 84 = 74 um above the south edge, so
+the band runs from about 39 um to 72 um and its lower 3 um pass over the memo
+pairs, which M6 may do because the macros block only M1 to M4.
+
+The wires run entirely on M6. Three pairs of M6 straps at 10.8 um run inside
+the band and take 2.3 um of it, so the 258 wires use about 54% of its free
+tracks. That leaves room for the router's layer adjustment and the detours to
+the stage registers under the limit of 95% use in any gcell.
+
+The first stage is kept within 16 um of the west edge and the second within
+16 um of the east edge, inside the limit of 20 um, in the rows between the memo
+pairs and the directory (44 um to 72 um up, after the halos). Each stage's 258
+scan flip-flops take about 94 um2 of the 440 um2 there. The crossbars cross the
+band north-south on M3, M5 and M7 and run east-west on M2 and M4. The crossing
+region must show no global-routing overflow and no gcell over 95%.
+
+Routing layers
+--------------
+
+Signals use M1 to M7. The straps are on M5, M6, M7 and M8, the supply pins are
+on M8, and M9 is left to the GPU.
+
+Power grid
+----------
+
+The grid has followpins on M1 and M2 and straps on M5 (vertical), M6
+(horizontal), M7 (vertical) and M8 (horizontal). M5 and M6 serve the cells and
+the macros, whose supply pins are M4 stripes reached from the M5 straps above
+them. M7 and M8 bring the grid up to the M8 supply pins, because M6 and M8
+both run horizontally. The M8 straps are the supply pins along their whole
+length.
+
+========= ====== ========== ======== ==========================================
+layer     dir    width      pitch    use of the layer
+========= ====== ========== ======== ==========================================
+M1, M2    H      0.018 um   0.54 um  followpins on every row
+M5        V      0.12 um    5.4 um   4.4%
+M6        H      0.288 um   10.8 um  5.3%
+M7        V      0.544 um   16.0 um  6.8%, counted in the crossbar budget
+M8        H      1.6 um     16.0 um  supply pins
+========= ====== ========== ======== ==========================================
+
+Pitches are per supply net, and VDD and VSS alternate at half the pitch.
+
+The static drop must stay within 3% per rail, which is 21 mV at 0.7 V at TT,
+measured from the M8 pins. The GPU's grid above the pins adds its own drop, so
+the macro's grid is designed for half of the limit, 10.5 mV, and the other half
+is left to the GPU.
+
+The M7 and M8 pitch is the widest, in steps of 3.2 um, whose computed drop
+stays within 10.5 mV where the current is densest. The currents are:
+
+=============================== ========== ========== =========================
+load                            power      current    density
+=============================== ========== ========== =========================
+eight 256x64 macros             3 mW each  4.3 mA     6.1 uA/um2 over a macro
+one 256x128 macro               5 mW       7.1 mA     5.1 uA/um2 over the macro
+standard cells (estimate)       25 mW      35.7 mA    1.2 uA/um2 over 30,100 um2
+total                           54 mW      77 mA
+=============================== ========== ========== =========================
+
+The cell power is an estimate. The first synthesis has 13,662 flip-flops, which
+take about 1 fJ each clock cycle (internal energy and clock pin capacitance in
+the TT Liberty), about 14 mW when all are clocked. The clock tree adds about
+7 mW, 57,000 logic cells at an activity of 0.1 add about 4 mW, and leakage stays
+below 1 mW. Clock gating lowers the total, so 25 mW is an upper figure.
+
+Each level of straps is fed at its crossings with the level above. A segment
+of length l, fed from both ends and loaded with current i per um, sags by
+i r l^2 / 8 in the middle, where r is the strap's resistance per um. A strap of
+pitch p carries the current of a strip p wide, so i = J p. Sheet resistances
+are the kit's RC values: M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7 0.40 ohm per
+square, and cuts of V4 and V5 11.8 ohm, V6 and V7 8.2 ohm. The densest current
+is over a 256x64 macro, at J = 6.1 uA/um2:
+
+============================== ============ ===================== ==============
+part                           length       resistance            drop
+============================== ============ ===================== ==============
+M5 between M6 straps           10.8 um      3.86 ohm/um           1.85 mV
+V5 at each M5 and M6 crossing                4 cuts                1.05 mV
+M6 between M7 straps           16.0 um      1.32 ohm/um           2.78 mV
+V6 at each M6 and M7 crossing                18 cuts               0.48 mV
+M7 between M8 straps           16.0 um      0.74 ohm/um           2.30 mV
+V7 at each M7 and M8 crossing                120 cuts              0.11 mV
+V4 into the macro's M4 pins                  about 170 cuts        0.30 mV
+total                                                             8.9 mV
+============================== ============ ===================== ==============
+
+At the next step, a pitch of 19.2 um, the same sum is 11.9 mV, over the half
+limit, so 16.0 um is kept. Over standard cells, at 1.2 uA/um2, the whole stack
+including the followpins comes to about 1.9 mV. The estimate is therefore
+8.9 mV per rail, 42% of the 21 mV limit. A computation with the core's average
+current density (about 2 uA/um2) would allow a pitch of 28.8 um, at which the
+drop over a memo bank would be about 27 mV, so the pitch must be chosen at the
+macros. All these figures are estimates. The sign-off drop analysis uses the
+power of the workload run.
+
+Timing budget
+=============
+
+========================================== ====================================
+path                                       budget at SS
+========================================== ====================================
+flip-flop to flip-flop                     1000 ps less 30 ps uncertainty, then
+                                           5% derate, about 920 ps
+chain loop of a lane                       about 450 ps of that
+SRAM read to flip-flop                     218 ps x 1.1 = 240 ps for the read,
+                                           about 680 ps left
+hit input to register                      400 ps outside, about 550 ps inside
+fill input to register                     500 ps outside, about 450 ps inside
+register to triangle output                450 ps outside, about 500 ps inside
+pass-through in, middle, out               420, 920 and 470 ps
+register port                              40% of 4 ns outside, about 2.3 ns
+                                           inside
+hold into an SRAM at FF                    50 ps x 1.1 plus 8 ps, about five
+                                           buffers on each input
+crossings and asynchronous inputs          at most 1.0 ns (``set_max_delay``)
+========================================== ====================================
+
+The kit's SRAM models have one timing view, measured at TT, which all corners
+share. Their read time of 218 ps and setup and hold of 50 ps are therefore
+scaled by 1.1, and every figure that rests on them is an estimate.
+
+Port budgets count from the mean clock arrival at the port registers. Every
+output comes straight from a flip-flop. Every input goes to a flip-flop or to
+shallow logic in front of one, because 450 ps leaves only about 500 ps inside
+the block. ``tri_ready`` reaches the enables of the output stages and the
+release of the picked assembly entry through one gate each and goes no further,
+and ``hit_hold`` from a header or ``fill_tlast`` transfer feeds only the
+``hit_ready`` flip-flop.
+
+The bridge's held address, data and write flag, the core's read holding
+register and the reset ports cross between the clocks without synchronizers of
+their own. Each is bounded by ``set_max_delay`` of 1.0 ns, the core period.
+The held fields change only when a request starts, together with the request
+level, and the level passes two synchronizer stages before the core uses the
+fields, so a bound of one core period makes sure that they have settled. The
+read data are loaded with the acknowledge level and are bounded in the same way
+in the other direction.
+
+LVT is the main threshold flavour. SLVT is used only where a path needs it and
+stays at 32% of cells or less. Placed timing with scan flip-flops, clock gates,
+OCV and uncertainty should reach -50 ps or better before the flow goes on, and
+long paths are mended in the RTL first.
