@@ -1,0 +1,294 @@
+# Floorplan
+
+source [file join [file dirname [info script]] kit.tcl]
+
+# Read the netlist and constraints
+read_verilog $::env(NETLIST)
+link_design mattock_cvd
+read_constraints $::env(SDC_FILE)
+check_constrained
+
+# Sum the cell and memory areas
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the core at 46% utilization, 3:2 wide
+# Heights step by 2.16 um and widths by 0.432 um, so that rows (0.27), sites (0.054) and the
+# M3, M4 and M5 tracks all land on the core edges and the memories' pins sit on M4 tracks.
+set utilization 0.46
+set aspect 1.5
+set step_y 2.16
+set step_x 0.432
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect) / $step_y) * $step_y}]
+set core_width [expr {ceil($core_area / $core_height / $step_x) * $step_x}]
+set margin $step_y
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Find the memories by wrapper and bank
+set stream {}
+set memo {}
+set directory {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "fakeram_256x128"} {
+    lappend directory $inst
+  } elseif {$master eq "fakeram_256x64" && [regexp {stream\D*(\d+)} $name -> bank]} {
+    lappend stream [list $bank $inst]
+  } elseif {$master eq "fakeram_256x64" && [regexp {memo\D*(\d+)} $name -> bank]} {
+    lappend memo [list $bank $inst]
+  } elseif {[[$inst getMaster] isBlock]} {
+    error "floorplan: memory $name ($master) belongs to no known unit"
+  }
+}
+if {[llength $stream] != 4 || [llength $memo] != 4 || [llength $directory] != 1} {
+  error "floorplan: found [llength $stream] stream, [llength $memo] memo and [llength $directory] directory banks, expected 4, 4 and 1"
+}
+set stream [lmap entry [lsort -integer -index 0 $stream] {lindex $entry 1}]
+set memo [lmap entry [lsort -integer -index 0 $memo] {lindex $entry 1}]
+set directory [lindex $directory 0]
+
+# Place the memories
+# Each facing pair is an MY bank with its pins east and an R0 bank with its pins west, so
+# that one channel serves both banks' logic and hold buffers. The channel is the rows of at
+# least 14 um, whole sites, plus a halo on each side, so it comes out a little over 18 um.
+set bank_width 16.72
+set bank_height 42.0
+set directory_height 84.0
+set halo 2.0
+set channel_rows 14.0
+set site 0.054
+set west $margin
+set south $margin
+set east [expr {$margin + $core_width}]
+set north [expr {$margin + $core_height}]
+set middle [expr {$margin + $core_width / 2}]
+set row_span [expr {ceil($channel_rows / $site - 1e-6) * $site}]
+
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+set rows_start [snap_up [expr {$west + $bank_width + $halo}] $west $site]
+set pair_offset [expr {$rows_start + $row_span + $halo}]
+set middle_left [snap_down [expr {$middle - $row_span / 2 - $halo - $bank_width}] $west $site]
+set rows_start [snap_up [expr {$middle_left + $bank_width + $halo}] $west $site]
+set middle_right [expr {$rows_start + $row_span + $halo}]
+set east_bank [expr {$east - $bank_width}]
+set rows_end [snap_down [expr {$east_bank - $halo}] $west $site]
+set east_pair [expr {$rows_end - $row_span - $halo - $bank_width}]
+set top_row [expr {$north - $bank_height}]
+
+# Stream banks on the north edge, in the north-west corner and in the middle
+set stream_places [list \
+  [list $west $top_row MY] \
+  [list $pair_offset $top_row R0] \
+  [list $middle_left $top_row MY] \
+  [list $middle_right $top_row R0]]
+
+# Directory in the north-east corner, pins facing west
+set directory_places [list [list $east_bank [expr {$north - $directory_height}] R0]]
+
+# Memo banks in the south-west and south-east corners
+set memo_places [list \
+  [list $west $south MY] \
+  [list $pair_offset $south R0] \
+  [list $east_pair $south MY] \
+  [list $east_bank $south R0]]
+
+foreach inst [concat $stream [list $directory] $memo] place [concat $stream_places $directory_places $memo_places] {
+  lassign $place x y orientation
+  set x [format %.3f $x]
+  set y [format %.3f $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set_macro_halo -macro_name [$inst getName] -halo [list $halo $halo $halo $halo]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %-40s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+# Check that the memories are legal
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros [concat $stream [list $directory] $memo]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "floorplan: $name is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: $name lies outside the core"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "floorplan: $name is turned [$inst getOrient]"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: $name overlaps [$other getName]"
+    }
+  }
+}
+puts "floorplan: memories inside the core, on grid and apart"
+
+# Cut the rows around the memories and their halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Keep cells out of the memories' halos
+foreach inst $macros {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max([$box xMin] / double($dbu) - $halo, $west)}] [expr {max([$box yMin] / double($dbu) - $halo, $south)}] \
+    [expr {min([$box xMax] / double($dbu) + $halo, $east)}] [expr {min([$box yMax] / double($dbu) + $halo, $north)}]]
+}
+
+# Place the pass-through on M6, bit i of both edges on one track, below the directory
+# Two tracks per bit, skipping the tracks of the M6 straps, leave the wires room to run straight.
+set m6 [[ord::get_db_tech] findLayer M6]
+set band_top [expr {int([[$directory getBBox] yMin] - $halo * $dbu)}]
+set m6_offset [strap_offset $core_height $m6_width $m6_spacing $m6_pitch]
+set straps {}
+for {set y [expr {$south + $m6_offset}]} {$y < $north} {set y [expr {$y + $m6_pitch}]} {
+  lappend straps $y [expr {$y + $m6_width + $m6_spacing}]
+}
+set clearance [expr {($m6_width / 2 + [$m6 getPitch] / double($dbu)) * $dbu}]
+set tracks {}
+foreach y [[$block findTrackGrid $m6] getGridY] {
+  set free [expr {$y < $band_top}]
+  foreach strap $straps {
+    if {abs($y - $strap * $dbu) < $clearance} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend tracks $y
+  }
+}
+set tracks [lsort -integer -decreasing $tracks]
+set width [llength [get_ports ray_state_in*]]
+if {[llength [get_ports ray_state_out*]] != $width} {
+  error "floorplan: ray_state_in and ray_state_out differ in width"
+}
+for {set bit 0} {$bit < $width} {incr bit} {
+  set y [expr {[lindex $tracks [expr {2 * ($width - 1 - $bit)}]] / double($dbu)}]
+  place_pin -pin_name "ray_state_in\[$bit\]" -layer M6 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name "ray_state_out\[$bit\]" -layer M6 -location [list $die_width $y] -force_to_die_boundary
+}
+puts [format "floorplan: pass-through on M6 from y %.3f to %.3f um" \
+  [expr {[lindex $tracks [expr {2 * ($width - 1)}]] / double($dbu)}] [expr {[lindex $tracks 0] / double($dbu)}]]
+
+# Keep the pass-through stages within 20 um of their edges, between the memo banks and the directory
+set memo_top [expr {max([[[lindex $memo 0] getBBox] yMax], [[[lindex $memo 3] getBBox] yMax])}]
+set band_bottom [expr {int($memo_top + $halo * $dbu)}]
+if {$band_top - $band_bottom < 5 * $dbu} {
+  error [format "floorplan: only %.1f um between the memo banks and the directory for the pass-through" \
+    [expr {($band_top - $band_bottom) / double($dbu)}]]
+}
+# Stack the bits in slices of about 3 um, in bit order on both edges, so that the wires
+# between the stages spread over the band instead of crowding where the placer packs them
+set reach [expr {int(16 * $dbu)}]
+set slices [expr {max(1, int(($band_top - $band_bottom) / (3.0 * $dbu)))}]
+set slice_height [expr {($band_top - $band_bottom) / $slices}]
+foreach side {in out} x0 [list [$core xMin] [expr {[$core xMax] - $reach}]] {
+  set groups {}
+  for {set slice 0} {$slice < $slices} {incr slice} {
+    set region [odb::dbRegion_create $block pass_${side}_$slice]
+    $region setRegionType INCLUSIVE
+    set y0 [expr {$band_bottom + $slice * $slice_height}]
+    odb::dbBox_create $region $x0 $y0 [expr {$x0 + $reach}] [expr {$y0 + $slice_height}]
+    lappend groups [odb::dbGroup_create $region pass_${side}_$slice]
+  }
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set group [lindex $groups [expr {$bit * $slices / $width}]]
+
+    # Follow the port through at most two buffers or inverters to its register
+    set net [[$block findBTerm "ray_state_$side\[$bit\]"] getNet]
+    set register NULL
+    for {set depth 0} {$depth < 3 && $register eq "NULL"} {incr depth} {
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {($side eq "in") != [$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        $group addInst $inst
+        if {[[$inst getMaster] isSequential]} {
+          set register $inst
+        } else {
+          foreach pin [$inst getITerms] {
+            if {[$pin getSigType] eq "SIGNAL" && ($side eq "in") == [$pin isOutputSignal]} {
+              set next [$pin getNet]
+            }
+          }
+        }
+      }
+      set net $next
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$register eq "NULL"} {
+      error "floorplan: ray_state_$side\[$bit\] reaches no register"
+    }
+  }
+  puts [format "floorplan: %d pass-through %s registers in %d slices within %.1f um of the edge" \
+    $width $side $slices [expr {($reach + [$core xMin]) / double($dbu)}]]
+}
+
+# Place the other ports by interface
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set west_pair_end [expr {$pair_offset + $bank_width}]
+set directory_west [expr {$east_bank - $halo}]
+set_io_pin_constraint -region top:$west-$west_pair_end \
+  -pin_names [port_names {reg_* scan_* cfg_clk cfg_rst_n}]
+set_io_pin_constraint -region top:$west_pair_end-[expr {$middle - 4}] \
+  -pin_names [port_names {fill_*}]
+set_io_pin_constraint -region top:[expr {$middle - 4}]-[expr {$middle + 4}] \
+  -pin_names [port_names {clk rst_n}]
+set_io_pin_constraint -region top:[expr {$middle + 4}]-$directory_west \
+  -pin_names [port_names {hit_*}]
+set_io_pin_constraint -region bottom:$west_pair_end-$east_pair \
+  -pin_names [port_names {tri_*}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4
+
+# Save the checkpoint
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

@@ -1,0 +1,65 @@
+# Global placement
+
+set checkpoint $::env(RESULTS_DIR)/4_scan_swap.odb
+source [file join [file dirname [info script]] kit.tcl]
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+check_constrained
+
+# Bar the platform's weak cells, plain flip-flops, which would undo the scan swap, and the
+# resizing of scan flops and clock gates, which cost 17 ps of mean slack over three seeds
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG*}
+
+# Place for timing against the slow corner
+# A target density of 0.6 keeps the crossbars short and leaves the rest of the 46% floorplan
+# to the clock tree and the hold buffers. A looser 0.45 lost 25 ps and eased no congestion.
+global_placement -timing_driven -density 0.6
+
+# Legalize
+detailed_placement
+check_placement
+
+# Report timing on estimated wires
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack > $reports/place_hold.rpt
+report_design_area
+puts [format "place: worst setup slack %.1f ps, total negative slack %.1f ps at SS" \
+  [worst_slack -max] [total_negative_slack -max]]
+
+# Check the grid against the placed cells
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_supply_pins
+
+# Estimate the static drop on the placed cells, with the memories at the specification's power
+# M8 and M9 get the extraction rules' resistance, which the platform leaves out.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_power_activity -input -activity 0.2
+foreach inst [[ord::get_db_block] getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { set_pdnsim_inst_power -inst [$inst getName] -power 3e-3 }
+    fakeram_256x128 { set_pdnsim_inst_power -inst [$inst getName] -power 5e-3 }
+  }
+}
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach net {VDD VSS} {
+  sta::redirect_string_begin
+  analyze_power_grid -net $net -source_type FULL -voltage_file $reports/drop_$net.csv
+  set output [sta::redirect_string_end]
+  if {![regexp {Worstcase IR drop: *([-0-9.e+]+)} $output -> drop]} {
+    puts $output
+    error "grid: no drop reported for $net"
+  }
+  puts [format "grid: static drop on %s %.1f mV (%.2f%%), an estimate at an activity of 0.2" \
+    $net [expr {1e3 * $drop}] [expr {100 * $drop / 0.7}]]
+}
+
+# Save the checkpoint
+write_db $results/5_place.odb
+write_def $results/5_place.def
+write_verilog $results/5_place.v
