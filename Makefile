@@ -1,0 +1,57 @@
+# Mattock-CVD build
+
+# The layout flow brings in the synthesis and equivalence rules
+include flow/Makefile
+
+SIGNOFF_CONFIG := signoff/mattock_cvd.toml
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: help ci ci-function ci-flow ci-equiv ci-early ci-floorplan bench lanes cases model-test
+
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make bench       the testbench in Verilator, all twelve runs"
+	@echo "make lanes       the testbench at two and four lanes"
+	@echo "make model-test  the reference model's own tests"
+	@echo "make cases       regenerate tests/cases from the model"
+	@echo "make synth       synthesis; make trial-synth for every lane count"
+	@echo "make place       the layout flow through global placement"
+	@echo "make equiv       equivalence of the placed netlist with the RTL"
+
+# Checks on every landing
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
+	@echo "ci: every check passed"
+
+# Lock, design description, testbench and mutants, as sign-off runs them
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-function
+
+# Synthesis and layout through global placement, which stop on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply pin
+ci-flow: place
+
+# The placed netlist against the RTL
+ci-equiv: ci-flow
+	$(MAKE) equiv
+
+# Constraints and taps of the placed design
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.def -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-early
+
+# Floorplan and scan targets
+ci-floorplan: flow-check
+
+# Own runs of the testbench
+bench:
+	tests/run_bench.sh
+
+lanes:
+	tests/run_lanes.sh
+
+# Reference model
+model-test:
+	python3 -m unittest discover -s model -v
+
+cases:
+	python3 model/gen_cases.py
