@@ -9,8 +9,8 @@ specification carries every fix. The changed plan was reviewed again, and the
 cases S1 to S5 came from that second pass.
 
 A test named ``+test=NAME`` is a run of the top-level testbench. The
-testbench runs at the chosen ``LANES``, and ``tests/run_lanes.sh`` runs it in
-the project's own simulation at ``LANES`` = 2 and 4.
+testbench runs at the chosen ``LANES`` of 2, and ``tests/run_lanes.sh`` runs it
+in the project's own simulation at ``LANES`` = 3 and 4.
 
 First review
 ============
@@ -41,8 +41,8 @@ First review
        so an all-hit triangle waited for another triangle's miss.
      - serious
      - Vertex requests retire on their own, and nothing moves in lockstep.
-     - ``+test=miss`` at three lanes, and ``tests/run_lanes.sh``, which runs
-       every test at two and four
+     - ``+test=miss`` at two lanes, and ``tests/run_lanes.sh``, which runs
+       every test at three and four
    * - R3
      - Per-bank alternation on the stream banks livelocked requests that need
        two banks: three lanes walking right after a fill, or a fill beat and a
@@ -50,7 +50,7 @@ First review
      - serious
      - The four stream banks are granted together in one rotating order, and
        a requester gets both its banks or neither.
-     - ``+test=arbitration`` (walks of one group in three lanes right after
+     - ``+test=arbitration`` (walks of one group in every lane right after
        its fill, and walks while packets stream into other slots, each hit
        answered within 200 cycles)
    * - R4
@@ -60,7 +60,8 @@ First review
      - serious
      - A request queue per memo bank and lane, and an assembly buffer
        collected by request. The locked figure counts conflict-free hits, and
-       a second figure counts random hits, planned at 950 or more.
+       a second figure counts random hits, planned at 950 or more with three
+       lanes. With two lanes the lanes, not the banks, set the random rate.
      - ``+test=workload`` (``triangles_per_kilocycle`` and
        ``random_triangles_per_kilocycle``), ``+test=arbitration`` (random
        triangles with bank conflicts)
@@ -150,9 +151,13 @@ First review
        1,000 triangles per 1,000 cycles, and a count that includes the
        pipeline's start reads 993 with three.
      - serious
-     - The goals stand for three lanes and are locked again at the two-lane
-       rate if trial synthesis chooses two. Throughput counts from the first
-       ``tri_valid`` to the last.
+     - Throughput counts from the first ``tri_valid`` to the last. The bar is
+       to be locked again at the two-lane rate that the requirements accept,
+       one triangle per two cycles or better, because trial synthesis chose
+       two lanes. Open: the locked bar of 1,000 triangles per 1,000 cycles
+       still stands for three lanes, and the workload figure at two lanes
+       (Mattock-CVD specification, section Measured rates) misses it
+       until the bar is locked again.
      - ``+test=workload`` figures, the trial synthesis record
    * - R15
      - The kit's simulation model of the SRAM ORs every write into the old
@@ -243,9 +248,11 @@ waits, and on an unknown control output after reset. Every run also checks that
 ``hit_ready``, ``fill_tready`` and ``tri_valid`` stay low once the core reset
 has been held for five edges, and that ``reg_ack`` stays low in either reset
 and never rises without a request. ``tests/run_bench.sh`` runs all twelve, and
-``tests/run_lanes.sh`` runs them on copies of the RTL with ``LANES`` set to 2
-and 4, where the throughput bar is the two-lane rate of 666 triangles per
-1,000 cycles.
+``tests/run_lanes.sh`` runs them on copies of the RTL with ``LANES`` set to 3
+and 4. The testbench reads the lane count from ``ID`` and holds the throughput
+to 666 triangles per 1,000 cycles at two lanes and to 1,000 at three and four.
+The assembly buffer's assertion on the wait of a complete triangle is checked
+in every run.
 
 =================== ===========================================================
 run                 contents
@@ -273,7 +280,7 @@ run                 contents
                     failing packets and back-pressure
 ``dequant``         the limit and random clusters, and the model's
                     dequantizer vectors in one-vertex packets
-``arbitration``     walks of one group in three lanes and of three groups right
+``arbitration``     walks of one group in every lane and of three groups right
                     after a fill, walks while other slots fill, bank conflicts
 ``tags``            equal tags on different slots, repeated keys, tags under
                     back-pressure

@@ -107,10 +107,26 @@ v2           z      [287:256]
 
 Triangles leave in the order they complete, not in the order of their hits.
 Match a triangle to its hit by (``tri_tag``, ``tri_slot``, ``tri_triangle``).
-Among hits with the same three values, any order is legal. On a memo hit of
-all three vertices in distinct banks with ``tri_ready`` high, the triangle
-transfers 7 edges after the hit's transfer edge, and never more than 8. A hit
-that meets an error returns its triangle 8 edges after it on an idle block.
+Among hits with the same three values, any order is legal.
+
+The rates and latency depend on ``LANES``, which is 2 as built. On memo hits
+of all three vertices in distinct banks with ``tri_ready`` high, you see:
+
+=================================== ============================ ==============
+quantity                            two lanes                    three or four
+                                                                 lanes
+=================================== ============================ ==============
+edges from the hit's transfer to    8                            7
+the triangle's
+hits taken and triangles returned   two in every three cycles    one a cycle
+=================================== ============================ ==============
+
+The latency never exceeds 8 edges under these conditions, whatever the lane
+count. At two lanes the block takes at most two hits in any three consecutive
+cycles. On back-to-back conflict-free hits ``hit_ready`` is therefore high in
+two cycles and low in the third, again and again. A hit that meets an error
+returns its triangle 9 edges after it on an idle block at two lanes (8 at three
+or four), and a stream of error triangles leaves at one every two cycles.
 
 Registers
 =========
@@ -125,7 +141,7 @@ The counters are 32 bits, wrap, and clear on a write of any value.
 ====== ====================== ====== ========== ===================================
 addr   name                   access reset      contents
 ====== ====================== ====== ========== ===================================
-0x00   ``ID``                 RO     0x43560103 {16'h4356, 8'h01, 8-bit
+0x00   ``ID``                 RO     0x43560102 {16'h4356, 8'h01, 8-bit
                                                 ``LANES``}
 0x04   ``STATUS``             RO     0          [15:0] slot valid bits, [16] fill
                                                 error (sticky), [17] fill in
@@ -147,8 +163,7 @@ addr   name                   access reset      contents
 ``STATUS[16]`` is the same bit as ``FILL_ERROR[8]``. ``STATUS[17]`` is high from
 the transfer of a header until the packet has taken effect after its
 ``fill_tlast``. A slot's valid bit falls when its header takes effect and rises
-when a packet that passed has taken effect. ``ID`` reads 0x43560103 with three
-lanes.
+when a packet that passed has taken effect.
 
 ``WALK_COUNT`` counts the memo misses that started a walk. A miss that joins a
 running walk is not counted, and a vertex can be walked more than once when its
@@ -199,17 +214,42 @@ reset must be held low for at least 8 ``cfg_clk`` cycles (32 ns) with both
 clocks running. What each reset does inside the block is given in Mattock-CVD
 specification, section Clocks, resets and modes.
 
+Each reset port passes a synchronizer on its own clock, so the ports change at
+fixed edges after it. Edges are counted on that clock, ``clk`` for ``rst_n``
+and ``cfg_clk`` for ``cfg_rst_n``. Edge 1 is the first rising edge after the
+port changes. When the port changes close to an edge, that edge may miss the
+change, and every edge below comes one later.
+
+=================== ====== =====================================================
+port change         edge   what you see
+=================== ====== =====================================================
+``rst_n`` falls     3      ``hit_ready`` and ``fill_tready`` are low after it. A
+                           hit or fill beat that transfers at edge 3 is the last
+                           one taken, and it is dropped with the rest of the
+                           traffic in flight.
+``rst_n`` falls     4      The core is first reset, and ``tri_valid`` is low
+                           after it. A triangle that was offered before edge 4
+                           can still transfer at edge 4.
+``rst_n`` rises     3      The core is reset for the last time.
+``rst_n`` rises     4      The core runs, and ``hit_ready`` and ``fill_tready``
+                           can be high after it.
+``rst_n`` rises     5      A hit or fill beat can transfer for the first time.
+``cfg_rst_n`` falls 1, 2   ``reg_ack`` can still rise.
+``cfg_rst_n`` falls 3      ``reg_ack`` is low after it.
+``cfg_rst_n`` falls 4      The bridge is first reset, and the request that it
+                           was carrying is dropped.
+``cfg_rst_n`` rises 3      The bridge is reset for the last time.
+``cfg_rst_n`` rises 4      The bridge runs and starts to sample the core's
+                           acknowledge afresh.
+``cfg_rst_n`` rises 6      A new request can start, at the earliest, if those
+                           samples show the core's acknowledge low.
+=================== ====== =====================================================
+
+In ``scan_mode`` the reset ports reach the logic directly, and these edges do
+not apply.
+
 Core reset
 ----------
-
-``rst_n`` passes a two-stage synchronizer, so the core is reset from the third
-rising edge of ``clk`` after ``rst_n`` falls (the fourth when it falls close to
-an edge). A transfer at or before that edge belongs to the traffic before the
-reset. ``hit_ready``, ``fill_tready`` and ``tri_valid`` fall at that edge and
-stay low until the reset has ended, so no transfer happens while the core is in
-reset. The core runs again from the third edge after ``rst_n`` rises.
-``hit_ready`` and ``fill_tready`` can be high after that edge, so the first
-transfer can be at the fourth edge after ``rst_n`` rises.
 
 After a core reset you see the following:
 
@@ -222,23 +262,19 @@ After a core reset you see the following:
 - Every register is at its reset value.
 - ``ray_state_out`` goes on without a break.
 
-The register bridge sees the core reset through a further synchronizer, within
-three ``clk`` cycles and three ``cfg_clk`` cycles after ``rst_n`` falls (about
-15 ns). From then until it sees the reset end, ``reg_ack`` is low and no
-request starts.
+The register bridge sees the core reset through a further synchronizer on
+``cfg_clk``. ``reg_ack`` is low within three ``clk`` cycles and three
+``cfg_clk`` cycles after ``rst_n`` falls (about 15 ns), and from then until the
+bridge sees the reset end no request starts.
 
 Configuration reset
 -------------------
 
-``cfg_rst_n`` passes its own two-stage synchronizer on ``cfg_clk``, and
-``reg_ack`` is low within three ``cfg_clk`` cycles after ``cfg_rst_n`` falls.
-In the first two of them ``reg_ack`` can still rise, before the reset reaches
-the bridge. The request that the bridge was carrying is dropped. After the
-reset the bridge starts a new request only once its acknowledge synchronizer
-holds two samples taken after the reset and they show the core's acknowledge
-low, about five ``cfg_clk`` edges after ``cfg_rst_n`` rises. A configuration
-reset leaves the core's registers as they are, and hits, fills, triangles and
-the pass-through are not affected.
+A configuration reset leaves the core's registers as they are, and hits,
+fills, triangles and the pass-through are not affected. The bridge starts a new
+request only once its acknowledge synchronizer holds samples taken after the
+reset, which keeps an acknowledge from before the reset from ending the new
+request.
 
 Register requests and resets
 ----------------------------
@@ -258,9 +294,9 @@ request still held                           is seen, and the request counts as
 core reset, request pending, and the core's  ``reg_ack`` rises with the result
 acknowledge reaches the bridge before the    from before the reset, then falls
 reset does                                   while the reset is seen, which can
-                                             happen only in the first three
-                                             ``clk`` and three ``cfg_clk``
-                                             cycles after ``rst_n`` falls
+                                             happen only before the bridge
+                                             sees the reset (section Core
+                                             reset)
 core reset, request pending otherwise        any acknowledge from before the
                                              reset is discarded, and the request
                                              is carried out after the reset (a
@@ -276,10 +312,10 @@ configuration reset, request pending         ``reg_ack`` is low and the request
                                              not have taken effect, only at its
                                              own address with its own data, with
                                              no other register changed
-request raised during a configuration reset  the request starts about five
-or in the first cycle after it               ``cfg_clk`` edges after
-                                             ``cfg_rst_n`` rises and is then
-                                             carried out normally
+request raised during a configuration reset  the request starts no earlier
+or in the first cycle after it               than the edge given in section
+                                             Resets and is then carried out
+                                             normally
 both resets together                         as for the core reset, with the
                                              pending request dropped (a write
                                              may or may not have taken effect,
@@ -363,8 +399,11 @@ it being high:
 - after a ``fill_tlast`` transfer at edge m, until the packet has taken effect,
   so the next hit transfers at edge m + 8 at the earliest,
 - in every other cycle while a walk or a fill write waits for the directory
-  port, and
-- while the assembly buffer or the request buffer could not take another hit.
+  port,
+- while the assembly buffer or the request buffer could not take another hit,
+  and
+- where a new hit's requests would wait in the request buffer behind those of
+  earlier hits, which at two lanes gives the pattern of section Triangle data.
 
 The earliest edges hold when every write is granted at once and no hit of the
 slot is in flight. The details are in Mattock-CVD specification, section

@@ -41,10 +41,23 @@ of a triangle are in the assembly buffer, nine dequantizers turn them into
 FP32, and the 288-bit triangle leaves on the south edge. Triangles leave in the
 order they complete, not in hit order.
 
-The number of lanes is the RTL parameter ``LANES``. It is set from trial
-synthesis to 3, and the RTL is correct for 2, 3 and 4. The block was planned at
-about 50,000 placed cells. The first synthesis at three lanes gave 70,848
-cells, and the trial synthesis record gives the counts at each lane count.
+The number of lanes is the RTL parameter ``LANES``. The RTL is correct for 2, 3
+and 4, and trial synthesis set it to 2, because two lanes come nearest to the
+planned 50,000 placed cells. The counts below come from the trial synthesis
+record (RTL of commit 0c0dbf5, LVT cells at SS). Placed cells are those after
+global placement, including the nine macros and without the tap cells.
+
+======= ================ ============
+LANES   synthesis cells  placed cells
+======= ================ ============
+2       56,185           59,035
+3       62,548           66,012
+4       71,354           74,853
+======= ================ ============
+
+Two lanes take fewer hits per cycle than three, at a rate that the
+requirements accept for two lanes. The rates and latencies that you see at the
+ports are given in Mattock-CVD interface, section Triangle data.
 
 ==================== ===========================================================
 unit                 work
@@ -90,14 +103,19 @@ The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
 
 Each clock domain has its own active-low reset, ``rst_n`` for the core and
-``cfg_rst_n`` for the configuration domain. Each reset port passes a two-stage
-synchronizer (``cvd_reset_sync``) and becomes an active-high synchronous reset,
-because no ASAP7 scan flip-flop has an asynchronous reset. The logic is
-therefore reset from the third rising edge of its clock after the port falls,
-or the fourth when the port changes close to an edge, and it runs again from
-the third edge after the port rises. A reset must be held low for at least 8
-``cfg_clk`` cycles (32 ns) with both clocks running. In ``scan_mode`` the
-synchronizer is bypassed and the reset port reaches the logic directly.
+``cfg_rst_n`` for the configuration domain. Each reset port passes a
+synchronizer of three flip-flops (``cvd_reset_sync``) and becomes an
+active-high synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous reset. The synchronizer has two outputs. The early one, taken
+after the second flip-flop, resets the flip-flops that drive ``hit_ready``,
+``fill_tready`` and ``reg_ack``. The late one, taken after the third, resets
+the rest of the logic, and it also holds the ready flip-flops in reset until it
+ends. A ready output therefore falls a cycle before the logic behind it is
+reset and rises no earlier than the first edge at which that logic runs again,
+so that no port takes a transfer at an edge where the logic behind it is
+reset. In ``scan_mode`` both outputs come straight from the reset port. The
+edges at which each port changes, and the shortest reset, are given in
+Mattock-CVD interface, section Resets.
 
 Only control state is reset. Datapath registers, SRAM contents and the
 pass-through are not. A slot's contents cannot be used after a reset, because
@@ -118,8 +136,9 @@ A reset of the core alone does the following:
 - The registers take their reset values (Mattock-CVD interface, section
   Registers).
 - ``hit_ready``, ``fill_tready`` and ``tri_valid`` are low until the reset ends.
-- The register bridge sees a synchronized copy of the core reset and keeps
-  ``reg_ack`` low while it is seen.
+- The register bridge sees a synchronized copy of the early core reset, which
+  changes a cycle before the core's acknowledge can, and keeps ``reg_ack`` low
+  while it is seen.
 
 The fill parser starts again with a header after a core reset. A sender that
 was cut off in the middle of a packet must send the packet again from its
@@ -354,12 +373,9 @@ Triangles leave in the order they complete. Tags need not be unique, and
 with the same tag, slot and triangle return identical triangles unless a fill of
 the slot comes between them, and they may leave in either order.
 
-On a memo hit of all three vertices in distinct banks, with ``tri_ready`` high,
-the triangle transfers 7 edges after the hit's transfer edge, against the
-limit of 8. Under the same conditions the block takes one hit and returns one
-triangle per cycle with three or four lanes, and two triangles every three
-cycles with two. An error triangle takes one cycle more (8 edges on an idle
-block), and a stream of error triangles leaves at one every two cycles.
+The latency and rate that you see at the ports are given in Mattock-CVD
+interface, section Triangle data, and the cycles behind them in section
+Pipeline below.
 
 Pipeline
 ========
@@ -374,7 +390,7 @@ of the top level.
 ================================= ========== ==================================
 resource                          size       contents
 ================================= ========== ==================================
-lanes (walk engines)              ``LANES``  2 to 4, 3 as built
+lanes (walk engines)              ``LANES``  2 to 4, 2 as built
 request buffer                    16         vertex requests, in hit order
 miss queue                        8          requests waiting for a walk
 waiters per walk                  8          requests served by one walk
@@ -385,8 +401,12 @@ assembly buffer                   12         entries, one per hit
 Memo hit
 --------
 
-A hit whose three vertices are valid in the memo and lie in distinct banks,
-with ``tri_ready`` high, takes these cycles:
+Each cycle the lanes take up to ``LANES`` requests from the request buffer,
+oldest first, and lane j takes the j-th oldest. A hit's three requests reach
+the buffer in cycle 2. With two lanes the first two are taken in cycle 2 and
+the third in cycle 3, and with three or four lanes all three are taken in
+cycle 2. A hit whose three vertices are valid in the memo and lie in distinct
+banks, with ``tri_ready`` high, takes these cycles at two lanes:
 
 ===== ==========================================================================
 cycle work
@@ -396,27 +416,27 @@ cycle work
       checked, and the slot's 64 memo valid bits, its vertex count and a free
       assembly entry registered
 2     directory data in, the three vertex indices selected and checked against
-      the vertex count and their valid bits looked up, and the requests handed
-      to the lanes in order, each memo hit written into the queue of its bank
-3     the oldest queued request of each bank read, and the assembly buffer told
-      which entries complete in the next cycle
-4     read data in, the oldest complete triangle picked, and its values with
-      the slot's corner and step taken from the SRAM outputs straight into the
-      dequantizer input registers
-5     dequantizer stage 1
-6     dequantizer stage 2, whose output registers raise ``tri_valid`` at edge 6
-7     ``tri_valid`` high, and the triangle transfers at edge 7
+      the vertex count and their valid bits looked up, and requests 0 and 1
+      taken by the lanes, each memo hit written into the queue of its bank
+3     requests 0 and 1 read from their banks, and request 2 taken and queued
+4     request 2 read, and the assembly buffer told that the entry completes
+      in the next cycle
+5     read data in, the triangle picked, and its values with the slot's corner
+      and step taken from the SRAM outputs straight into the dequantizer input
+      registers
+6     dequantizer stage 1
+7     dequantizer stage 2, whose output registers raise ``tri_valid`` at edge 7
+8     ``tri_valid`` high, and the triangle transfers at edge 8
 ===== ==========================================================================
+
+With three or four lanes request 2 is read in cycle 3 with the others, and
+every later step comes one cycle earlier, so the triangle transfers at edge 7.
 
 SRAM read data are valid only in the cycle after the read (the macro's model
 gives X when ``ce_in`` is low), so every read is captured at once. A vertex that
 arrives from the memo is also stored in its assembly entry, so a triangle that
-is not picked in cycle 4, because an older one was complete or the output is
-held, leaves from the buffer later.
-
-With two lanes, the lanes take two requests a cycle from the request buffer,
-and the intake takes a hit only when the buffer has room for it, which gives
-two triangles every three cycles.
+is not picked in the cycle its last vertex arrives, because another was picked
+or the output is held, leaves from the buffer later.
 
 Memo bank conflicts
 -------------------
@@ -427,9 +447,33 @@ lane. A bank serves its requests in the order of the cycles in which they
 arrived, and among the requests of one cycle it serves the fullest lane queue
 first. When any memo queue could overflow in the next cycle, all lanes stop
 taking requests for a cycle, and the request buffer holds what arrives
-meanwhile. On random triangles that all hit the memo this costs about 2% of the
-throughput. In simulation it gave 981 triangles per 1,000 cycles in the worst
-cluster of the project's test cases and 995 to 999 in the others.
+meanwhile.
+
+The lanes also stop in any cycle in which the miss queue could overflow. They
+take requests only while the requests in the miss queue, the misses in its
+stage register and ``LANES`` more fit in its 8 entries (queued + staged +
+``LANES`` <= 8). The bound is formed from registers of the current cycle,
+because a bound registered a cycle ahead would have to allow for two full sets
+of misses, which at four lanes is the whole queue.
+
+Measured rates
+--------------
+
+The testbench's workload run measures these figures (Mattock-CVD design review,
+section Testbench runs). At two lanes they are from the run on the RTL of commit
+71b5a4b, and at three and four lanes from the same run on copies of that RTL
+with ``LANES`` changed.
+
+======= ============================ ==================== ============================
+LANES   conflict-free memo hits,     largest latency,     random memo hits,
+        triangles per 1,000 cycles   edges                triangles per 1,000 cycles
+======= ============================ ==================== ============================
+2       667                          8                    667
+3       1,000                        7                    984
+4       1,000                        7                    987
+======= ============================ ==================== ============================
+
+At two lanes the lanes, not the memo banks, set the rate of random memo hits.
 
 Memo miss and group walk
 ------------------------
@@ -450,7 +494,9 @@ per vertex from the anchor up to the highest vertex wanted. The window arrives
 in the cycle after the read and is funnel-shifted at once. The raw fields are
 registered, and in the next cycle the deltas are sign-extended at the group's
 widths. A single miss on vertex index i of a group, on an idle block, takes
-these cycles:
+these cycles when a lane takes the request in cycle 2. At two lanes a miss on
+the third vertex of a triangle is taken in cycle 3, and every step below comes
+one cycle later.
 
 ======= ========================================================================
 cycle   work
@@ -484,7 +530,28 @@ Assembly buffer and credits
 Each accepted hit takes one of the 12 assembly entries in cycle 1 and keeps it
 until its triangle enters the dequantizer input registers. The three vertices
 arrive in any order, from the memo, from a walk, or as an error mark. Each
-cycle the oldest complete triangle, by acceptance order, moves on.
+cycle one complete triangle moves on, picked in this order:
+
+1. An aged triangle, one that has been complete for three cycles
+   (``AGE_CYCLES``) in which the output advanced without being picked.
+2. A memo-only triangle, all of whose vertices came from memo reads without a
+   decode error.
+3. A slow triangle, one with a vertex from a walk, an error mark, a vertex
+   whose error bit is set, or a hit that failed its slot or triangle check.
+
+Within a class the oldest, by acceptance order, goes first. Memo-only
+triangles go ahead because at two lanes they reach the limit of 8 edges with no
+cycle to spare, for a walked triangle or for an error triangle's zeroing cycle.
+Ageing keeps a slow triangle from starving. The memo tells the assembly buffer
+a cycle ahead which of its returns are walk results (``next_walk``), so that
+the class is known by the cycle in which the triangle completes.
+
+A complete triangle is picked within 26 cycles in which the output advances
+(cycles in which a triangle waits at the port are not counted). It ages after
+at most 3 such cycles. After that only older aged triangles, at most 11, and
+the zeroing cycles of error triangles can go first, for at most
+2 x 12 - 1 = 23 cycles. An assertion in the assembly buffer checks this bound
+in every simulation.
 
 The intake sets ``hit_ready`` for the next cycle only when all of these hold:
 
@@ -492,17 +559,27 @@ The intake sets ``hit_ready`` for the next cycle only when all of these hold:
   one (the hit in cycle 1 and the hit that may transfer at the current edge),
 - the request buffer has room for the three requests of every hit that may
   still arrive, counting none of those that the lanes may take,
+- the new hit's requests would be taken by the lanes, with no stall, as early
+  as they would be from an empty request buffer (the pacing rule below),
 - the fill unit does not hold the intake (``hit_hold``), and
 - no directory cycle is due to a walk or a fill write (section Shared SRAM
   ports).
+
+The pacing rule keeps a hit's requests from queueing behind those of earlier
+hits, which at two lanes would push a memo hit past the limit of 8 edges. The
+intake decides it from registers alone. It counts the hit that may transfer at
+the current edge, the hits in cycles 1 and 2 and the requests left in the
+request buffer, and compares them with what the lanes take in each of the next
+three cycles. At two lanes this gives the pattern of ``hit_ready`` described
+in Mattock-CVD interface, section Triangle data. At three and four lanes the
+rule binds only while requests are left in the buffer after a stall.
 
 Because the intake takes only a hit that has room everywhere, ``tri_ready``
 never stalls the SRAM stages. The dequantizer input registers, the two
 dequantizer stages and the triangle output registers move together whenever
 ``tri_valid`` is low or ``tri_ready`` is high, and all of them hold while a
 triangle waits at the port, which keeps the triangle's outputs stable until the
-transfer. ``tri_ready`` reaches only the enables of these stages and the release
-of the picked entry, each through one gate.
+transfer.
 
 A triangle that carries an error stays one extra cycle in the dequantizer input
 registers, which are then loaded with zeros, so that ``tri_data`` leaves as
@@ -697,10 +774,12 @@ No resource waits on another within a cycle, so the core cannot deadlock:
   wait, and walk results wait only for a memo bank without a read,
 - the memo queues drain one request per bank and cycle, and the lanes stop only
   while a memo queue or the miss queue is nearly full,
-- the head of the miss queue waits only for a running walk to end, and
+- the head of the miss queue waits only for a running walk to end,
 - every request has its assembly entry before it is made, so a full assembly
   buffer or a long low ``tri_ready`` only stops the intake, and everything in
-  flight completes into its entry.
+  flight completes into its entry, and
+- a complete triangle is picked within the bound given in section Assembly
+  buffer and credits.
 
 The only unbounded wait is the refill of a slot whose triangle is held at the
 port by a low ``tri_ready``.
@@ -708,12 +787,14 @@ port by a low ``tri_ready``.
 Scan and clock gating
 =====================
 
-Every flip-flop is a scan flip-flop, swapped in after the floorplan. There are
-eight core chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``), about
-1,700 flip-flops each at the first synthesis's 13,662, and one configuration
-chain on ``cfg_clk`` (``scan_in[8]`` to ``scan_out[8]``). ``scan_out`` is tied
-to zero in the RTL, and the flow stitches the chains by location after global
-placement. No chain ends on the first stage of a synchronizer.
+Every flip-flop is a scan flip-flop, swapped in after the floorplan. The global
+placement run of commit 71b5a4b holds 11,816 of them. There are eight core
+chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) of about 1,450
+flip-flops each, and one configuration chain on ``cfg_clk`` (``scan_in[8]`` to
+``scan_out[8]``). ``scan_out`` is tied to zero in the RTL, and the flow stitches
+the chains by location after global placement. No chain ends on the first
+stage of a synchronizer. The stitch stage has not yet run, so the chain lengths
+are estimates.
 
 The ASAP7 scan flip-flops (SDFH) have only an inverting output, and the chain
 runs from QN to the next SI, so every stage inverts. A bit that passes through
@@ -721,8 +802,7 @@ n flip-flops leaves the chain inverted when n is odd. The shift simulation
 predicts each chain's output from its length.
 
 Clock gates wrap ``ICGx1_ASAP7_75t_L`` with ``SE`` tied to ``scan_en``, so every
-gate is open during shift. Every gate's enable includes the reset of its
-domain, so gated registers are clocked while the reset is held.
+gate is open during shift.
 
 ======================================= =======================================
 gate                                    enable, besides the reset
@@ -752,25 +832,24 @@ Floorplan
 Sizes
 -----
 
-The macros take 8 x 16.72 x 42 + 16.72 x 84 = 7,022 um2. The plan estimated
-the standard cells at about 7,000 um2 for 50,000 cells, which gives a core of
-(7,000 + 7,022) / 0.46 = 30,500 um2 at the starting utilization of 46%, about
-214 x 143 um at 3:2. The first synthesis at three lanes came to 10,071 um2 of
-standard cells (70,848 cells, run record First synthesis of the RTL), and with
-it the core is (10,071 + 7,022) / 0.46 = 37,160 um2, about 236 x 158 um. The
-floorplan computes the core from the netlist that it reads, so these sizes
-follow the synthesis. Heights are rounded up to 2.16 um and widths to 0.432 um,
-so that rows, sites and the M3 to M5 tracks all land on the core edges. The
-figures below are for the 236 x 158 um core.
+The floorplan sizes the core from the netlist that it reads, at the starting
+utilization of 46% and 3:2. Heights are rounded up to 2.16 um and widths to
+0.432 um, so that rows, sites and the M3 to M5 tracks all land on the core
+edges. In the global placement run of commit 71b5a4b the standard cells take
+8,027.5 um2 and the macros 8 x 16.72 x 42 + 16.72 x 84 = 7,022.4 um2, so the
+core needs (8,027.5 + 7,022.4) / 0.46 = 32,717 um2. It comes out at
+219.888 x 149.040 um, at 45.9% utilization. The figures below are for this
+core.
 
 Macros are flush with the core edge, in R0 or MY, and stand in facing pairs
 that share one pin channel. The channel carries the pair's logic and the
-SRAMs' hold buffers, about five on each input. It is 18 um wide: two 2 um
-halos and 14 um of rows, which take tap cells. A 10 um channel would leave
-rows of 6 um, which get no taps, and no cell could be placed in them legally.
-A pair of 256x64 banks has 2 x 74 data and control inputs, so about 740 hold
-buffers of 0.073 um2 each take about 55 um2 of the 590 um2 of rows beside
-them.
+SRAMs' hold buffers, about five on each input. It is 14 um of rows, which take
+tap cells, and a 2 um halo on each side, so the pairs stand 18.058 um apart
+once the rows are rounded to whole sites. A 10 um channel would leave rows of
+6 um, which get no taps, and no cell could be placed in them legally. The same
+run inserts 4,224 tap and end cells, and every row has taps. A pair of 256x64
+banks has 2 x 74 data and control inputs, so about 740 hold buffers of
+0.073 um2 each take about 55 um2 of the 590 um2 of rows beside them.
 
 =================== ==========================================================
 macros              place
@@ -782,7 +861,7 @@ memo banks 0, 1     facing pair in the south-west corner
 memo banks 2, 3     facing pair in the south-east corner
 =================== ==========================================================
 
-A facing pair of 256x64 macros is 2 x 16.72 + 18 = 51.4 um wide and 42 um
+A facing pair of 256x64 macros is 2 x 16.72 + 18.058 = 51.5 um wide and 42 um
 tall. The fill and intake logic and the north pins (hits, fill and register
 port) sit between and beside the stream pairs. The directory is near the intake
 but out of the middle. The assembly buffer and dequantizers sit between the
@@ -793,23 +872,27 @@ Pass-through
 ------------
 
 The 258 ray-state wires enter in the lower middle of the west edge and leave
-at the same height on the east edge. Each bit takes every second M6 track, so
-the band is 258 x 2 x 0.064 = 33 um tall, and it is placed directly below the
-directory's halo. The directory starts 158 - 84 = 74 um above the south edge, so
-the band runs from about 39 um to 72 um and its lower 3 um pass over the memo
-pairs, which M6 may do because the macros block only M1 to M4.
+at the same height on the east edge. Each bit takes every second M6 track,
+skipping the tracks under the M6 straps, and the band is placed directly below
+the directory's halo. In the global placement run of commit 71b5a4b the band
+runs from y 29.904 to 65.168 um (35.3 um), the directory starts at 67.2 um,
+and the memo pairs end at 44.16 um. The lower 14 um of the band therefore
+pass over the memo pairs, which M6 may do because the macros block only M1 to
+M4.
 
 The wires run entirely on M6. Three pairs of M6 straps at 10.8 um run inside
-the band and take 2.3 um of it, so the 258 wires use about 54% of its free
-tracks. That leaves room for the router's layer adjustment and the detours to
-the stage registers under the limit of 95% use in any gcell.
+the band, and the wires use half of the tracks that the straps leave free. That
+leaves room for the router's layer adjustment and the detours to the stage
+registers under the limit of 95% use in any gcell.
 
-The first stage is kept within 16 um of the west edge and the second within
-16 um of the east edge, inside the limit of 20 um, in the rows between the memo
-pairs and the directory (44 um to 72 um up, after the halos). Each stage's 258
-scan flip-flops take about 94 um2 of the 440 um2 there. The crossbars cross the
-band north-south on M3, M5 and M7 and run east-west on M2 and M4. The crossing
-region must show no global-routing overflow and no gcell over 95%.
+The first stage is kept within 16 um of the west core edge and the second
+within 16 um of the east core edge, 18.2 um from the die edge and inside the
+limit of 20 um. Both stay in the rows between the memo pairs' halos and the
+directory's (46.2 um to 65.2 um up), in six slices stacked in bit order, so
+that the wires between the stages spread over the band. There each stage takes
+about 100 um2 of the 305 um2 of rows. The crossbars cross the band north-south
+on M3, M5 and M7 and run east-west on M2 and M4. The crossing region must show
+no global-routing overflow and no gcell over 95%.
 
 Routing layers
 --------------
@@ -844,53 +927,52 @@ measured from the M8 pins. The GPU's grid above the pins adds its own drop, so
 the macro's grid is designed for half of the limit, 10.5 mV, and the other half
 is left to the GPU.
 
-The M7 and M8 pitch is the widest, in steps of 3.2 um, whose computed drop
-stays within 10.5 mV where the current is densest. The currents are:
+The power grid stage picks the widest M7 and M8 pitch, from 32.0 um down in
+steps of 3.2 um, whose computed drop stays within 10.5 mV where the current is
+densest. In the global placement run of commit 71b5a4b the loads are:
 
-=============================== ========== ========== =========================
+=============================== ========== ========== ===========================
 load                            power      current    density
-=============================== ========== ========== =========================
-eight 256x64 macros             3 mW each  4.3 mA     6.1 uA/um2 over a macro
+=============================== ========== ========== ===========================
+eight 256x64 macros             3 mW each  4.3 mA     6.10 uA/um2 over a macro
 one 256x128 macro               5 mW       7.1 mA     5.1 uA/um2 over the macro
-standard cells (estimate)       25 mW      35.7 mA    1.2 uA/um2 over 30,100 um2
-total                           54 mW      77 mA
-=============================== ========== ========== =========================
+standard cells (estimate)       27.8 mW    39.7 mA    3.0 uA/um2 at a placement
+                                                      density of 0.6
+total                           56.8 mW    81.2 mA
+=============================== ========== ========== ===========================
 
-The cell power is an estimate. The first synthesis has 13,662 flip-flops, which
-take about 1 fJ each clock cycle (internal energy and clock pin capacitance in
-the TT Liberty), about 14 mW when all are clocked. The clock tree adds about
-7 mW, 57,000 logic cells at an activity of 0.1 add about 4 mW, and leakage stays
-below 1 mW. Clock gating lowers the total, so 25 mW is an upper figure.
+The cell power is an estimate from the slow Liberty at an activity of 0.2,
+doubled for the clock tree and the wires that do not yet exist.
 
 Each level of straps is fed at its crossings with the level above. A segment
 of length l, fed from both ends and loaded with current i per um, sags by
 i r l^2 / 8 in the middle, where r is the strap's resistance per um. A strap of
 pitch p carries the current of a strip p wide, so i = J p. Sheet resistances
-are the kit's RC values: M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7 0.40 ohm per
-square, and cuts of V4 and V5 11.8 ohm, V6 and V7 8.2 ohm. The densest current
-is over a 256x64 macro, at J = 6.1 uA/um2:
+are the platform's RC values (M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7 0.40
+ohm per square), and the vias use the cut resistances of the same settings.
+Every term is taken at the densest current, over a 256x64 macro at
+J = 6.10 uA/um2, which overstates the part that only the cells draw:
 
-============================== ============ ===================== ==============
-part                           length       resistance            drop
-============================== ============ ===================== ==============
-M5 between M6 straps           10.8 um      3.86 ohm/um           1.85 mV
-V5 at each M5 and M6 crossing                4 cuts                1.05 mV
-M6 between M7 straps           16.0 um      1.32 ohm/um           2.78 mV
-V6 at each M6 and M7 crossing                18 cuts               0.48 mV
-M7 between M8 straps           16.0 um      0.74 ohm/um           2.30 mV
-V7 at each M7 and M8 crossing                120 cuts              0.11 mV
-V4 into the macro's M4 pins                  about 170 cuts        0.30 mV
-total                                                             8.9 mV
-============================== ============ ===================== ==============
+====================================== ============ ==========================
+part                                   length       drop at a 16.0 um pitch
+====================================== ============ ==========================
+M1 and M2 followpins between M5 straps 5.4 um       0.34 mV
+V2 to V4 stack from the followpins                  0.82 mV
+M5 between M6 straps                   10.8 um      1.85 mV
+M6 between M7 straps                   16.0 um      2.78 mV
+M7 between M8 straps                   16.0 um      2.30 mV
+V5, V6 and V7 at the crossings                      1.64 mV
+total                                               9.73 mV
+====================================== ============ ==========================
 
-At the next step, a pitch of 19.2 um, the same sum is 11.9 mV, over the half
-limit, so 16.0 um is kept. Over standard cells, at 1.2 uA/um2, the whole stack
-including the followpins comes to about 1.9 mV. The estimate is therefore
-8.9 mV per rail, 42% of the 21 mV limit. A computation with the core's average
-current density (about 2 uA/um2) would allow a pitch of 28.8 um, at which the
-drop over a memo bank would be about 27 mV, so the pitch must be chosen at the
-macros. All these figures are estimates. The sign-off drop analysis uses the
-power of the workload run.
+At the next step, a pitch of 19.2 um, the same sum is 12.78 mV, over the half
+limit, so the straps stand every 16.0 um. A pitch chosen from the core's
+average current, 81.2 mA over 32,772 um2 or 2.5 uA/um2, would be 25.6 um, at
+which the drop over a memo bank would be 21.65 mV, so the pitch must be chosen
+at the macros. The placement stage of the
+same run estimates the static drop of the placed design at an activity of 0.2
+as 8.4 mV on VDD and 7.6 mV on VSS. All these figures are estimates. The
+sign-off drop analysis uses the power of the workload run.
 
 Timing budget
 =============
@@ -921,10 +1003,10 @@ scaled by 1.1, and every figure that rests on them is an estimate.
 Port budgets count from the mean clock arrival at the port registers. Every
 output comes straight from a flip-flop. Every input goes to a flip-flop or to
 shallow logic in front of one, because 450 ps leaves only about 500 ps inside
-the block. ``tri_ready`` reaches the enables of the output stages and the
-release of the picked assembly entry through one gate each and goes no further,
-and ``hit_hold`` from a header or ``fill_tlast`` transfer feeds only the
-``hit_ready`` flip-flop.
+the block. ``tri_ready`` reaches the enables of the output stages, the release
+of the picked assembly entry and the entries' wait counts and classes, each
+through a few gates, and goes no further. ``hit_hold`` from a header or
+``fill_tlast`` transfer feeds only the ``hit_ready`` flip-flop.
 
 The bridge's held address, data and write flag, the core's read holding
 register and the reset ports cross between the clocks without synchronizers of
@@ -938,4 +1020,7 @@ in the other direction.
 LVT is the main threshold flavour. SLVT is used only where a path needs it and
 stays at 32% of cells or less. Placed timing with scan flip-flops, clock gates,
 OCV and uncertainty should reach -50 ps or better before the flow goes on, and
-long paths are mended in the RTL first.
+long paths are mended in the RTL first. The global placement run of commit
+71b5a4b, with LVT cells alone and ideal clocks, has a worst setup slack of
++53.7 ps at SS. This is an estimate, because it rests on the typical-only SRAM
+views and has no clock tree or routed wires.
