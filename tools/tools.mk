@@ -79,3 +79,9 @@ EQUIV_BUDGET_S ?= 3600
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) EQCHECK_BUDGET_S=$(EQUIV_BUDGET_S) EQCHECK_THREADS=4 tools/eqcheck.sh -netlist $(EQUIV_NETLIST) \
 	    -stages $(SYNTH_STAGES) -work $(EQUIV_DIR) -lanes $(LANES) -sources "$(RTL_FILES)"
+
+# Own checks
+# The scan shift and four-state runs call this hook with --top, --files, --log and --netlist, and the hook
+# runs $(SIM) with the simulator's own options.
+OWN_SIM ?= tools/own_sim.sh
+OWN_SIM_ENV ?= SIM="$(SIM)"
