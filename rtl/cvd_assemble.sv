@@ -199,29 +199,25 @@ module cvd_assemble #(
     end
   end
 
-  // Mark triangles with a walked vertex or an error, as the register will stand in the next cycle
+  // Mark triangles with a walked vertex, as the register will stand in the next cycle
   logic [ENTRIES-1:0] slow;
   logic [ENTRIES-1:0] slow_next;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      slow_next[entry] = slow[entry] | (|mark_vector_next[entry]);
+      slow_next[entry] = slow[entry];
       for (int bank = 0; bank < 4; bank++) begin
         if (next_entry[bank][entry] && next_walk[bank]) begin
-          slow_next[entry] = 1'b1;
-        end
-      end
-      for (int corner = 0; corner < 3; corner++) begin
-        if (vertex_write[entry][corner] && vertex_value[entry][corner][48]) begin
           slow_next[entry] = 1'b1;
         end
       end
     end
   end
 
-  // Pick a complete triangle. Memo-only triangles without an error go first, because at two lanes they
-  // have no cycle to spare for a walked triangle or an error triangle's zeroing cycle. A triangle that has
-  // waited AGE_CYCLES cycles goes ahead of both, so none starves. Within a rank the oldest goes first.
+  // Pick a complete triangle. Triangles without a walked vertex go first, because at two lanes a memo hit
+  // has no cycle to spare. Error marks arrive in the cycle that a memo read would, so error triangles rank
+  // with memo hits. A triangle that has waited AGE_CYCLES cycles goes ahead of both, so none starves. Within
+  // a rank the oldest goes first.
   // A triangle counts as complete in the cycle that its last vertex arrives, which the completion register
   // learns a cycle ahead from the returns and marks being issued.
   logic [ENTRIES-1:0]                           complete;
@@ -252,15 +248,11 @@ module cvd_assemble #(
   logic stage_1_valid;
   logic advance;
   logic take;
-  logic stage_0_zeroed;
   logic stage_0_error;
-  logic zero_pending;
-
-  assign zero_pending = stage_0_valid & stage_0_error & ~stage_0_zeroed;
 
   // Hold the whole output pipeline while a triangle waits at the port
   assign advance = ~tri_valid | tri_ready;
-  assign take = advance & pick_valid & ~zero_pending;
+  assign take = advance & pick_valid;
 
   // Entry control
   logic [ENTRIES-1:0] alloc_onehot;
@@ -288,7 +280,7 @@ module cvd_assemble #(
           busy[entry] <= 1'b1;
           done[entry] <= 3'b000;
           hit_error[entry] <= alloc_error;
-          slow[entry] <= alloc_error;
+          slow[entry] <= 1'b0;
           wait_count[entry] <= '0;
         end
         else begin
@@ -320,7 +312,7 @@ module cvd_assemble #(
         wait_count_next[entry] = wait_count[entry] + 1'b1;
       end
       if (alloc_onehot[entry]) begin
-        rank_next[entry] = {1'b0, ~alloc_error};
+        rank_next[entry] = 2'd1;
       end
       else if (wait_count_next[entry] == $clog2(AGE_CYCLES+1)'(AGE_CYCLES)) begin
         rank_next[entry] = 2'd2;
@@ -445,9 +437,9 @@ module cvd_assemble #(
     end
   end
 
-  // Caller registers, with the corner and step copied per vertex to keep their fan-out low. A triangle
-  // with an error stays here one more cycle, in which its values are replaced by zeros that the
-  // dequantizers turn into +0.0, because zeroing at the pick would put the error bit on the pick's path.
+  // Caller registers, with the corner and step copied per vertex to keep their fan-out low. The error bit
+  // travels beside the stages and clears the dequantizer outputs at stage 2, because zeroing at the pick
+  // would put the error bit on the pick's path.
   logic             stage_0_clk;
   logic             stage_0_fields_clk;
   logic [2:0][47:0] stage_0_vertex;
@@ -459,20 +451,14 @@ module cvd_assemble #(
 
   cvd_clock_gate u_gate_stage_0 (
     .clk       (clk),
-    .enable    (take | zero_pending | rst),
+    .enable    (take | rst),
     .scan_en   (scan_en),
     .gated_clk (stage_0_clk)
   );
 
   always_ff @(posedge stage_0_clk) begin
-    if (zero_pending) begin
-      stage_0_vertex <= '0;
-      stage_0_min <= '0;
-    end
-    else begin
-      stage_0_vertex <= pick_vertex;
-      stage_0_min <= {3{pick_min}};
-    end
+    stage_0_vertex <= pick_vertex;
+    stage_0_min <= {3{pick_min}};
     stage_0_step <= {3{pick_step}};
   end
 
@@ -500,7 +486,7 @@ module cvd_assemble #(
   logic [5:0]  stage_1_triangle;
   logic        stage_1_error;
 
-  assign load_1 = advance & stage_0_valid & ~zero_pending;
+  assign load_1 = advance & stage_0_valid;
   assign load_2 = advance & stage_1_valid;
 
   cvd_clock_gate u_gate_stage_1 (
@@ -538,21 +524,9 @@ module cvd_assemble #(
       tri_valid <= 1'b0;
     end
     else if (advance) begin
-      stage_0_valid <= zero_pending | pick_valid;
-      stage_1_valid <= stage_0_valid & ~zero_pending;
+      stage_0_valid <= pick_valid;
+      stage_1_valid <= stage_0_valid;
       tri_valid <= stage_1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_0_zeroed <= 1'b0;
-    end
-    else if (zero_pending) begin
-      stage_0_zeroed <= 1'b1;
-    end
-    else if (take) begin
-      stage_0_zeroed <= 1'b0;
     end
   end
 
@@ -565,6 +539,7 @@ module cvd_assemble #(
         .scan_en (scan_en),
         .load_1  (load_1),
         .load_2  (load_2),
+        .zero_2  (stage_1_error),
         .min_in  (stage_0_min[corner][32 * axis +: 32]),
         .step_in (stage_0_step[corner]),
         .q_in    (stage_0_vertex[corner][16 * axis +: 16]),
@@ -575,9 +550,8 @@ module cvd_assemble #(
 
 `ifndef SYNTHESIS
   // Check the bound on waiting. Before a complete triangle ages it waits AGE_CYCLES cycles at most. Once
-  // aged, only an older aged triangle or a zeroing cycle goes ahead of it. At most ENTRIES - 1 entries are
-  // older, and a zeroing cycle follows only a take, so it waits 2 * ENTRIES - 1 more cycles at most.
-  localparam int WAIT_BOUND = AGE_CYCLES + 2 * ENTRIES - 1;
+  // aged, only an older aged triangle goes ahead of it, and at most ENTRIES - 1 entries are older.
+  localparam int WAIT_BOUND = AGE_CYCLES + ENTRIES - 1;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_wait_check
     logic [5:0] waited;
@@ -591,7 +565,7 @@ module cvd_assemble #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) waited <= 6'(WAIT_BOUND))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) waited <= 6'(WAIT_BOUND))
       else $error("assembly entry %0d waited %0d cycles while complete", entry, waited);
   end
 `endif

@@ -6,6 +6,7 @@ module cvd_dequant (
   input  logic        scan_en,
   input  logic        load_1,
   input  logic        load_2,
+  input  logic        zero_2,
   input  logic [31:0] min_in,
   input  logic [7:0]  step_in,
   input  logic [15:0] q_in,
@@ -188,7 +189,7 @@ module cvd_dequant (
     end
   end
 
-  // Stage 2 output register
+  // Stage 2 output register, cleared instead of loaded for a triangle with an error
   logic stage_2_clk;
 
   cvd_clock_gate u_gate_2 (
@@ -199,7 +200,7 @@ module cvd_dequant (
   );
 
   always_ff @(posedge stage_2_clk) begin
-    if (rst) begin
+    if (rst | zero_2) begin
       result <= 32'd0;
     end
     else begin

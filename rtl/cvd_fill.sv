@@ -497,8 +497,8 @@ module cvd_fill (
   assign hit_hold = hold_state | hold_port;
 
   // Buffer and parser agree on packet boundaries
-  assert property (@(posedge clk) disable iff (rst) ~(push & spare_valid));
-  assert property (@(posedge clk) disable iff (rst) ((state == PARSE_IDLE) & head_valid) |-> head_header);
-  assert property (@(posedge clk) disable iff (rst) ((state == PARSE_BODY) & head_valid) |-> ~head_header);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(push & spare_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ((state == PARSE_IDLE) & head_valid) |-> head_header);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ((state == PARSE_BODY) & head_valid) |-> ~head_header);
 
 endmodule

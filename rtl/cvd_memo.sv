@@ -80,7 +80,8 @@ module cvd_memo #(
   end
 
   // Keep the bank's arrival order as one lane mask per cycle with pushes, and read the oldest cycle's requests
-  // first, the fullest lane queue among them first
+  // first, the lowest lane among them first. Lane j takes the j-th oldest request, so this is the order of
+  // the hits.
   localparam int ORDER_DEPTH = QUEUE_DEPTH * LANES;
   localparam int ORDER_POINTER = $clog2(ORDER_DEPTH);
 
@@ -93,7 +94,6 @@ module cvd_memo #(
   logic [3:0]                             order_pop;
   logic [3:0]                             queue_read;
   logic [3:0][$clog2(LANES)-1:0]          serve_lane;
-  logic [POINTER:0]                       serve_count;
 
   always_comb begin
     queue_read = 4'b0000;
@@ -104,11 +104,9 @@ module cvd_memo #(
       order_push[bank] = |queue_push[bank];
       head_mask[bank] = order_mask[bank][order_head[bank]];
       queue_read[bank] = (order_count[bank] != '0);
-      serve_count = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (head_mask[bank][lane] && (queue_count[bank][lane] > serve_count)) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (head_mask[bank][lane]) begin
           serve_lane[bank] = $clog2(LANES)'(lane);
-          serve_count = queue_count[bank][lane];
         end
       end
       if (queue_read[bank]) begin
