@@ -31,6 +31,10 @@ module mattock_cvd_tb;
   localparam int CFG_RESET_EDGES = 5;
   localparam int CORE_RESET_CFG_EDGES = 7;
 
+  // The bridge runs from the third cfg_clk edge after cfg_rst_n rises, then takes two fresh acknowledge
+  // samples before a request starts, and reg_ack rises three or more edges after the start
+  localparam int CFG_RELEASE_ACK_EDGES = 8;
+
   // Hit marks: bit 0 asks for the latency limit, bits 7:1 name a phase
   localparam int TIMED = 1;
   localparam int PHASES = 16;
@@ -482,6 +486,8 @@ module mattock_cvd_tb;
   longint phase_first [PHASES];
   longint phase_last [PHASES];
   int phase_largest_latency [PHASES];
+  longint phase_hit_cycle [PHASES];
+  longint phase_transfer_cycle [PHASES];
   int class_count [CLASSES];
   int slowest_completion = 0;
   longint slot_tlast_cycle [16];
@@ -623,6 +629,8 @@ module mattock_cvd_tb;
     if (latency > phase_largest_latency[phase]) begin
       phase_largest_latency[phase] = latency;
     end
+    phase_hit_cycle[phase] = outstanding[found].cycle;
+    phase_transfer_cycle[phase] = cycle;
     outstanding.delete(found);
   endfunction
 
@@ -696,6 +704,7 @@ module mattock_cvd_tb;
   int           history_hits [256];
   int           history_triangles [256];
   real          history_ns [256];
+  bit           history_held [256];
 
   always @(posedge clk) begin
     // Check the pass-through against the input two edges back
@@ -762,7 +771,20 @@ module mattock_cvd_tb;
     history_hits[cycle % 256] = count_hits;
     history_triangles[cycle % 256] = count_triangles;
     history_ns[cycle % 256] = $realtime;
+    history_held[cycle % 256] = tri_valid && !tri_ready;
   end
+
+  // Edges after edge first, up to and including edge last, at which a triangle waited at the port
+  function automatic int held_edges(longint first, longint last);
+    int count;
+    count = 0;
+    for (longint edge_number = first + 1; edge_number <= last; edge_number++) begin
+      if (cycle - edge_number < 250 && edge_number < cycle) begin
+        count += history_held[edge_number % 256];
+      end
+    end
+    return count;
+  endfunction
 
   // Counts as they stood after the last clk edge at or before a time
   function automatic int count_at(bit triangles, real time_ns);
@@ -779,12 +801,32 @@ module mattock_cvd_tb;
 
   int  cfg_reset_edges = 0;
   int  core_reset_cfg_edges = 0;
+  int  cfg_release_edges = 0;
+  int  cfg_releases_judged = 0;
   bit  reg_ack_before = 1'b0;
   bit  reg_req_before = 1'b0;
   bit  cfg_rst_n_before = 1'b0;
 
   always @(posedge cfg_clk) begin
     cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
+
+    // Count edges from the rise of cfg_rst_n until the first acknowledge after it, which rose at the edge before
+    if (!cfg_rst_n) begin
+      cfg_release_edges = 0;
+    end
+    else if (cfg_release_edges >= 0) begin
+      cfg_release_edges++;
+      if (reg_ack && checks_live) begin
+        note($sformatf("first reg_ack after a configuration reset rose at cfg_clk edge %0d after cfg_rst_n rose",
+                       cfg_release_edges - 1));
+        if (cfg_release_edges - 1 < CFG_RELEASE_ACK_EDGES) begin
+          fail($sformatf("reg_ack rose at cfg_clk edge %0d after cfg_rst_n rose, before edge %0d", cfg_release_edges - 1,
+                         CFG_RELEASE_ACK_EDGES));
+        end
+        cfg_releases_judged++;
+        cfg_release_edges = -1;
+      end
+    end
     core_reset_cfg_edges = rst_n ? 0 : core_reset_cfg_edges + 1;
     if (checks_live && $isunknown(reg_ack)) begin
       fail("unknown value on reg_ack");
@@ -972,8 +1014,22 @@ module mattock_cvd_tb;
 
   int tri_ready_percent = 100;
 
+  // A script holds tri_ready low until a triangle is offered, then plays its values edge by edge
+  bit tri_ready_scripted = 1'b0;
+  bit tri_ready_script [$];
+  int tri_ready_step = 0;
+
   always @(posedge clk) begin
-    tri_ready <= (tri_ready_percent >= 100) ? 1'b1 : (random_below(100) < tri_ready_percent);
+    if (tri_ready_scripted && tri_ready_step == 0 && !tri_valid) begin
+      tri_ready <= 1'b0;
+    end
+    else if (tri_ready_scripted && tri_ready_step < tri_ready_script.size()) begin
+      tri_ready <= tri_ready_script[tri_ready_step];
+      tri_ready_step++;
+    end
+    else begin
+      tri_ready <= (tri_ready_percent >= 100) ? 1'b1 : (random_below(100) < tri_ready_percent);
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -27,6 +27,34 @@
     tri_ready_percent = 100;
   endfunction
 
+  // Hit every listed triangle, leaving out one slot, and give the walks that the pass started
+  task automatic pass_walks(input int entries [$], input int skip_slot, output int walks);
+    int walks_before;
+    int walks_after;
+    read_counter(WALK_COUNT, walks_before);
+    foreach (entries[index]) begin
+      if (entries[index] / 64 != skip_slot) begin
+        hit(entries[index] / 64, entries[index] % 64, 0, -1, 0);
+      end
+    end
+    drain("memo pass");
+    read_counter(WALK_COUNT, walks_after);
+    walks = walks_after - walks_before;
+  endtask
+
+  // Repeat passes until one starts no walk, so that every listed vertex is valid in the memo
+  task automatic settle_memo(input int entries [$], input string what);
+    int walks;
+    walks = 1;
+    for (int round = 0; round < 4 + unroll_guard && walks != 0; round++) begin
+      pass_walks(entries, -1, walks);
+      note($sformatf("%s: pass %0d started %0d walks", what, round, walks));
+    end
+    if (walks != 0) begin
+      fail($sformatf("%s: four passes over warm triangles still started walks", what));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sustained memo hits
 
@@ -112,6 +140,36 @@
                    phase_last[3], walks_after - walks_before));
     if (walks_before != walks_after) begin
       fail($sformatf("phase 3 started %0d walks on a warm memo with no header since", walks_after - walks_before));
+    end
+
+    // A header clears the memo entries of its own slot only
+    note("phase 4: refill slot 0, then hit the warm triangles of every other slot");
+    settle_memo(mixed, "random set before the refill of slot 0");
+    fill(content_packet[RANDOM * 16 + 0]);
+    drain("refill of slot 0");
+    pass_walks(mixed, 0, walks_after);
+    note($sformatf("phase 4: the other slots started %0d walks after the header for slot 0", walks_after));
+    if (walks_after != 0) begin
+      fail($sformatf("phase 4: %0d walks on the warm triangles of slots 1 to 15 after a header for slot 0",
+                     walks_after));
+    end
+    note("phase 4: warm slot 0 again, refill slot 1, then hit slot 0");
+    begin
+      int slot_0_entries [$];
+      warm(0);
+      foreach (mixed[index]) begin
+        if (mixed[index] / 64 == 0) begin
+          slot_0_entries.push_back(mixed[index]);
+        end
+      end
+      settle_memo(slot_0_entries, "slot 0 before the refill of slot 1");
+      fill(content_packet[RANDOM * 16 + 1]);
+      drain("refill of slot 1");
+      pass_walks(slot_0_entries, -1, walks_after);
+    end
+    note($sformatf("phase 4: slot 0 started %0d walks after the header for slot 1", walks_after));
+    if (walks_after != 0) begin
+      fail($sformatf("phase 4: %0d walks on the warm triangles of slot 0 after a header for slot 1", walks_after));
     end
 
     rate = rate_of(1);
@@ -208,6 +266,85 @@
         hit(14, triangle, 0, -1, 0);
       end
       drain("cold clusters");
+    end
+
+    // Finish walks while memo hits crowd the banks, so that results must wait for a bank without a read
+    begin
+      int crowded [4][$];
+      int cold [2] = '{3, 14};
+      int candidates [6] = '{12, 8, 9, 15, 7, 2};
+      int warm_slot;
+      warm_slot = -1;
+      for (int trial = 0; trial < 2 * $size(candidates) + unroll_guard && warm_slot < 0; trial++) begin
+        int index;
+        int least;
+        int content;
+        bit complete;
+        index = trial % $size(candidates);
+        least = (trial < $size(candidates)) ? 3 : 2;
+        content = slot_content[candidates[index]];
+        for (int bank = 0; bank < 4 + unroll_guard; bank++) begin
+          crowded[bank].delete();
+        end
+        for (int triangle = 0; triangle < content_triangle_count(content); triangle++) begin
+          int count [4];
+          if (content_expect(content, triangle)[288]) begin
+            continue;
+          end
+          count = '{0, 0, 0, 0};
+          for (int corner = 0; corner < 3 + unroll_guard; corner++) begin
+            count[triangle_vertex(content, triangle, corner) % 4]++;
+          end
+          for (int bank = 0; bank < 4 + unroll_guard; bank++) begin
+            if (count[bank] >= least) begin
+              crowded[bank].push_back(triangle);
+            end
+          end
+        end
+        note($sformatf("slot %0d: %0d, %0d, %0d and %0d triangles with %0d vertices in memo banks 0 to 3",
+                       candidates[index], crowded[0].size(), crowded[1].size(), crowded[2].size(), crowded[3].size(),
+                       least));
+        complete = 1'b1;
+        for (int bank = 0; bank < 4 + unroll_guard; bank++) begin
+          complete &= crowded[bank].size() > 0;
+        end
+        if (complete) begin
+          warm_slot = candidates[index];
+        end
+      end
+      if (warm_slot < 0) begin
+        fail("no base slot has triangles with two vertices in one memo bank for every bank");
+        return;
+      end
+      note($sformatf("walks of fresh slots 3 and 14 ending among memo hits on slot %0d that crowd one bank at a time",
+                     warm_slot));
+      warm(warm_slot);
+      for (int round = 0; round < 8 + unroll_guard; round++) begin
+        int pile;
+        pile = 4 + round % 4;
+        fill(content_packet[BASE * 16 + cold[0]]);
+        fill(content_packet[BASE * 16 + cold[1]]);
+        drain("fresh slots 3 and 14");
+        // Start a walk, pile requests on one bank, then on the next, then on the other two, so that all four
+        // banks read at once while the walk's result waits
+        for (int number = 0; number < 40; number++) begin
+          int bank;
+          bank = (number + round) % 4;
+          hit(cold[number % 2], (number * 5 + round) % 64, 0, -1, 0);
+          for (int count = 0; count < pile + unroll_guard; count++) begin
+            hit(warm_slot, crowded[bank][random_below(crowded[bank].size())], 0, -1, 0);
+          end
+          for (int count = 0; count < pile / 2 + unroll_guard; count++) begin
+            hit(warm_slot, crowded[(bank + 1) % 4][random_below(crowded[(bank + 1) % 4].size())], 0, -1, 0);
+          end
+          for (int count = 0; count < 4 + unroll_guard; count++) begin
+            int other;
+            other = (bank + 2 + count % 2) % 4;
+            hit(warm_slot, crowded[other][random_below(crowded[other].size())], 0, -1, 0);
+          end
+        end
+        drain("walks among crowded memo hits");
+      end
     end
 
     // Count walks on strips of fresh clusters
@@ -584,11 +721,72 @@
     end
     drain("core traffic", 20000);
     restore_traffic();
+    if (cfg_releases_judged < 12) begin
+      fail($sformatf("only %0d of 12 configuration reset releases were followed by an acknowledge", cfg_releases_judged));
+    end
     check_counters("end of the configuration reset run", 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
   // Back-pressure
+
+  task automatic error_behind_held_port();
+    int conflict_free [$];
+    int invalid_slot;
+    int cold_slot;
+    int largest_excess;
+    bit scripts [2][$];
+    scripts[0] = '{1'b0, 1'b1, 1'b0};
+    scripts[1] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    good_triangles(0, 1'b1, conflict_free);
+    warm(0);
+    invalid_slot = 13;
+    cold_slot = 9;
+    fill(retarget(first_with_cause(1), invalid_slot));
+    drain("an invalid slot for error triangles");
+    largest_excess = -100;
+    for (int script = 0; script < 2 + unroll_guard; script++) begin
+      for (int gap = 4; gap < 24; gap++) begin
+        int older;
+        int held;
+        int bound;
+        longint pick_edge;
+        fill(content_packet[BASE * 16 + cold_slot]);
+        drain("a fresh slot for the miss");
+        clear_phases();
+        tri_ready_script = scripts[script];
+        tri_ready_step = 0;
+        tri_ready_scripted = 1'b1;
+        hit(cold_slot, deep_triangle(cold_slot), 10 << 1, -1, 0);
+        hit(0, conflict_free[gap % conflict_free.size()] % 64, 11 << 1, -1, gap);
+        hit(invalid_slot, gap, 12 << 1, -1, 0);
+        drain("an error triangle behind a held port");
+        tri_ready_scripted = 1'b0;
+
+        // Count the older triangles that may have been picked at or after the error triangle's own pick
+        pick_edge = phase_hit_cycle[12] + 4;
+        older = 0;
+        for (int phase = 10; phase <= 11 + unroll_guard; phase++) begin
+          if (phase_transfer_cycle[phase] < phase_transfer_cycle[12] &&
+              phase_transfer_cycle[phase] >= pick_edge + 3 + held_edges(pick_edge, phase_transfer_cycle[phase])) begin
+            older++;
+          end
+        end
+        held = held_edges(phase_hit_cycle[12], phase_transfer_cycle[12]);
+        bound = 8 + held + older;
+        if (phase_largest_latency[12] - bound > largest_excess) begin
+          largest_excess = phase_largest_latency[12] - bound;
+        end
+        if (phase_largest_latency[12] > bound) begin
+          fail($sformatf("error triangle took %0d edges with %0d held edges and %0d older triangles picked after it could be, over %0d (script %0d, gap %0d)",
+                         phase_largest_latency[12], held, older, bound, script, gap));
+        end
+      end
+    end
+    note($sformatf("error triangles behind a held port came within %0d edges of their bound", -largest_excess));
+    fill(content_packet[BASE * 16 + invalid_slot]);
+    drain("slot 13 back to its cluster");
+  endtask
 
   task automatic test_backpressure();
     load_set(BASE);
@@ -617,6 +815,12 @@
       cycles(12);
     end
     drain("hits behind long stalls");
+
+    // Hold the port while an error triangle sits in the dequantizer input registers behind two others. An
+    // error triangle takes 8 edges on an idle block, each edge with a triangle waiting at the port adds one,
+    // and an older triangle that may have been picked at or after the error triangle's pick adds one more.
+    note("an error triangle behind a miss and a memo hit, with the port held around it");
+    error_behind_held_port();
 
     note("tri_ready at 10 percent");
     tri_ready_percent = 10;
