@@ -1,0 +1,144 @@
+# Clock trees
+
+set checkpoint $::env(RESULTS_DIR)/6_stitch.odb
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+load_modes
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG*}
+
+set block [ord::get_db_block]
+
+# Price clock wires on M5, whose 19 ohm/um is what the trunks see, not the platform's 51
+set_wire_rc -clock -layer M5
+
+# Take the memories off the clock while the tree is built
+# The builder would give them a tree of their own, clocked well before the registers that
+# they talk to, which costs hold buffers on every memory input.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# Build both trees from strong LVT buffers
+# The router's own options, such as a bound on skew for the port budgets, come from the
+# file that its make include names.
+set clock_tree_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_size 24 {*}$clock_tree_options
+
+# Follow a clock net back through buffers and inverters to its port, or to nothing at a clock gate
+proc ungated_clock {net} {
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^(BUF|INV)} [$master getName]]} {
+          return ""
+        }
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Hang each memory on the register tree through a buffer of its own beside its pin
+# The buffer is driven from the same net as the nearest ungated leaf buffer of clk, so that
+# the memory is clocked like the registers around it.
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+  set driver NULL
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver ne "NULL" && $registers && [regexp {^BUF} [[$driver getMaster] getName]] && [ungated_clock $net] eq "clk"} {
+    lappend leaves [list $driver {*}[$driver getLocation]]
+  }
+}
+if {![llength $leaves]} {
+  error "cts: no ungated leaf of the clk tree found"
+}
+set index 0
+foreach inst $memories {
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $d < $distance} {
+      set best $driver
+      set distance $d
+    }
+  }
+  [$inst findITerm clk] connect [[$best findITerm A] getNet]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/clk"] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name memory_clock_$index -net_name memory_clock_$index
+  puts [format "cts: %s beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$distance / double($dbu)}]]
+  incr index
+}
+set_dont_touch [get_nets memory_clock_*]
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC)
+estimate_parasitics -placement
+report_corners "cts: before repair"
+
+# Repair slew and load, then setup and hold at both corners
+# The HB delay cells, which the weak-cell pattern bars, are freed for hold alone. Hold is
+# aimed 12 ps past the limit, because routing took about 5 ps of it at FF and the top's flat
+# timing can take another 6.
+repair_design
+repair_timing -setup -setup_margin 10
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 12
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
+# Legalize
+detailed_placement
+check_placement
+global_connect
+check_supply_pins
+
+# Report timing and the trees
+estimate_parasitics -placement
+report_corners "cts"
+foreach scene {slow fast} {
+  report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/cts_setup_$scene.rpt
+  report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/cts_hold_$scene.rpt
+  report_clock_skew -scenes $scene
+  report_clock_latency -scenes $scene
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+report_cell_mix "cts"
+report_design_area
+
+# Save the checkpoint
+write_db $results/7_cts.odb
+write_def $results/7_cts.def
+write_verilog $results/7_cts.v
