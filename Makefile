@@ -1,7 +1,12 @@
 # Mattock-CVD build
 
+# Plain make prints the targets
+.DEFAULT_GOAL := help
+
 # The layout flow brings in the synthesis and equivalence rules
 include flow/Makefile
+include flow/backend.mk
+include scripts/own_checks.mk
 
 SIGNOFF_CONFIG := signoff/mattock_cvd.toml
 SIGNOFF_THREADS ?= 8
@@ -12,12 +17,14 @@ SIGNOFF_OUT := $(BUILD)/signoff
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       the testbench in Verilator, all twelve runs"
-	@echo "make lanes       the testbench at two and four lanes"
+	@echo "make lanes       the testbench at the other lane counts"
 	@echo "make model-test  the reference model's own tests"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make synth       synthesis; make trial-synth for every lane count"
 	@echo "make place       the layout flow through global placement"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
+	@echo "make backend     scan stitch, clock tree, routing, ECO, GDS and hand-off views"
+	@echo "make own-checks  scan shift, four-state reset run and layout measurements"
 
 # Checks on every landing
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
