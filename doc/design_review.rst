@@ -234,6 +234,92 @@ Second review
      - ``+test=refill`` (hits right after the ``fill_tlast`` edge must see
        the new cluster)
 
+Review of the RTL
+=================
+
+The RTL was read against the specification and the interface, and each finding
+below is a concrete case in which the two disagreed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - F1c
+     - The specification kept an error triangle one extra cycle in the
+       dequantizer input registers to load zeros, so a hit to an invalid slot
+       on an idle block was to return its triangle 9 edges after the hit at
+       two lanes. The RTL no longer has that cycle and returns it after 8
+       edges at two lanes and 7 at three or four, as for a memo hit.
+     - medium
+     - Commit e84d77b removed the zeroing cycle. The error bit travels beside
+       the dequantizer stages and clears their output registers, and error
+       marks reach the assembly buffer in the cycle of a memo read. The
+       specification was corrected to match.
+     - ``+test=backpressure`` (an error triangle behind a held port, within
+       8 edges plus the held edges and older triangles picked first),
+       ``+test=malformed`` (``tri_data`` zero on every error triangle)
+   * - F3
+     - The specification gave the two-lane rate only as one the requirements
+       accept, and its measured rates came from the RTL of commit 71b5a4b.
+       The workload run at two lanes gives 667 triangles per 1,000 cycles
+       against a locked goal of 1,000, and nothing recorded that this goal was
+       written for three lanes and is missed at two.
+     - medium
+     - The specification was corrected. Two lanes take two hits in every
+       three cycles, 667 triangles per 1,000 cycles from the first
+       ``tri_valid`` to the last, above the one per two cycles that the
+       requirements accept. The locked goal is listed as open under R14, and
+       the figures were measured again on the RTL of commit 6ea3479.
+     - ``+test=workload`` (``triangles_per_kilocycle``, held to 666 at two
+       lanes), ``tests/run_lanes.sh`` at three and four lanes
+   * - F4
+     - The specification let a memo bank serve the fullest lane queue first
+       among the requests of one cycle. With requests A in lane 0 and B in
+       lane 1 arriving at bank 2 in one cycle, and lane 1 pushing another
+       request to bank 2 a cycle later, B was read before the older A, which
+       delays A's triangle.
+     - medium
+     - Commit e84d77b serves a bank's requests by the cycle in which they
+       arrived and, within one cycle, the lowest lane first, which is the
+       order of the request buffer. The specification was corrected.
+     - none for the order itself. ``+test=arbitration`` checks the triangles
+       under bank conflicts, not the order of the reads.
+   * - F5
+     - A core reset during a register read whose acknowledge the bridge
+       samples together with the reset: the specification said only that the
+       bridge keeps ``reg_ack`` low while it sees the reset, so the
+       acknowledge could be expected to be taken once the reset is no longer
+       seen. The RTL marks it stale and takes only an acknowledge raised after
+       the reset, and the specification also called the bridge's reset input a
+       synchronized copy of the early reset, which the RTL first passes
+       through one more core flip-flop.
+     - medium
+     - The specification was corrected to the RTL, with no RTL change. It now
+       states the stale acknowledge, when ``reg_ack`` rises and falls, and
+       that the held fields change only when a request starts and
+       ``reg_rdata`` only when an acknowledge is taken.
+     - ``+test=core_reset`` (reads and a write across core resets at several
+       points of the handshake), ``+test=cfg_reset`` (a request in the first
+       cycle after the reset)
+   * - F6
+     - With ``tri_ready`` low and a triangle waiting at the port, ``rst_n``
+       falls, and at edge 4 ``tri_valid`` falls without a transfer, so the
+       triangle is lost. The interface said that the block keeps the valid
+       and ready rule on the triangle port without exception.
+     - medium
+     - The specification was corrected, with no RTL change. A core reset is
+       the only exception to the rule, on the triangle port and on the hit
+       and fill ports, where you may lower valid during the reset.
+     - none for a triangle held at the port across a core reset.
+       ``+test=core_reset`` resets with ``tri_ready`` high, holds hit and fill
+       valid through a reset, and checks that ``tri_valid`` is low once the
+       reset has been held for five edges.
+
 Testbench runs
 ==============
 

@@ -71,8 +71,10 @@ Hits, fill beats and triangles move on valid and ready. A transfer happens at
 a rising edge of ``clk`` at which both are high. The side that drives valid
 must keep valid high and its data stable until the transfer, and must not wait
 for ready before it raises valid. The block follows the same rule on the
-triangle port. The block's ready outputs may rise and fall in any cycle, with
-or without a transfer. Inputs that go with a valid are ignored while it is low.
+triangle port, and a core reset is the only exception to the rule on any of
+these ports (section Core reset). The block's ready outputs may rise and fall
+in any cycle, with or without a transfer. Inputs that go with a valid are
+ignored while it is low.
 
 The fill port is an AXI4-Stream port without TKEEP, TSTRB, TID, TDEST or TUSER.
 Every beat carries 128 bits.
@@ -262,10 +264,18 @@ After a core reset you see the following:
 - Every register is at its reset value.
 - ``ray_state_out`` goes on without a break.
 
+A core reset breaks the valid and ready rule of section Handshakes on every
+core port. If a triangle waits at the port with ``tri_ready`` low, ``tri_valid``
+falls at edge 4 after ``rst_n`` falls without a transfer, and the triangle is
+lost with the rest of the traffic in flight. You may lower ``hit_valid`` or
+``fill_tvalid`` during the reset without a transfer. A hit or fill beat that
+you keep valid through the reset transfers once its ready rises, at edge 5
+after ``rst_n`` rises at the earliest, and is taken as new traffic.
+
 The register bridge sees the core reset through a further synchronizer on
 ``cfg_clk``. ``reg_ack`` is low within three ``clk`` cycles and three
 ``cfg_clk`` cycles after ``rst_n`` falls (about 15 ns), and from then until the
-bridge sees the reset end no request starts.
+bridge sees the reset end no request starts and no acknowledge is taken.
 
 Configuration reset
 -------------------

@@ -55,8 +55,11 @@ LANES   synthesis cells  placed cells
 4       71,354           74,853
 ======= ================ ============
 
-Two lanes take fewer hits per cycle than three, at a rate that the
-requirements accept for two lanes. The rates and latencies that you see at the
+Two lanes take fewer hits per cycle than three. On conflict-free memo hits
+they take two hits in every three cycles and return as many triangles, above
+the rate of one triangle per two cycles that the requirements accept for two
+lanes. The locked throughput goal was written for three lanes and is open at
+two (section Measured rates). The rates and latencies that you see at the
 ports are given in Mattock-CVD interface, section Triangle data.
 
 ==================== ===========================================================
@@ -136,9 +139,13 @@ A reset of the core alone does the following:
 - The registers take their reset values (Mattock-CVD interface, section
   Registers).
 - ``hit_ready``, ``fill_tready`` and ``tri_valid`` are low until the reset ends.
-- The register bridge sees a synchronized copy of the early core reset, which
-  changes a cycle before the core's acknowledge can, and keeps ``reg_ack`` low
-  while it is seen.
+- The register bridge sees the early core reset through one more core
+  flip-flop and a synchronizer on ``cfg_clk``. Its copy changes a cycle before
+  the core's acknowledge can. While the bridge sees the reset, ``reg_ack`` is
+  low, no request starts and no acknowledge is taken. An acknowledge that the
+  bridge sees together with the reset is marked stale and is never taken, and
+  the mark clears once the core's acknowledge is seen low, so a request that
+  was not acknowledged at the port is carried out again after the reset.
 
 The fill parser starts again with a header after a core reset. A sender that
 was cut off in the middle of a packet must send the packet again from its
@@ -149,7 +156,12 @@ A reset of the configuration domain alone resets only the handshake flip-flops
 of the register bridge. ``reg_ack`` is low, the request that the bridge was
 carrying is dropped, and hits, fills and triangles go on unchanged. The
 address, data and write flag held by the bridge are not reset, so the core
-never sees them change under a request.
+never sees them change under a request. They are loaded only at the
+``cfg_clk`` edge at which a request starts, and ``reg_rdata`` only at the edge
+at which the bridge takes the core's acknowledge. After the reset the bridge
+waits two ``cfg_clk`` edges, so that its acknowledge synchronizer holds samples
+taken after the reset, and starts a request only when they show the core's
+acknowledge low.
 
 Neither reset touches the pass-through, which has no reset and keeps
 delivering ``ray_state_in`` two cycles later.
@@ -432,6 +444,14 @@ cycle work
 With three or four lanes request 2 is read in cycle 3 with the others, and
 every later step comes one cycle earlier, so the triangle transfers at edge 7.
 
+A request that carries an error, from a failed slot, triangle or vertex index
+check, is taken by a lane like any other. Its error mark passes two registers
+and reaches the assembly entry in the cycle in which a memo read of the request
+would return. A hit that fails its slot or triangle check therefore transfers
+its triangle at edge 8 at two lanes and at edge 7 at three or four, as a memo
+hit does. The same holds for a hit each of whose vertices is a memo hit or
+fails the vertex index check.
+
 SRAM read data are valid only in the cycle after the read (the macro's model
 gives X when ``ce_in`` is low), so every read is captured at once. A vertex that
 arrives from the memo is also stored in its assembly entry, so a triangle that
@@ -444,10 +464,11 @@ Memo bank conflicts
 Each memo bank reads one request a cycle, so requests that meet on a bank wait
 in its queues and delay only their own triangles. Every bank has one queue per
 lane. A bank serves its requests in the order of the cycles in which they
-arrived, and among the requests of one cycle it serves the fullest lane queue
-first. When any memo queue could overflow in the next cycle, all lanes stop
-taking requests for a cycle, and the request buffer holds what arrives
-meanwhile.
+arrived, and among the requests of one cycle it serves the lowest lane first.
+Because lane j takes the j-th oldest request, this is the order of the
+requests in the request buffer. When any memo queue could overflow in the next
+cycle, all lanes stop taking requests for a cycle, and the request buffer holds
+what arrives meanwhile.
 
 The lanes also stop in any cycle in which the miss queue could overflow. They
 take requests only while the requests in the miss queue, the misses in its
@@ -460,20 +481,26 @@ Measured rates
 --------------
 
 The testbench's workload run measures these figures (Mattock-CVD design review,
-section Testbench runs). At two lanes they are from the run on the RTL of commit
-71b5a4b, and at three and four lanes from the same run on copies of that RTL
-with ``LANES`` changed.
+section Testbench runs). They were measured on the RTL of commit 6ea3479, the
+head commit at the time, at two lanes as built and at three and four lanes on
+copies of that RTL with ``LANES`` changed. Rates count from the first
+``tri_valid`` to the last.
 
 ======= ============================ ==================== ============================
 LANES   conflict-free memo hits,     largest latency,     random memo hits,
         triangles per 1,000 cycles   edges                triangles per 1,000 cycles
 ======= ============================ ==================== ============================
 2       667                          8                    667
-3       1,000                        7                    984
-4       1,000                        7                    987
+3       1,000                        7                    982
+4       1,000                        7                    986
 ======= ============================ ==================== ============================
 
 At two lanes the lanes, not the memo banks, set the rate of random memo hits.
+The two-lane figure of 667 is above the one triangle per two cycles (500 per
+1,000 cycles) that the requirements accept for two lanes. It misses the locked
+goal of 1,000 triangles per 1,000 cycles, which was written for three lanes,
+and the goal stays open until it is locked again at the two-lane rate
+(Mattock-CVD design review, finding R14).
 
 Memo miss and group walk
 ------------------------
@@ -581,9 +608,10 @@ dequantizer stages and the triangle output registers move together whenever
 triangle waits at the port, which keeps the triangle's outputs stable until the
 transfer.
 
-A triangle that carries an error stays one extra cycle in the dequantizer input
-registers, which are then loaded with zeros, so that ``tri_data`` leaves as
-+0.0 in all nine fields.
+A triangle that carries an error moves through the output stages like any
+other. Its error bit travels beside the dequantizer stages and clears the nine
+output registers instead of loading them, so ``tri_data`` leaves as +0.0 in all
+nine fields with no extra cycle.
 
 Fill parser
 ===========
@@ -656,13 +684,15 @@ LANES + 1 cycles. Per-bank alternation would livelock, with two requesters
 each holding one bank that the other needs.
 
 A memo bank reads whenever one of its queues holds a request. Each bank has one
-write register. A walk write that finds it free waits there until the bank has
-a cycle without a read, and a write that finds it occupied is dropped. When
-several lanes write to one bank in the same cycle, one of them is taken in a
-rotating order and the others are dropped. A dropped write only leaves the
-vertex invalid, so a later request walks it again. A write lands only while its
-slot is valid and the slot's fill generation equals the one at the start of the
-walk, and it then sets the vertex's valid bit.
+write register. A walk write waits there until the bank has a cycle without a
+read. A new write is taken into the register when it is empty or when its write
+leaves in the same cycle. A write that arrives while the register is occupied
+and the bank reads is dropped. When several lanes write to one bank in the
+same cycle, one of them is taken in a rotating order and the others are
+dropped. A dropped write only leaves the vertex invalid, so a later request
+walks it again. A write lands only while its slot is valid and the slot's fill
+generation equals the one at the start of the walk, and it then sets the
+vertex's valid bit.
 
 Walk results reach the assembly buffer through the read-data path of a memo
 bank that reads nothing in that cycle, one result a cycle, lanes in a rotating
@@ -816,7 +846,7 @@ one for the parser's header registers   a header reaching the parser
 one per assembly entry: tag, slot and   the entry being allocated
 triangle
 one per assembly entry and vertex       that vertex being written
-dequantizer input values                a triangle picked or zeroed
+dequantizer input values                a triangle picked
 dequantizer input hit fields            a triangle picked
 hit fields beside stages 1 and 2        the stage loading
 one per dequantizer stage (18)          the stage loading
