@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/mattock_cvd.toml
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help ci ci-function ci-flow ci-equiv ci-early ci-floorplan bench lanes cases model-test
+.PHONY: help signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan bench lanes cases model-test
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -25,14 +25,15 @@ help:
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
 	@echo "make backend     scan stitch, clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make own-checks  scan shift, four-state reset run and layout measurements"
+	@echo "make signoff     clean rebuild to GDS and views, the whole sign-off run and the own checks"
 
 # Checks on every landing
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every check passed"
 
-# Lock, design description, testbench and mutants, as sign-off runs them
+# Lock, design description, testbench, mutants and coverage, as sign-off runs them
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-function
 
 # Synthesis and layout through global placement, which stop on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply pin
@@ -62,3 +63,13 @@ model-test:
 
 cases:
 	python3 model/gen_cases.py
+
+# Clean rebuild from the RTL to GDS and the hand-off views, then the whole sign-off run and the own
+# checks. Both run even when the first fails, and the target fails when either does.
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(OWN_DIR) $(SIGNOFF_OUT)/full
+	$(MAKE) --no-print-directory backend
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
