@@ -11,10 +11,13 @@ check_constrained
 # resizing of scan flops and clock gates, which cost 17 ps of mean slack over three seeds
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG*}
 
-# Place for timing against the slow corner
+# Place for timing against the slow corner, and for routes
 # A target density of 0.6 keeps the crossbars short and leaves the rest of the 46% floorplan
 # to the clock tree and the hold buffers. A looser 0.45 lost 25 ps and eased no congestion.
-global_placement -timing_driven -density 0.6
+# Cells swell where the global routes of the top 1% of gcell edges pass 70% of capacity,
+# because the crossbars filled the pass-through band's horizontal tracks to 97-100%, past the
+# 95% that the specification allows there. Aims of 0.8 and 0.6 left more gcells over 95%.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.7 -density 0.6
 
 # Legalize
 detailed_placement

@@ -195,8 +195,38 @@ if {$open} {
   error "scan: $open scan pins are open"
 }
 
-# Buffer the scan enable and the new scan wires
+# Put a buffer between every port and the logic, now that the scan ports are wired
+# An integrator's timing then sees one known cell at each pin. buffer_ports leaves out ports
+# under case analysis, so scan_mode is freed for it.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG*}
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set_case_analysis 0 [get_ports scan_mode]
+
+# Stop on a port that still meets logic, leaving out clocks and tied outputs
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk}} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {([$bterm getIoType] eq "INPUT") == [$iterm isInputSignal]} {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $cells] == 1 && [regexp {^(BUF|TIE)} [lindex $cells 0]]} {
+    continue
+  }
+  lappend unbuffered [$bterm getName]
+}
+if {[llength $unbuffered]} {
+  error "stitch: [llength $unbuffered] ports without a buffer: [lrange $unbuffered 0 9]"
+}
+puts "stitch: every port has a buffer"
+
+# Buffer the scan enable and the new scan wires
 estimate_parasitics -placement
 repair_design
 report_net -connections scan_en
