@@ -123,12 +123,13 @@ the triangle's
 hits taken and triangles returned   two in every three cycles    one a cycle
 =================================== ============================ ==============
 
-The latency never exceeds 8 edges under these conditions, whatever the lane
-count. At two lanes the block takes at most two hits in any three consecutive
+The latency holds for every such hit whose requests meet no other request on
+a memo bank, whatever other traffic the block carries at the same time
+(misses and walks, error triangles, hits whose requests share a memo bank).
+At two lanes the block takes at most two hits in any three consecutive
 cycles. On back-to-back conflict-free hits ``hit_ready`` is therefore high in
-two cycles and low in the third, again and again. A hit that meets an error
-returns its triangle 9 edges after it on an idle block at two lanes (8 at three
-or four), and a stream of error triangles leaves at one every two cycles.
+two cycles and low in the third, again and again. On an idle block a hit that
+meets an error returns its triangle no later than a memo hit would.
 
 Registers
 =========

@@ -404,9 +404,11 @@ resource                          size       contents
 ================================= ========== ==================================
 lanes (walk engines)              ``LANES``  2 to 4, 2 as built
 request buffer                    16         vertex requests, in hit order
-miss queue                        8          requests waiting for a walk
+miss queue                        16         requests waiting for a walk
 waiters per walk                  8          requests served by one walk
-memo queues                       5          per memo bank and lane
+memo queues                       8 or 10    per memo bank and lane, 8 entries
+                                             at two lanes and 10 at three and
+                                             four
 assembly buffer                   12         entries, one per hit
 ================================= ========== ==================================
 
@@ -466,16 +468,19 @@ in its queues and delay only their own triangles. Every bank has one queue per
 lane. A bank serves its requests in the order of the cycles in which they
 arrived, and among the requests of one cycle it serves the lowest lane first.
 Because lane j takes the j-th oldest request, this is the order of the
-requests in the request buffer. When any memo queue could overflow in the next
-cycle, all lanes stop taking requests for a cycle, and the request buffer holds
-what arrives meanwhile.
+requests in the request buffer.
 
-The lanes also stop in any cycle in which the miss queue could overflow. They
-take requests only while the requests in the miss queue, the misses in its
-stage register and ``LANES`` more fit in its 8 entries (queued + staged +
-``LANES`` <= 8). The bound is formed from registers of the current cycle,
-because a bound registered a cycle ahead would have to allow for two full sets
-of misses, which at four lanes is the whole queue.
+The lanes never stop. They take up to ``LANES`` requests every cycle, and the
+intake keeps the queues from overflowing instead (section Assembly buffer and
+credits). From the intake's decision to the last request of the hit that it
+admits, a memo queue takes at most one request a cycle for five cycles at two
+lanes and four at three and four lanes. The intake therefore takes a hit only
+while every memo queue holds fewer than 4 requests at two lanes and fewer
+than 7 at three and four, so no queue is full when one of the hit's requests
+joins it. It also takes a hit only when the miss queue can hold every request
+that may be taken up to the hit's last one, all of them counted as misses.
+Assertions in the memo and the intake check in every simulation that neither
+queue overflows.
 
 Measured rates
 --------------
@@ -559,26 +564,33 @@ until its triangle enters the dequantizer input registers. The three vertices
 arrive in any order, from the memo, from a walk, or as an error mark. Each
 cycle one complete triangle moves on, picked in this order:
 
-1. An aged triangle, one that has been complete for three cycles
-   (``AGE_CYCLES``) in which the output advanced without being picked.
-2. A memo-only triangle, all of whose vertices came from memo reads without a
-   decode error.
-3. A slow triangle, one with a vertex from a walk, an error mark, a vertex
-   whose error bit is set, or a hit that failed its slot or triangle check.
+1. An on-time triangle, one that completes in its nominal cycle, which is
+   cycle 5 after its hit's transfer edge at two lanes and cycle 4 at three and
+   four lanes (section Memo hit).
+2. Every other complete triangle, the oldest by acceptance order first.
 
-Within a class the oldest, by acceptance order, goes first. Memo-only
-triangles go ahead because at two lanes they reach the limit of 8 edges with no
-cycle to spare, for a walked triangle or for an error triangle's zeroing cycle.
-Ageing keeps a slow triangle from starving. The memo tells the assembly buffer
-a cycle ahead which of its returns are walk results (``next_walk``), so that
-the class is known by the cycle in which the triangle completes.
+The nominal cycle is counted from the entry's allocation, so the class is
+known a cycle ahead from registers. Hits transfer on different edges, so at
+most one triangle is on time in any cycle. A memo hit without bank conflicts
+always completes in its nominal cycle, so it is picked at once whatever else
+waits (walked triangles, error triangles, triangles delayed by their own bank
+conflicts), and at two lanes it meets the limit of 8 edges that has no cycle
+to spare. A triangle that is not picked in its nominal cycle, because the
+output is held, joins the others by age.
 
-A complete triangle is picked within 26 cycles in which the output advances
-(cycles in which a triangle waits at the port are not counted). It ages after
-at most 3 such cycles. After that only older aged triangles, at most 11, and
-the zeroing cycles of error triangles can go first, for at most
-2 x 12 - 1 = 23 cycles. An assertion in the assembly buffer checks this bound
-in every simulation.
+A complete triangle that has waited 12 cycles (``AGE_CYCLES``) in which the
+output advanced is aged. While an aged triangle waits, the intake takes no hit,
+so the on-time triangles stop and the waiting ones are picked.
+
+A complete triangle is picked within 29 cycles in which the output advances at
+two lanes, and within 28 at three and four lanes (cycles in which a triangle
+waits at the port are not counted). It ages after at most 12 such cycles. The
+intake takes no hit from the next edge on, so after that at most the nominal
+cycle plus one on-time triangles (6 at two lanes, 5 at three and four) and the
+11 older triangles can go first, which gives 12 + 6 + 11 = 29. An assertion in
+the assembly buffer checks this bound in every simulation. The age is long
+because every aged triangle stops the intake, which would otherwise cost random
+memo hits at three and four lanes a visible part of their rate.
 
 The intake sets ``hit_ready`` for the next cycle only when all of these hold:
 
@@ -586,8 +598,16 @@ The intake sets ``hit_ready`` for the next cycle only when all of these hold:
   one (the hit in cycle 1 and the hit that may transfer at the current edge),
 - the request buffer has room for the three requests of every hit that may
   still arrive, counting none of those that the lanes may take,
-- the new hit's requests would be taken by the lanes, with no stall, as early
-  as they would be from an empty request buffer (the pacing rule below),
+- the new hit's requests would be taken by the lanes as early as they would be
+  from an empty request buffer (the pacing rule below),
+- the miss queue can hold every request that may be taken up to the new hit's
+  last one, all counted as misses: the requests queued and staged, those in the
+  request buffer, three for each hit in cycles 0 to 2 of the pipeline, two of
+  the new hit's own at two lanes (taken a cycle before its last), and
+  ``LANES`` more must fit in its 16 entries,
+- every memo queue holds fewer than 4 requests at two lanes, or 7 at three and
+  four (section Memo bank conflicts),
+- no aged triangle waits in the assembly buffer,
 - the fill unit does not hold the intake (``hit_hold``), and
 - no directory cycle is due to a walk or a fill write (section Shared SRAM
   ports).
@@ -598,8 +618,15 @@ intake decides it from registers alone. It counts the hit that may transfer at
 the current edge, the hits in cycles 1 and 2 and the requests left in the
 request buffer, and compares them with what the lanes take in each of the next
 three cycles. At two lanes this gives the pattern of ``hit_ready`` described
-in Mattock-CVD interface, section Triangle data. At three and four lanes the
-rule binds only while requests are left in the buffer after a stall.
+in Mattock-CVD interface, section Triangle data. At three and four lanes it
+never binds, because the lanes take every request in the cycle it arrives.
+
+The miss-queue rule is formed from registers alone and counts every request
+that may still reach the lanes before the new hit's last one as a miss,
+because the directory gives the vertices of the hits in cycles 0 to 2 too late
+for a decision from registers. With only memo hits in flight at most 11
+entries are counted at two lanes and 13 at four, so the rule holds back hits
+only while misses wait.
 
 Because the intake takes only a hit that has room everywhere, ``tri_ready``
 never stalls the SRAM stages. The dequantizer input registers, the two
@@ -802,8 +829,8 @@ No resource waits on another within a cycle, so the core cannot deadlock:
 - a walk always ends, because the directory port is free at least every other
   cycle, the stream banks grant within LANES + 1 cycles, memo writes never
   wait, and walk results wait only for a memo bank without a read,
-- the memo queues drain one request per bank and cycle, and the lanes stop only
-  while a memo queue or the miss queue is nearly full,
+- the memo queues drain one request per bank and cycle, and the lanes never
+  stop, because the intake keeps room in the memo queues and the miss queue,
 - the head of the miss queue waits only for a running walk to end,
 - every request has its assembly entry before it is made, so a full assembly
   buffer or a long low ``tri_ready`` only stops the intake, and everything in

@@ -15,6 +15,7 @@ module cvd_assemble #(
   input  logic                   alloc_error,
   output logic [3:0]             alloc_entry,
   output logic [4:0]             free_entries,
+  output logic                   aged_waiting,
   output logic [15:0]            entry_slots,
 
   // Memo read returns
@@ -22,7 +23,6 @@ module cvd_assemble #(
   input  logic [3:0][2:0]        read_corner,
   input  logic [3:0][15:0]       next_entry,
   input  logic [3:0][2:0]        next_corner,
-  input  logic [3:0]             next_walk,
   input  logic [3:0][48:0]       read_data,
 
   // Requests that carry an error
@@ -47,7 +47,10 @@ module cvd_assemble #(
 );
 
   localparam int ENTRIES = 12;
-  localparam int AGE_CYCLES = 3;
+  localparam int AGE_CYCLES = 12;
+
+  // Cycle after the hit's transfer edge in which a conflict-free memo hit completes
+  localparam int COMPLETE_CYCLE = 3 + (3 + LANES - 1) / LANES;
 
   // Entry state
   logic [ENTRIES-1:0]                busy;
@@ -199,32 +202,16 @@ module cvd_assemble #(
     end
   end
 
-  // Mark triangles with a walked vertex, as the register will stand in the next cycle
-  logic [ENTRIES-1:0] slow;
-  logic [ENTRIES-1:0] slow_next;
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      slow_next[entry] = slow[entry];
-      for (int bank = 0; bank < 4; bank++) begin
-        if (next_entry[bank][entry] && next_walk[bank]) begin
-          slow_next[entry] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Pick a complete triangle. Triangles without a walked vertex go first, because at two lanes a memo hit
-  // has no cycle to spare. Error marks arrive in the cycle that a memo read would, so error triangles rank
-  // with memo hits. A triangle that has waited AGE_CYCLES cycles goes ahead of both, so none starves. Within
-  // a rank the oldest goes first.
-  // A triangle counts as complete in the cycle that its last vertex arrives, which the completion register
-  // learns a cycle ahead from the returns and marks being issued.
+  // Pick a complete triangle. One that completes in its nominal cycle goes first, and at most one does in any
+  // cycle, because the hits transfer on different edges. Every other triangle goes oldest first. A triangle
+  // counts as complete in the cycle that its last vertex arrives, which the completion register learns a
+  // cycle ahead from the returns and marks being issued.
   logic [ENTRIES-1:0]                           complete;
+  logic [ENTRIES-1:0][1:0]                      elapsed;
+  logic [ENTRIES-1:0]                           on_time;
+  logic [ENTRIES-1:0]                           on_time_next;
   logic [ENTRIES-1:0][$clog2(AGE_CYCLES+1)-1:0] wait_count;
   logic [ENTRIES-1:0][$clog2(AGE_CYCLES+1)-1:0] wait_count_next;
-  logic [ENTRIES-1:0][1:0]                      rank;
-  logic [ENTRIES-1:0][1:0]                      rank_next;
   logic [ENTRIES-1:0]                           pick;
   logic                                         pick_valid;
 
@@ -233,7 +220,7 @@ module cvd_assemble #(
       pick[entry] = complete[entry];
       for (int other = 0; other < ENTRIES; other++) begin
         if ((other != entry) && complete[other]) begin
-          if ((rank[other] > rank[entry]) || ((rank[other] == rank[entry]) && older[other][entry])) begin
+          if ((on_time[other] && !on_time[entry]) || ((on_time[other] == on_time[entry]) && older[other][entry])) begin
             pick[entry] = 1'b0;
           end
         end
@@ -269,7 +256,7 @@ module cvd_assemble #(
       busy <= '0;
       done <= '0;
       hit_error <= '0;
-      slow <= '0;
+      elapsed <= '0;
       wait_count <= '0;
       older <= '0;
       free_entries <= 5'(ENTRIES);
@@ -280,7 +267,7 @@ module cvd_assemble #(
           busy[entry] <= 1'b1;
           done[entry] <= 3'b000;
           hit_error[entry] <= alloc_error;
-          slow[entry] <= 1'b0;
+          elapsed[entry] <= 2'd0;
           wait_count[entry] <= '0;
         end
         else begin
@@ -288,7 +275,9 @@ module cvd_assemble #(
             busy[entry] <= 1'b0;
           end
           done[entry] <= done[entry] | vertex_write[entry];
-          slow[entry] <= slow_next[entry];
+          if (elapsed[entry] != 2'(COMPLETE_CYCLE - 2)) begin
+            elapsed[entry] <= elapsed[entry] + 2'd1;
+          end
           wait_count[entry] <= wait_count_next[entry];
         end
         for (int other = 0; other < ENTRIES; other++) begin
@@ -304,33 +293,32 @@ module cvd_assemble #(
     end
   end
 
-  // Count the cycles that each complete triangle waits, and rank it for the next cycle's pick
+  // Count the cycles that each complete triangle waits, and mark the entry whose triangle completes in its
+  // nominal cycle
+  logic [ENTRIES-1:0] aged;
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       wait_count_next[entry] = wait_count[entry];
       if (complete[entry] && advance && !(take && pick[entry]) && (wait_count[entry] != $clog2(AGE_CYCLES+1)'(AGE_CYCLES))) begin
         wait_count_next[entry] = wait_count[entry] + 1'b1;
       end
-      if (alloc_onehot[entry]) begin
-        rank_next[entry] = 2'd1;
-      end
-      else if (wait_count_next[entry] == $clog2(AGE_CYCLES+1)'(AGE_CYCLES)) begin
-        rank_next[entry] = 2'd2;
-      end
-      else begin
-        rank_next[entry] = {1'b0, ~slow_next[entry]};
-      end
+      aged[entry] = complete[entry] & (wait_count[entry] == $clog2(AGE_CYCLES+1)'(AGE_CYCLES));
+      on_time_next[entry] = ~alloc_onehot[entry] & (elapsed[entry] == 2'(COMPLETE_CYCLE - 3));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rank <= '0;
+      on_time <= '0;
     end
     else begin
-      rank <= rank_next;
+      on_time <= on_time_next;
     end
   end
+
+  // Tell the intake that an aged triangle waits, straight from registers
+  assign aged_waiting = |aged;
 
   // Completion as it will stand in the next cycle
   logic [ENTRIES-1:0] complete_next;
@@ -549,9 +537,10 @@ module cvd_assemble #(
   end
 
 `ifndef SYNTHESIS
-  // Check the bound on waiting. Before a complete triangle ages it waits AGE_CYCLES cycles at most. Once
-  // aged, only an older aged triangle goes ahead of it, and at most ENTRIES - 1 entries are older.
-  localparam int WAIT_BOUND = AGE_CYCLES + ENTRIES - 1;
+  // Check the bound on waiting. A complete triangle ages after AGE_CYCLES cycles, and the intake takes no hit
+  // from the next edge on, so at most COMPLETE_CYCLE + 1 on-time triangles and ENTRIES - 1 older ones can
+  // still go ahead of it.
+  localparam int WAIT_BOUND = AGE_CYCLES + COMPLETE_CYCLE + 1 + ENTRIES - 1;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_wait_check
     logic [5:0] waited;

@@ -3,7 +3,7 @@
 module cvd_intake #(
   parameter int LANES = 3,
   parameter int BUFFER_DEPTH = 16,
-  parameter int MISS_DEPTH = 8
+  parameter int MISS_DEPTH = 16
 ) (
   input  logic                  clk,
   input  logic                  port_rst,
@@ -16,6 +16,8 @@ module cvd_intake #(
   input  logic [5:0]            hit_triangle,
   input  logic [15:0]           hit_tag,
   input  logic                  hit_hold,
+  input  logic                  aged_waiting,
+  input  logic                  queue_crowded,
 
   // Slot state
   input  logic [15:0]           slot_valid,
@@ -40,7 +42,6 @@ module cvd_intake #(
   input  logic [4:0]            free_entries,
 
   // Lane requests in order
-  input  logic                  queue_space,
   output logic [LANES-1:0]      request_valid,
   output logic [LANES-1:0][5:0] request_tag,
   output logic [LANES-1:0][3:0] request_slot,
@@ -169,17 +170,11 @@ module cvd_intake #(
   logic [BUFFER_POINTER:0]      buffer_count_next;
   logic [BUFFER_POINTER:0]      buffer_total;
   logic [BUFFER_POINTER:0]      buffer_take;
-  logic                         miss_space;
-  logic                         lanes_stall;
 
-  assign lanes_stall = ~queue_space | ~miss_space;
   assign buffer_total = buffer_count + (second_valid ? (BUFFER_POINTER + 1)'(3) : '0);
 
   always_comb begin
-    if (lanes_stall) begin
-      buffer_take = '0;
-    end
-    else if (buffer_total > (BUFFER_POINTER + 1)'(LANES)) begin
+    if (buffer_total > (BUFFER_POINTER + 1)'(LANES)) begin
       buffer_take = (BUFFER_POINTER + 1)'(LANES);
     end
     else begin
@@ -233,7 +228,7 @@ module cvd_intake #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      request_valid[lane] = ~lanes_stall & ((BUFFER_POINTER + 1)'(lane) < buffer_total);
+      request_valid[lane] = ((BUFFER_POINTER + 1)'(lane) < buffer_total);
       if ((BUFFER_POINTER + 1)'(lane) < buffer_count) begin
         request_tag[lane] = buffer_tag[BUFFER_POINTER'(buffer_head + lane)];
         request_slot[lane] = buffer_slot[BUFFER_POINTER'(buffer_head + lane)];
@@ -313,10 +308,11 @@ module cvd_intake #(
 
   assign miss_count_next = miss_count + miss_pushes - (MISS_POINTER + 1)'(miss_pop);
 
-  // Stop the lanes only when the queue, the staged misses and a full set of new misses could overflow it. The
-  // bound is formed from this cycle's registers, because one registered a cycle ahead must allow for two full
-  // sets, which at four lanes is the whole queue.
-  assign miss_space = ((MISS_POINTER + 2)'(miss_count) + (MISS_POINTER + 2)'(miss_pushes) + (MISS_POINTER + 2)'(LANES) <= (MISS_POINTER + 2)'(MISS_DEPTH));
+`ifndef SYNTHESIS
+  // Check that the miss queue never overflows, which the hit credit below rules out
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) miss_count_next <= (MISS_POINTER + 1)'(MISS_DEPTH))
+    else $error("miss queue overflow, %0d requests", miss_count_next);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -399,9 +395,9 @@ module cvd_intake #(
   assign buffer_need = (BUFFER_POINTER + 3)'(buffer_count_next) + (BUFFER_POINTER + 3)'(3 * (int'(first_valid) + int'(hit_ready) + 1));
   assign buffer_credit = (buffer_need <= (BUFFER_POINTER + 3)'(BUFFER_DEPTH));
 
-  // Pace hits to the lanes: take a hit only if, with no stall, its requests will be taken as soon as on an
-  // empty buffer. The bounds are the buffer's leftover in each of the next three cycles, solved into sums of
-  // registers to keep the decision shallow and off the lanes' stall path.
+  // Pace hits to the lanes: take a hit only if its requests will be taken as soon as on an empty buffer. The
+  // bounds are the buffer's leftover in each of the next three cycles, solved into sums of registers to keep
+  // the decision shallow.
   localparam int TAKE_LIMIT = LANES * ((3 + LANES - 1) / LANES);
   localparam int PACE_SLACK = TAKE_LIMIT - 3;
 
@@ -413,18 +409,31 @@ module cvd_intake #(
   assign pace_hits = pace_recent + 2'(second_valid);
   assign pace_credit = (3 * int'(hit_ready) <= PACE_SLACK + LANES) & (3 * int'(pace_recent) <= PACE_SLACK + 2 * LANES) & (int'(buffer_count) + 3 * int'(pace_hits) <= PACE_SLACK + 3 * LANES);
 
+  // Take a hit only if the miss queue has room for every request that may be taken up to the hit's last one,
+  // all of them counted as misses, so the lanes never wait for the miss queue. At two lanes the hit's own
+  // first two requests may be taken a cycle before its last.
+  localparam int EARLY_REQUESTS = (LANES < 3) ? 2 : 0;
+
+  logic [MISS_POINTER+2:0] miss_need;
+  logic                    miss_credit;
+
+  assign miss_need = (MISS_POINTER + 3)'(miss_count) + (MISS_POINTER + 3)'(miss_pushes) + (MISS_POINTER + 3)'(buffer_count) + (MISS_POINTER + 3)'(3 * (int'(second_valid) + int'(first_valid) + int'(hit_ready)) + EARLY_REQUESTS + LANES);
+  assign miss_credit = (miss_need <= (MISS_POINTER + 3)'(MISS_DEPTH));
+
   // Keep hit_ready low while the port flip-flops' reset or the logic's reset is applied
   logic ready_rst;
 
   assign ready_rst = port_rst | rst;
 
-  // Leave every other cycle free while a lane or the fill unit waits for the directory
+  // Leave every other cycle free while a lane or the fill unit waits for the directory. Take no hit while an
+  // aged triangle waits, so that the on-time triangles run out and it is picked, or while a memo queue is
+  // crowded.
   always_ff @(posedge clk) begin
     if (ready_rst) begin
       hit_ready <= 1'b0;
     end
     else begin
-      hit_ready <= ~hit_hold & entry_credit & buffer_credit & pace_credit & ~(dir_wanted & hit_ready);
+      hit_ready <= ~hit_hold & ~aged_waiting & ~queue_crowded & entry_credit & buffer_credit & pace_credit & miss_credit & ~(dir_wanted & hit_ready);
     end
   end
 

@@ -2,7 +2,8 @@
 
 module cvd_memo #(
   parameter int LANES = 3,
-  parameter int QUEUE_DEPTH = 5
+  // Three and four lanes need two more entries, or the intake holds back random memo hits too often
+  parameter int QUEUE_DEPTH = (LANES < 3) ? 8 : 10
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -14,7 +15,7 @@ module cvd_memo #(
   input  logic [LANES-1:0][1:0]  push_bank,
   input  logic [LANES-1:0][7:0]  push_row,
   input  logic [LANES-1:0][5:0]  push_tag,
-  output logic                   queue_space,
+  output logic                   queue_crowded,
 
   // Walk writes
   input  logic [LANES-1:0]       write_valid,
@@ -40,7 +41,6 @@ module cvd_memo #(
   output logic [3:0][2:0]        read_corner,
   output logic [3:0][15:0]       next_entry,
   output logic [3:0][2:0]        next_corner,
-  output logic [3:0]             next_walk,
   output logic [3:0][48:0]       read_data,
 
   output logic [15:0][63:0]      valid_bits,
@@ -58,6 +58,7 @@ module cvd_memo #(
   logic [3:0][LANES-1:0][POINTER:0]            queue_count_next;
   logic [3:0][LANES-1:0]                       queue_push;
   logic [3:0][LANES-1:0]                       queue_pop;
+  logic [LANES-1:0][3:0]                       queue_full;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -67,11 +68,12 @@ module cvd_memo #(
     end
   end
 
-  // Write every offered request at the tail, which moves only for a push, so the late hit bit enables no entry
+  // Write every offered request at the tail, which moves only for a push, so the late hit bit enables no entry.
+  // A full queue's tail is its head, so it takes no write.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (offer[lane] && (push_bank[lane] == 2'(bank))) begin
+        if (offer[lane] && (push_bank[lane] == 2'(bank)) && !queue_full[lane][bank]) begin
           queue_row[bank][lane][queue_tail[bank][lane]] <= push_row[lane];
           queue_tag[bank][lane][queue_tail[bank][lane]] <= push_tag[lane];
         end
@@ -154,15 +156,22 @@ module cvd_memo #(
     end
   end
 
-  // Stall the lanes while any queue could overflow in the next cycle
-  logic space_next;
+  // Mark the full queues, and tell the intake when a queue is too long to take a hit's requests. From the
+  // intake's decision to a new hit's last request a lane queue takes at most one push a cycle, for
+  // LAST_TAKE + 2 cycles counting the decision's own, so a queue shorter than CROWDED_COUNT never overflows.
+  localparam int LAST_TAKE = 1 + (3 + LANES - 1) / LANES;
+  localparam int CROWDED_COUNT = QUEUE_DEPTH - LAST_TAKE - 1;
+
+  logic [LANES-1:0][3:0] full_next;
+  logic                  crowded_next;
 
   always_comb begin
-    space_next = 1'b1;
+    crowded_next = 1'b0;
     for (int bank = 0; bank < 4; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (queue_count_next[bank][lane] == (POINTER + 1)'(QUEUE_DEPTH)) begin
-          space_next = 1'b0;
+        full_next[lane][bank] = (queue_count_next[bank][lane] == (POINTER + 1)'(QUEUE_DEPTH));
+        if (queue_count_next[bank][lane] >= (POINTER + 1)'(CROWDED_COUNT)) begin
+          crowded_next = 1'b1;
         end
       end
     end
@@ -173,7 +182,8 @@ module cvd_memo #(
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      queue_space <= 1'b0;
+      queue_full <= '0;
+      queue_crowded <= 1'b0;
     end
     else begin
       queue_count <= queue_count_next;
@@ -187,9 +197,20 @@ module cvd_memo #(
           end
         end
       end
-      queue_space <= space_next;
+      queue_full <= full_next;
+      queue_crowded <= crowded_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // Check that no request joins a full queue, which the intake's rule on crowded queues rules out
+  for (genvar bank = 0; bank < 4; bank++) begin : g_full_check
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_push[bank][lane] && queue_full[lane][bank]))
+        else $error("memo queue of bank %0d lane %0d overflows", bank, lane);
+    end
+  end
+`endif
 
   // Head of the queue that each bank serves
   logic [3:0][7:0] read_row;
@@ -382,11 +403,9 @@ module cvd_memo #(
     for (int bank = 0; bank < 4; bank++) begin
       next_entry[bank] = queue_read[bank] ? (16'd1 << head_tag[bank][5:2]) : 16'd0;
       next_corner[bank] = queue_read[bank] ? (3'd1 << head_tag[bank][1:0]) : 3'd0;
-      next_walk[bank] = 1'b0;
       if (deliver_take && (idle_bank == 2'(bank))) begin
         next_entry[bank] = 16'd1 << deliver_tag[deliver_pick][5:2];
         next_corner[bank] = 3'd1 << deliver_tag[deliver_pick][1:0];
-        next_walk[bank] = 1'b1;
       end
     end
   end

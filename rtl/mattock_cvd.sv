@@ -203,7 +203,7 @@ module mattock_cvd #(
   logic [LANES-1:0][1:0]   queue_bank;
   logic [LANES-1:0][7:0]   queue_row;
   logic [LANES-1:0][5:0]   queue_tag;
-  logic                    queue_space;
+  logic                    queue_crowded;
   logic [LANES-1:0]        memo_write_valid;
   logic [LANES-1:0][1:0]   memo_write_bank;
   logic [LANES-1:0][7:0]   memo_write_row;
@@ -213,7 +213,6 @@ module mattock_cvd #(
   logic [3:0][2:0]         memo_read_corner;
   logic [3:0][15:0]        memo_next_entry;
   logic [3:0][2:0]         memo_next_corner;
-  logic [3:0]              memo_next_walk;
   logic [3:0][48:0]        memo_read_data;
   logic [15:0][63:0]       memo_valid;
   logic [15:0]             write_busy;
@@ -233,7 +232,7 @@ module mattock_cvd #(
     .push_bank   (queue_bank),
     .push_row    (queue_row),
     .push_tag    (queue_tag),
-    .queue_space (queue_space),
+    .queue_crowded (queue_crowded),
     .write_valid (memo_write_valid),
     .write_bank  (memo_write_bank),
     .write_row   (memo_write_row),
@@ -251,7 +250,6 @@ module mattock_cvd #(
     .read_corner (memo_read_corner),
     .next_entry  (memo_next_entry),
     .next_corner (memo_next_corner),
-    .next_walk   (memo_next_walk),
     .read_data   (memo_read_data),
     .valid_bits  (memo_valid),
     .write_busy  (write_busy)
@@ -265,6 +263,7 @@ module mattock_cvd #(
   logic                  alloc_error;
   logic [3:0]            alloc_entry;
   logic [4:0]            free_entries;
+  logic                  aged_waiting;
   logic [15:0]           entry_slots;
   logic [LANES-1:0]      request_valid;
   logic [LANES-1:0][5:0] request_tag;
@@ -300,6 +299,8 @@ module mattock_cvd #(
     .hit_triangle     (hit_triangle),
     .hit_tag          (hit_tag),
     .hit_hold         (hit_hold),
+    .aged_waiting     (aged_waiting),
+    .queue_crowded    (queue_crowded),
     .slot_valid       (slot_valid),
     .slot_vcount_m1   (slot_vcount_m1),
     .slot_tcount_m1   (slot_tcount_m1),
@@ -316,7 +317,6 @@ module mattock_cvd #(
     .alloc_error      (alloc_error),
     .alloc_entry      (alloc_entry),
     .free_entries     (free_entries),
-    .queue_space      (queue_space),
     .request_valid    (request_valid),
     .request_tag      (request_tag),
     .request_slot     (request_slot),
@@ -418,12 +418,12 @@ module mattock_cvd #(
     .alloc_error       (alloc_error),
     .alloc_entry       (alloc_entry),
     .free_entries      (free_entries),
+    .aged_waiting      (aged_waiting),
     .entry_slots       (entry_slots),
     .read_entry        (memo_read_entry),
     .read_corner       (memo_read_corner),
     .next_entry        (memo_next_entry),
     .next_corner       (memo_next_corner),
-    .next_walk         (memo_next_walk),
     .read_data         (memo_read_data),
     .error_mark        (error_mark),
     .error_tag         (error_tag),

@@ -25,7 +25,9 @@ module mattock_cvd_tb;
 
   // Bench limits
   localparam int LATENCY_LIMIT = 8;
+  localparam int LATENCY_LIMIT_WIDE = 7;
   localparam int ARBITRATION_LIMIT = 200;
+  localparam int STARVE_LIMIT = 100;
   localparam int PLANNED_RANDOM_RATE = 950;
   localparam int CORE_RESET_EDGES = 5;
   localparam int CFG_RESET_EDGES = 5;
@@ -35,9 +37,11 @@ module mattock_cvd_tb;
   // samples before a request starts, and reg_ack rises three or more edges after the start
   localparam int CFG_RELEASE_ACK_EDGES = 8;
 
-  // Hit marks: bit 0 asks for the latency limit, bits 7:1 name a phase
+  // Hit marks: bit 0 asks for the latency limit, bits 7:1 name a phase. Hits of PROMPT_PHASE are conflict-free
+  // memo hits that the port lets through in their nominal cycle while it starves the others.
   localparam int TIMED = 1;
   localparam int PHASES = 16;
+  localparam int PROMPT_PHASE = 13;
 
   // Register map
   localparam logic [7:0] ID = 8'h00;
@@ -216,6 +220,8 @@ module mattock_cvd_tb;
   int set_packet_count [SET_COUNT];
   int content_packet [CONTENTS + BUILT];
   logic [288:0] built_expect [BUILT];
+  int built_vertices [BUILT];
+  int built_triangles [BUILT];
   int built_count = 0;
   int scratch_next = SET_COUNT * SET_BEATS;
 
@@ -288,18 +294,18 @@ module mattock_cvd_tb;
     return content / 16;
   endfunction
 
-  // Contents from CONTENTS on are packets that the bench builds, each with one vertex and one triangle
+  // Contents from CONTENTS on are packets that the bench builds, whose good triangles all decode alike
   function automatic int content_vertex_count(int content);
-    return (content >= CONTENTS) ? 1 : int'(slot_memory[content][119:112]);
+    return (content >= CONTENTS) ? built_vertices[content - CONTENTS] : int'(slot_memory[content][119:112]);
   endfunction
 
   function automatic int content_triangle_count(int content);
-    return (content >= CONTENTS) ? 1 : int'(slot_memory[content][111:104]);
+    return (content >= CONTENTS) ? built_triangles[content - CONTENTS] : int'(slot_memory[content][111:104]);
   endfunction
 
   function automatic logic [288:0] content_expect(int content, int triangle);
     if (content >= CONTENTS) begin
-      return (triangle == 0) ? built_expect[content - CONTENTS] : {1'b1, 288'b0};
+      return (triangle < built_triangles[content - CONTENTS]) ? built_expect[content - CONTENTS] : {1'b1, 288'b0};
     end
     return expect_memory[(content / 16) * 1024 + (content % 16) * 64 + triangle][288:0];
   endfunction
@@ -561,6 +567,11 @@ module mattock_cvd_tb;
     class_count[hit_class(slot, int'(hit_triangle))]++;
   endfunction
 
+  // Edges from a conflict-free memo hit to its triangle: 8 at two lanes, 7 at three and four
+  function automatic int latency_limit();
+    return (lanes == 2) ? LATENCY_LIMIT : LATENCY_LIMIT_WIDE;
+  endfunction
+
   function automatic void take_triangle();
     logic [288:0] got;
     int found;
@@ -615,9 +626,9 @@ module mattock_cvd_tb;
       if (latency > largest_timed_latency) begin
         largest_timed_latency = latency;
       end
-      if (latency > LATENCY_LIMIT) begin
+      if (latency > latency_limit()) begin
         latency_violations++;
-        fail($sformatf("latency %0d cycles over the limit of %0d for %s", latency, LATENCY_LIMIT,
+        fail($sformatf("latency %0d cycles over the limit of %0d for %s", latency, latency_limit(),
                        describe(outstanding[found])));
       end
     end
@@ -705,6 +716,8 @@ module mattock_cvd_tb;
   int           history_triangles [256];
   real          history_ns [256];
   bit           history_held [256];
+  bit           history_prompt [256];
+  longint       last_prompt_edge = 0;
 
   always @(posedge clk) begin
     // Check the pass-through against the input two edges back
@@ -772,6 +785,10 @@ module mattock_cvd_tb;
     history_triangles[cycle % 256] = count_triangles;
     history_ns[cycle % 256] = $realtime;
     history_held[cycle % 256] = tri_valid && !tri_ready;
+    history_prompt[cycle % 256] = hit_taken && (int'(hit_side_mark) >> 1) == PROMPT_PHASE;
+    if (history_prompt[cycle % 256]) begin
+      last_prompt_edge = cycle;
+    end
   end
 
   // Edges after edge first, up to and including edge last, at which a triangle waited at the port
@@ -1019,8 +1036,17 @@ module mattock_cvd_tb;
   bit tri_ready_script [$];
   int tri_ready_step = 0;
 
+  // In a starving window tri_ready is high only in cycles in which a hit of PROMPT_PHASE completes on time (5
+  // cycles after its edge at two lanes, 4 at three and four), so that no other triangle is picked while the
+  // port advances. Once the stream of those hits has paused for 8 edges, tri_ready is high again.
+  int tri_ready_starve = 0;
+
   always @(posedge clk) begin
-    if (tri_ready_scripted && tri_ready_step == 0 && !tri_valid) begin
+    if (tri_ready_starve > 0) begin
+      tri_ready_starve--;
+      tri_ready <= history_prompt[(cycle - ((lanes == 2) ? 4 : 3)) % 256] || (cycle - last_prompt_edge > 8);
+    end
+    else if (tri_ready_scripted && tri_ready_step == 0 && !tri_valid) begin
       tri_ready <= 1'b0;
     end
     else if (tri_ready_scripted && tri_ready_step < tri_ready_script.size()) begin

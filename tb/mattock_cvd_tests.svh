@@ -228,6 +228,209 @@
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Conflict-free memo hits among other traffic
+
+  // Build a cluster of eight vertices that all decode to 1.0, with the triangles (0, 0, 0), (4, 0, 0),
+  // (0, 4, 0) and (0, 0, 4). Vertices 0 and 4 both sit in memo bank 0, so its requests use that bank alone.
+  function automatic int bank_zero_packet(int slot);
+    int packet;
+    int first;
+    int content;
+    logic [127:0] header;
+    logic [127:0] row;
+    if (packet_count >= MAX_PACKETS || scratch_next + 19 > BEAT_SPACE || built_count >= BUILT) begin
+      fail("no room for another bank 0 packet");
+      return -1;
+    end
+    packet = packet_count++;
+    first = scratch_next;
+    scratch_next += 19;
+    content = CONTENTS + built_count;
+    built_count++;
+    header = '0;
+    header[2:0] = 3'b101;
+    header[6:3] = 4'(slot);
+    header[12:7] = 6'd7;
+    header[18:13] = 6'd3;
+    header[23:19] = 5'd1;
+    header[63:32] = 32'h3f80_0000;
+    header[95:64] = 32'h3f80_0000;
+    header[127:96] = 32'h3f80_0000;
+    row = '0;
+    row[23:18] = 6'd4;
+    row[47:42] = 6'd4;
+    row[71:66] = 6'd4;
+    row[88:84] = 5'd4;
+    row[93:89] = 5'd4;
+    row[98:94] = 5'd4;
+    beat_memory[first] = header;
+    beat_memory[first + 1] = row;
+    for (int beat = 2; beat < 19; beat++) begin
+      beat_memory[first + beat] = '0;
+    end
+    packet_first[packet] = first;
+    packet_beats[packet] = 19;
+    packet_slot[packet] = slot;
+    packet_cause[packet] = 0;
+    packet_content[packet] = content;
+    content_packet[content] = packet;
+    built_expect[content - CONTENTS] = {1'b0, {9{32'h3f80_0000}}};
+    built_vertices[content - CONTENTS] = 8;
+    built_triangles[content - CONTENTS] = 4;
+    return packet;
+  endfunction
+
+  int timed_last_bank = -1;
+
+  // Queue a timed hit on slot 0. A timed hit right behind another starts in a bank other than the one that
+  // the other ends in, because at two lanes those two requests are read in the same cycle.
+  function automatic void timed_hit(ref int list [$], input int phase, input int gap = 0);
+    int start;
+    int triangle;
+    start = random_below(list.size());
+    triangle = list[start];
+    for (int step = 0; step < list.size(); step++) begin
+      triangle = list[(start + step) % list.size()];
+      if (gap > 0 || timed_last_bank < 0 || triangle_vertex(slot_content[0], triangle, 0) % 4 != timed_last_bank) begin
+        break;
+      end
+    end
+    hit(0, triangle, TIMED | (phase << 1), -1, gap);
+    timed_last_bank = triangle_vertex(slot_content[0], triangle, 2) % 4;
+  endfunction
+
+  function automatic void untimed_hit(int slot, int triangle, int gap = 0);
+    hit(slot, triangle, 0, -1, gap);
+    timed_last_bank = -1;
+  endfunction
+
+  // Time conflict-free memo hits of slot 0 in banks 1 to 3 while clusters in other slots walk, pile up on memo
+  // bank 0 or fill the miss queue, none of which reads banks 1 to 3
+  task automatic timed_among_traffic();
+    int candidates [$];
+    int timed [$];
+    int others [8] = '{2, 4, 5, 6, 7, 8, 11, 13};
+    int packets [8];
+
+    good_triangles(0, 1'b1, candidates);
+    foreach (candidates[index]) begin
+      bit clear;
+      clear = 1'b1;
+      for (int corner = 0; corner < 3 + unroll_guard; corner++) begin
+        clear &= (triangle_vertex(slot_content[0], candidates[index] % 64, corner) % 4) != 0;
+      end
+      if (clear) begin
+        timed.push_back(candidates[index] % 64);
+      end
+    end
+    note($sformatf("slot 0 holds %0d conflict-free triangles with no vertex in memo bank 0", timed.size()));
+    if (timed.size() < 4) begin
+      fail("too few triangles of slot 0 clear of memo bank 0");
+      return;
+    end
+    settle_memo(timed, "timed triangles of slot 0");
+    for (int index = 0; index < 8 + unroll_guard; index++) begin
+      packets[index] = bank_zero_packet(others[index]);
+    end
+
+    // Error triangles on an idle block leave no later than memo hits
+    fill(packets[0]);
+    drain("a cluster of four triangles");
+    for (int triangle = 4; triangle < 8 + unroll_guard; triangle++) begin
+      hit(others[0], triangle, TIMED | (11 << 1), -1, 0);
+      drain("an error triangle alone");
+    end
+    note($sformatf("phase 11: error triangles on an idle block took up to %0d edges, limit %0d",
+                   phase_largest_latency[11], latency_limit()));
+
+    // Triangles with one walked vertex complete one a cycle while memo hits stream past
+    note("phase 12: timed memo hits while triangles with a walked vertex complete around them");
+    for (int round = 0; round < 12 + unroll_guard; round++) begin
+      int first;
+      int slot_a;
+      int slot_b;
+      slot_a = others[(2 * round) % 8];
+      slot_b = others[(2 * round + 1) % 8];
+      fill(packets[(2 * round) % 8]);
+      fill(packets[(2 * round + 1) % 8]);
+      drain("fresh bank 0 clusters");
+      warm(slot_a, 0, 0);
+      warm(slot_b, 0, 0);
+      first = round % 5;
+      for (int number = 0; number < 48; number++) begin
+        if (number >= first && number < first + 4) begin
+          untimed_hit(slot_a, 1 + number % 3);
+        end
+        else if (number >= first + 5 && number < first + 9) begin
+          untimed_hit(slot_b, 1 + number % 3);
+        end
+        else begin
+          timed_hit(timed, 12);
+        end
+      end
+      drain("timed hits among walks");
+    end
+    note($sformatf("phase 12: largest latency %0d edges, limit %0d", phase_largest_latency[12], latency_limit()));
+
+    // Triangles late from their own bank conflicts complete beside timed ones
+    note("phase 13: timed memo hits right behind hits whose three requests share memo bank 0");
+    for (int index = 0; index < 8 + unroll_guard; index++) begin
+      warm(others[index], 0, 0);
+    end
+    for (int round = 0; round < 24 + unroll_guard; round++) begin
+      for (int number = 0; number < round % 3 + unroll_guard; number++) begin
+        timed_hit(timed, 13);
+      end
+      untimed_hit(others[round % 8], 0);
+      timed_hit(timed, 13, (round / 3) % 3);
+      for (int number = 0; number < 6 + unroll_guard; number++) begin
+        timed_hit(timed, 13);
+      end
+      drain("timed hits behind bank 0 conflicts");
+    end
+    note($sformatf("phase 13: largest latency %0d edges, limit %0d", phase_largest_latency[13], latency_limit()));
+
+    // Misses of eight fresh clusters fill the miss queue
+    note("phase 14: timed memo hits among misses of eight fresh clusters");
+    for (int round = 0; round < 4 + unroll_guard; round++) begin
+      for (int index = 0; index < 8 + unroll_guard; index++) begin
+        fill(packets[index]);
+      end
+      drain("fresh bank 0 clusters");
+      for (int index = 0; index < 8 + unroll_guard; index++) begin
+        untimed_hit(others[(index + round) % 8], 0);
+        for (int number = 0; number < round % 3 + unroll_guard; number++) begin
+          timed_hit(timed, 14);
+        end
+      end
+      for (int number = 0; number < 30; number++) begin
+        timed_hit(timed, 14);
+      end
+      drain("timed hits among misses");
+    end
+    note($sformatf("phase 14: largest latency %0d edges, limit %0d", phase_largest_latency[14], latency_limit()));
+
+    // Memo hits pile up in the queues of memo bank 0
+    note("phase 15: timed memo hits while hits on other clusters pile up in memo bank 0");
+    for (int index = 0; index < 8 + unroll_guard; index++) begin
+      warm(others[index], 0, 0);
+    end
+    for (int round = 0; round < 4 + unroll_guard; round++) begin
+      for (int index = 0; index < 12 + unroll_guard; index++) begin
+        untimed_hit(others[index % 8], 0);
+        if (index % (round + 1) == 0) begin
+          timed_hit(timed, 15);
+        end
+      end
+      for (int number = 0; number < 30; number++) begin
+        timed_hit(timed, 15);
+      end
+      drain("timed hits beside a crowded bank");
+    end
+    note($sformatf("phase 15: largest latency %0d edges, limit %0d", phase_largest_latency[15], latency_limit()));
+  endtask
+
   task automatic test_miss();
     int conflict_free [$];
     int cold_slots [6] = '{15, 9, 4, 12, 8, 6};
@@ -350,6 +553,9 @@
     // Count walks on strips of fresh clusters
     strip_walks(1);
     strip_walks(10);
+
+    // Conflict-free memo hits keep their latency whatever else runs
+    timed_among_traffic();
     check_counters("end of the miss run");
   endtask
 
@@ -730,6 +936,46 @@
   // ---------------------------------------------------------------------------
   // Back-pressure
 
+  // Starve a walked triangle: the port advances only in the cycles in which a stream of conflict-free memo
+  // hits completes on time, so only the intake's stop for aged triangles lets it out. Count the edges at
+  // which the port advanced from its hit to its transfer: its walk takes well under 50 here, and the
+  // assembly buffer picks it within 29 more.
+  task automatic aged_behind_on_time();
+    int conflict_free [$];
+    int cold_slot;
+    int largest;
+    good_triangles(0, 1'b1, conflict_free);
+    cold_slot = 9;
+    largest = 0;
+    for (int round = 0; round < 4 + unroll_guard; round++) begin
+      int advancing;
+      fill(content_packet[BASE * 16 + cold_slot]);
+      drain("a fresh slot for the starved triangle");
+      clear_phases();
+      tri_ready_starve = 300;
+      for (int number = 0; number < 130; number++) begin
+        if (number == 12 + 4 * round) begin
+          hit(cold_slot, deep_triangle(cold_slot), 15 << 1, -1, 0);
+        end
+        else begin
+          hit(0, conflict_free[random_below(conflict_free.size())] % 64, PROMPT_PHASE << 1, -1, 0);
+        end
+      end
+      wait (phase_count[15] > 0);
+      advancing = int'(phase_transfer_cycle[15] - phase_hit_cycle[15]) -
+                  held_edges(phase_hit_cycle[15], phase_transfer_cycle[15]);
+      if (advancing > largest) begin
+        largest = advancing;
+      end
+      if (advancing > STARVE_LIMIT) begin
+        fail($sformatf("a walked triangle left after %0d edges at which the port advanced, over %0d", advancing,
+                       STARVE_LIMIT));
+      end
+      drain("a walked triangle starved at the port");
+    end
+    note($sformatf("starved walked triangles left within %0d edges at which the port advanced", largest));
+  endtask
+
   task automatic error_behind_held_port();
     int conflict_free [$];
     int invalid_slot;
@@ -821,6 +1067,9 @@
     // and an older triangle that may have been picked at or after the error triangle's pick adds one more.
     note("an error triangle behind a miss and a memo hit, with the port held around it");
     error_behind_held_port();
+
+    note("a walked triangle while the port advances only for on-time memo hits");
+    aged_behind_on_time();
 
     note("tri_ready at 10 percent");
     tri_ready_percent = 10;
@@ -1227,6 +1476,8 @@
     packet_content[packet] = content;
     content_packet[content] = packet;
     built_expect[content - CONTENTS] = {1'b0, {3{z[31:0], y[31:0], x[31:0]}}};
+    built_vertices[content - CONTENTS] = 1;
+    built_triangles[content - CONTENTS] = 1;
     return packet;
   endfunction
 
