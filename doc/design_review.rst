@@ -249,6 +249,42 @@ below is a concrete case in which the two disagreed.
      - severity
      - fix
      - covering test or run
+   * - F1a
+     - A walked triangle that had waited three advancing cycles went ahead of
+       every memo-only triangle. With walked triangles completing one a cycle
+       beside a stream of conflict-free memo hits, a memo hit left 13 edges
+       after its transfer at two, three and four lanes.
+     - serious
+     - Commit d284d09. The triangle that completes in its nominal cycle is
+       picked first, and at most one can in any cycle. Every other triangle
+       goes oldest first, ages after 12 advancing cycles, and stops the
+       intake while it waits, so the bound on waiting is 29 advancing cycles
+       at two lanes and 28 at three and four.
+     - ``+test=miss`` (walked triangles beside timed memo hits, each within
+       8 edges at two lanes and 7 at three and four), ``+test=backpressure``
+       (a walked triangle starved by on-time triangles leaves within 100
+       advancing edges)
+   * - F1b
+     - An older memo hit delayed by its own bank conflict completed in the
+       same cycle as a younger conflict-free memo hit, and oldest first sent
+       the older one, so the younger left at edge 9 at two lanes.
+     - serious
+     - Commit d284d09, the pick order of F1a.
+     - ``+test=miss`` (a timed hit right behind a hit delayed by a bank
+       conflict)
+   * - F2
+     - When the miss queue or a memo queue could overflow, every lane
+       stopped, and a conflict-free memo hit already taken waited behind the
+       stop: 17 to 22 edges with the miss queue full of walks of fresh
+       clusters, and 12 to 15 with requests piled up in one memo bank.
+     - serious
+     - Commit d284d09. The lanes never stop. The intake takes a hit only
+       when the miss queue, now 16 deep, can hold every request up to the
+       hit's last one as a miss, and while every memo queue, now 8 deep at
+       two lanes and 10 at three and four, holds fewer than 4 requests (7 at
+       three and four). Assertions check that neither queue overflows.
+     - ``+test=miss`` (misses of eight fresh clusters, and hits piled up in
+       one memo bank, beside timed memo hits)
    * - F1c
      - The specification kept an error triangle one extra cycle in the
        dequantizer input registers to load zeros, so a hit to an invalid slot
@@ -347,7 +383,10 @@ run                 contents
                     figures), 600 more while two other slots fill, and 1,200
                     memo hits on random triangles
 ``miss``            misses followed by conflict-free memo hits, cold clusters
-                    at full rate, walks counted on strips of fresh clusters
+                    at full rate, walks counted on strips of fresh clusters,
+                    and timed memo hits beside walked triangles, behind a hit
+                    delayed by a bank conflict, with the miss queue full and
+                    with one memo bank crowded
 ``refill``          hits around refills, a header while its slot's triangles
                     wait behind a low ``tri_ready``, misses in flight at a
                     header, every triangle of each new cluster

@@ -412,7 +412,11 @@ it being high:
 - in every other cycle while a walk or a fill write waits for the directory
   port,
 - while the assembly buffer or the request buffer could not take another hit,
-  and
+- while the miss queue could not hold every request that may be taken up to
+  the new hit's last one, all counted as misses, or any memo queue holds 4
+  requests or more at two lanes (7 at three and four),
+- while a complete triangle that has waited 12 cycles of an advancing output
+  is still in the assembly buffer, and
 - where a new hit's requests would wait in the request buffer behind those of
   earlier hits, which at two lanes gives the pattern of section Triangle data.
 

@@ -486,7 +486,7 @@ Measured rates
 --------------
 
 The testbench's workload run measures these figures (Mattock-CVD design review,
-section Testbench runs). They were measured on the RTL of commit 6ea3479, the
+section Testbench runs). They were measured on the RTL of commit d284d09, the
 head commit at the time, at two lanes as built and at three and four lanes on
 copies of that RTL with ``LANES`` changed. Rates count from the first
 ``tri_valid`` to the last.
@@ -496,8 +496,8 @@ LANES   conflict-free memo hits,     largest latency,     random memo hits,
         triangles per 1,000 cycles   edges                triangles per 1,000 cycles
 ======= ============================ ==================== ============================
 2       667                          8                    667
-3       1,000                        7                    982
-4       1,000                        7                    986
+3       1,000                        7                    988
+4       1,000                        7                    988
 ======= ============================ ==================== ============================
 
 At two lanes the lanes, not the memo banks, set the rate of random memo hits.
