@@ -417,3 +417,26 @@ as at least one walk per group of a fresh cluster and fewer walks than
 triangles, because no exact count is specified. The layout findings R10, R11
 and R12 and the size finding R16 are covered by the scripts and sign-off checks
 named in their rows, not by the testbench.
+
+Surviving mutants
+-----------------
+
+The sign-off mutation run on the RTL of commit d284d09 passes its bar (29 of
+30 mutants caught in the whole draw, 19 of 20 in the control draw) and leaves
+two survivors. Neither could be killed by a test written from the
+specification, and the design was left as it is.
+
+- ``u_fill.slot_store[3].generation[0]`` stuck at 0. A memo write must match
+  its slot's fill generation, but a header takes effect only once no hit,
+  walk or memo write of the slot is in flight, so no write of an older
+  generation is left to refuse. The compare is a second guard, and the
+  mutant is equivalent at the ports. ``+test=refill`` now refills slot 3
+  six more times, three of them with a write of the old cluster held in a
+  busy memo bank when the header arrives. On a copy of the RTL with this
+  mutant and the busy count weakened as well, the run fails with an old
+  vertex read from the memo, and with the busy count weakened alone it
+  passes.
+- A bit of ``u_intake.miss_lane`` stuck at 1. The field only chooses which
+  idle walk engine runs a walk. The engines are identical, so only the
+  order in which contended walks finish can change, which the specification
+  leaves free.

@@ -644,6 +644,114 @@
     end
     drain("slot 12 after its refill");
 
+    // Refill slot 3 again and again while walks of the old cluster run
+    note("slot 3: three rounds of a refill with a cold memo, walks of that cluster, and a refill under them");
+    begin
+      int packets [2];
+      packets[0] = content_packet[BASE * 16 + 3];
+      packets[1] = content_packet[RANDOM * 16 + 3];
+      for (int round = 0; round < 3 + unroll_guard; round++) begin
+        int list [$];
+        int walks_before;
+        int walks_after;
+
+        // Load the other cluster, which leaves the memo of the slot cold
+        fill(packets[1]);
+        drain($sformatf("slot 3 round %0d, first refill", round));
+        read_counter(WALK_COUNT, walks_before);
+
+        // Start walks, deepest vertices first, and send the next header at a later point in every round
+        good_triangles(3, 1'b0, list);
+        list.shuffle();
+        hit(3, deep_triangle(3), 0, -1, 0);
+        for (int index = 0; index < 16 + unroll_guard && index < list.size(); index++) begin
+          hit(3, list[index] % 64, 0, -1, 0);
+        end
+        cycles(4 + 5 * round);
+        in_flight_at_header = 0;
+        fill(packets[0]);
+        for (int number = 0; number < 20 + unroll_guard; number++) begin
+          hit(3, random_below(64), 0, -1, random_below(2));
+        end
+        drain($sformatf("slot 3 round %0d, walks in flight at the second refill", round));
+        read_counter(WALK_COUNT, walks_after);
+        note($sformatf("slot 3 round %0d: %0d hits in flight at the header, %0d walks started", round,
+                       in_flight_at_header, walks_after - walks_before));
+        if (in_flight_at_header == 0) begin
+          fail($sformatf("slot 3 round %0d: no hit was in flight when the header transferred", round));
+        end
+
+        // Read every triangle twice, through walks and then through the memo
+        for (int pass = 0; pass < 2 + unroll_guard; pass++) begin
+          for (int triangle = 0; triangle < triangle_total; triangle++) begin
+            hit(3, triangle, 0, -1, 0);
+          end
+          drain($sformatf("slot 3 round %0d, pass %0d over the new cluster", round, pass));
+        end
+      end
+    end
+
+    // Keep walk writes of slot 3 waiting in memo bank 0 behind a stream of bank 0 reads from slot 13, and send
+    // the next header of slot 3 once its last triangle has left
+    note("slot 3: refill while its walk writes wait behind bank 0 reads of slot 13");
+    begin
+      int packets [2];
+      packets[0] = content_packet[BASE * 16 + 3];
+      packets[1] = content_packet[RANDOM * 16 + 3];
+      fill(bank_zero_packet(13));
+      drain("bank 0 cluster in slot 13");
+      warm(13, 0, 0);
+      for (int round = 0; round < 3 + unroll_guard; round++) begin
+        int list [$];
+        int waited;
+        int slot_left;
+        fill(packets[1]);
+        drain($sformatf("slot 3 write round %0d, first refill", round));
+
+        // Queue the walks of slot 3 among bank 0 hits, then a long run of bank 0 hits alone
+        good_triangles(3, 1'b0, list);
+        list.shuffle();
+        for (int index = 0; index < 12 + unroll_guard && index < list.size(); index++) begin
+          hit(3, list[index] % 64, 0, -1, 0);
+          hit(13, 0, 0, -1, 0);
+        end
+        for (int number = 0; number < 160; number++) begin
+          hit(13, 0, 0, -1, 0);
+        end
+
+        // Wait until every hit of slot 3 has its triangle
+        slot_left = 1;
+        for (waited = 0; waited < 2000 && slot_left != 0; waited++) begin
+          @(posedge clk);
+          slot_left = 0;
+          foreach (hit_queue[index]) begin
+            slot_left += (hit_queue[index].slot == 3) ? 1 : 0;
+          end
+          foreach (outstanding[index]) begin
+            slot_left += (outstanding[index].slot == 3) ? 1 : 0;
+          end
+        end
+        if (slot_left != 0) begin
+          fail($sformatf("slot 3 write round %0d: %0d hits of slot 3 still open after %0d cycles", round, slot_left,
+                         waited));
+        end
+        cycles(round);
+        fill(packets[0]);
+        drain($sformatf("slot 3 write round %0d, refill behind bank 0 reads", round));
+        note($sformatf("slot 3 write round %0d: header sent %0d cycles after the hits started", round, waited + round));
+
+        // Read every triangle twice, through walks and then through the memo
+        for (int pass = 0; pass < 2 + unroll_guard; pass++) begin
+          for (int triangle = 0; triangle < triangle_total; triangle++) begin
+            hit(3, triangle, 0, -1, 0);
+          end
+          drain($sformatf("slot 3 write round %0d, pass %0d over the new cluster", round, pass));
+        end
+      end
+      fill(content_packet[BASE * 16 + 13]);
+      drain("slot 13 back to its first cluster");
+    end
+
     // Return slots to their first clusters
     note("slots 2, 9 and 12 back to their first clusters");
     warm(9);
