@@ -421,10 +421,12 @@ named in their rows, not by the testbench.
 Surviving mutants
 -----------------
 
-The sign-off mutation run on the RTL of commit d284d09 passes its bar (29 of
-30 mutants caught in the whole draw, 19 of 20 in the control draw) and leaves
-two survivors. Neither could be killed by a test written from the
-specification, and the design was left as it is.
+The sign-off mutation run on the RTL of commit d284d09 passes its bar. The
+whole sign-off run at eight jobs caught 30 of 30 mutants in the whole draw and
+19 of 20 in the control draw, and runs of the mutation check alone at four
+jobs caught 29 of 30 and 19 of 20. Between them they leave two survivors.
+Neither could be killed by a test written from the specification, and the
+design was left as it is.
 
 - ``u_fill.slot_store[3].generation[0]`` stuck at 0. A memo write must match
   its slot's fill generation, but a header takes effect only once no hit,
