@@ -79,11 +79,13 @@ endef
 
 gds: $(FLOW_DIR)/11_final.gds doc/images/routed.png
 
-$(FLOW_DIR)/11_final.gds: $(FLOW_DIR)/10_eco.def scripts/merge_gds.py
-	$(call merge_gds,$<,$@,gds)
+# Both depend on the checkpoint, which the ECO stage writes with the DEF, because make takes the DEF's
+# rule without a recipe as unchanged and would keep a stale GDS
+$(FLOW_DIR)/11_final.gds: $(FLOW_DIR)/10_eco.odb scripts/merge_gds.py
+	$(call merge_gds,$(FLOW_DIR)/10_eco.def,$@,gds)
 
-doc/images/routed.png: $(FLOW_DIR)/10_eco.def scripts/routed_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+doc/images/routed.png: $(FLOW_DIR)/10_eco.odb scripts/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/10_eco.def LAYOUT_IMAGE=$@ \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/routed_picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
