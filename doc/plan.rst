@@ -844,14 +844,14 @@ port by a low ``tri_ready``.
 Scan and clock gating
 =====================
 
-Every flip-flop is a scan flip-flop, swapped in after the floorplan. The global
-placement run of commit 71b5a4b holds 11,816 of them. There are eight core
-chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) of about 1,450
-flip-flops each, and one configuration chain on ``cfg_clk`` (``scan_in[8]`` to
-``scan_out[8]``). ``scan_out`` is tied to zero in the RTL, and the flow stitches
-the chains by location after global placement. No chain ends on the first
-stage of a synchronizer. The stitch stage has not yet run, so the chain lengths
-are estimates.
+Every flip-flop is a scan flip-flop, swapped in after the floorplan. The layout
+of the RTL of commit d284d09 holds 12,442 of them. There are eight core chains
+on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) of 1,544 or 1,545
+flip-flops each, and one configuration chain of 86 on ``cfg_clk``
+(``scan_in[8]`` to ``scan_out[8]``). ``scan_out`` is tied to zero in the RTL,
+and the flow stitches the chains by location after global placement, then
+puts a buffer on every port. No chain ends on the first stage of a
+synchronizer.
 
 The ASAP7 scan flip-flops (SDFH) have only an inverting output, and the chain
 runs from QN to the next SI, so every stage inverts. A bit that passes through
@@ -1081,3 +1081,11 @@ long paths are mended in the RTL first. The global placement run of commit
 71b5a4b, with LVT cells alone and ideal clocks, has a worst setup slack of
 +53.7 ps at SS. This is an estimate, because it rests on the typical-only SRAM
 views and has no clock tree or routed wires.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d284d09. Its routed layout meets setup at SS by
+29 ps and hold at FF by 6 ps in both modes, with extracted parasitics (the
+second whole sign-off run). After the freeze, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
