@@ -421,10 +421,9 @@ named in their rows, not by the testbench.
 Surviving mutants
 -----------------
 
-The sign-off mutation run on the RTL of commit d284d09 passes its bar. The
-whole sign-off run at eight jobs caught 30 of 30 mutants in the whole draw and
-19 of 20 in the control draw, and runs of the mutation check alone at four
-jobs caught 29 of 30 and 19 of 20. Between them they leave two survivors.
+The sign-off mutation run on the RTL of commit d284d09 passes its bar. Its
+runs caught 29 or 30 of 30 mutants in the whole draw and 19 of 20 in the
+control draw, and between them they leave two survivors.
 Neither could be killed by a test written from the specification, and the
 design was left as it is.
 

@@ -16,6 +16,7 @@ trial, four lanes         0c0dbf5 0c0dbf5 placement    +28.1 ps  0      not run 
 first whole pass          e84d77b 6ea3479 GDS, views   +31.9 ps  0      +29.0, +8.0  0         0     9,972 um2
 band routability, aim 0.7 e84d77b 6b1e2bb GDS, views   +28.7 ps  0      +25.0, +8.9  3         0     not read
 second whole pass         d284d09 d314555 GDS, views   +21.8 ps  0      +12.8, +5.3  1         0     10,481 um2
+clean make signoff        d284d09 420dd78 GDS, views   +21.8 ps  0      +12.8, +5.3  1         0     10,481 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in

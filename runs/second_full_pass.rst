@@ -62,6 +62,17 @@ and the checks that read it ran again with the bench and the goals::
     OPEN  goals        1 of 2 items passed, 0 s
             fail bench_triangles_per_kilocycle: 667 (at least 1000) [open: ...]
 
+A clean ``make signoff`` on commit 420dd78 then rebuilt everything from the RTL and ran the whole
+sign-off and the own checks. The flow repeated the figures above exactly, and the sign-off run compared
+its figures with ``runs/signoff.csv``::
+
+    PASS  mutants      2 of 2 items passed, 1933 s
+            note: survivor 19 (all): bit 6 of 'not' stuck at 1, in the logic of u_intake.miss_lane
+            note: survivor 96 (control): rtl/cvd_fill.sv:443: u_fill.slot_store[3].generation[0] stuck at 0
+    OPEN  goals        1 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN mattock_cvd (not signed off): 28 passed; open: goals
+
 The goal of 1,000 conflict-free triangles per 1,000 cycles is listed in ``signoff/pending``: two lanes give
 667, and the bar was written for three.
 

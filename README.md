@@ -15,17 +15,16 @@ and M6 wires in cyan. The pass-through's band crosses the lower middle from west
 banks stand along the north edge, the memo banks in pairs in the south corners and the directory on the
 east edge. The die is 225.9 x 155.5 um.
 
-**The design is not signed off.** The last whole sign-off run gave SIGNOFF FAIL, on LVS and DRC, which
-read the GDS of an older layout, and on the throughput goal. With the GDS rebuilt, LVS and DRC pass, and
-the goal is the one sign-off item left open. The gcell use in the pass-through band, one of the project's
-own measurements, is open too.
+**The design is not signed off.** A clean `make signoff` on commit 420dd78 ends in SIGNOFF OPEN: every
+sign-off check passes but the throughput goal, which stands in `signoff/pending` because the lock states
+it for three lanes. The project's own gcell measurement of the pass-through band fails and is listed
+there too.
 
 ## Targets and results
 
-Every figure comes from the layout of the RTL of commit d284d09 and the flow of commit d314555. In the
-run column, `signoff` is the whole sign-off run on that layout, whose figures are in `runs/signoff.csv`,
-and `signoff layout` the run of its bench, goals, LVS and DRC checks again on a rebuilt GDS (see
-`runs/second_full_pass.rst`). `measure`, `scan-sim` and `xsim` are the project's own checks
+Every figure comes from the clean `make signoff` run on commit 420dd78 (RTL of commit d284d09), whose
+sign-off figures match those recorded in `runs/signoff.csv` (see `runs/second_full_pass.rst`). In the run
+column, `signoff` is that run's sign-off report. `measure`, `scan-sim` and `xsim` are the project's own checks
 (`make own-checks`), and `lanes` the testbench at three and four lanes.
 
 | Target | Limit | Result | Run |
@@ -46,11 +45,11 @@ and `signoff layout` the run of its bench, goals, LVS and DRC checks again on a 
 | Global-routing overflow | none | none over capacity; one gcell edge over the router's 25% reserve | measure, flow |
 | Gcell use where the pass-through crosses the crossbars | none over 95% | 9 gcells over 95%, peak 100% (open) | measure |
 | Clock tree at SS | own targets: insertion at most 300 ps, skew at most 40 ps | 248.8 to 287.7 ps, 38.8 ps | measure |
-| Testbench, coverage and mutants | bench passes; 90% of lines and branches | 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants caught | signoff |
+| Testbench, coverage and mutants | bench passes; 90% of lines and branches | 16 of 16 items; 100% of lines, 98.8% of branches; 29 of 30 and 19 of 20 mutants caught | signoff |
 | Scan | full scan, every chain shifts | 12,442 scan flip-flops on 9 chains, all shift | scan-sim |
 | Four-state run after both resets | no unknown control output | none on the RTL and the synthesized netlist | xsim |
 | Equivalence, crossings, gate-level runs | pass | pass | signoff |
-| LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 41,418 markers in 13 rules that stock blocks break too, on 74 of the die's 368 windows | signoff layout |
+| LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 41,418 markers in 13 rules that stock blocks break too, on 74 of the die's 368 windows | signoff |
 | Power on the workload at TT | reported | 69.2 mW, of which 54.5 mW in the SRAMs (an estimate: the SRAM views are typical only) | signoff |
 
 ## Status
