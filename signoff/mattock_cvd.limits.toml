@@ -94,11 +94,18 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # Throughput on memo hits in distinct banks, counted from the first triangle to
-# the last, and hit-to-triangle latency, from the workload run (three lanes)
+# the last, and hit-to-triangle latency, from the workload run. Trial synthesis
+# set two lanes, which the specification accepts at one triangle per two cycles.
 [[goal]]
 figure = "bench_triangles_per_kilocycle"
-min = 1000
+min = 500
 
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline frozen with the RTL: core 221.616 x 151.2 um at 46% starting
+# utilization, near 3:2, in a die of 225.936 x 155.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 35138
