@@ -23,22 +23,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at 46% utilization, 3:2 wide
-# Heights step by 2.16 um and widths by 0.432 um, so that rows (0.27), sites (0.054) and the
-# M3, M4 and M5 tracks all land on the core edges and the memories' pins sit on M4 tracks.
-set utilization 0.46
-set aspect 1.5
-set step_y 2.16
-set step_x 0.432
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $step_y) * $step_y}]
-set core_width [expr {ceil($core_area / $core_height / $step_x) * $step_x}]
-set margin $step_y
+# Take the frozen outline
+# The core was sized at 46% of the frozen RTL's netlist, 3:2 wide, in steps of 2.16 um in height and
+# 0.432 um in width, so that rows, sites and the M3 to M5 tracks land on its edges. It no longer follows
+# the netlist: a netlist that needs more than half of it stops the flow.
+set core_width 221.616
+set core_height 151.2
+set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, memories %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+if {$utilization > 0.50} {
+  error [format "floorplan: the netlist fills %.1f%% of the frozen core, more than 50%%" [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
