@@ -172,7 +172,8 @@ foreach inst $macros {
 }
 
 # Place the pass-through on M6, bit i of both edges on one track, below the directory
-# Two tracks per bit, skipping the tracks of the M6 straps, leave the wires room to run straight.
+# Every free M6 track between the straps takes a bit, so that the band is about 18 um tall and
+# clears the memo banks. The placement stage keeps the crossbars' cells out of it.
 set m6 [[ord::get_db_tech] findLayer M6]
 set band_top [expr {int([[$directory getBBox] yMin] - $halo * $dbu)}]
 set m6_offset [strap_offset $core_height $m6_width $m6_spacing $m6_pitch]
@@ -198,37 +199,48 @@ set width [llength [get_ports ray_state_in*]]
 if {[llength [get_ports ray_state_out*]] != $width} {
   error "floorplan: ray_state_in and ray_state_out differ in width"
 }
+set pin_y {}
 for {set bit 0} {$bit < $width} {incr bit} {
-  set y [expr {[lindex $tracks [expr {2 * ($width - 1 - $bit)}]] / double($dbu)}]
-  place_pin -pin_name "ray_state_in\[$bit\]" -layer M6 -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name "ray_state_out\[$bit\]" -layer M6 -location [list $die_width $y] -force_to_die_boundary
+  set y [lindex $tracks [expr {$width - 1 - $bit}]]
+  lappend pin_y $y
+  place_pin -pin_name "ray_state_in\[$bit\]" -layer M6 -location [list 0 [expr {$y / double($dbu)}]] -force_to_die_boundary
+  place_pin -pin_name "ray_state_out\[$bit\]" -layer M6 -location [list $die_width [expr {$y / double($dbu)}]] -force_to_die_boundary
 }
-puts [format "floorplan: pass-through on M6 from y %.3f to %.3f um" \
-  [expr {[lindex $tracks [expr {2 * ($width - 1)}]] / double($dbu)}] [expr {[lindex $tracks 0] / double($dbu)}]]
+set pass_low [lindex $pin_y 0]
+set pass_high [lindex $pin_y end]
+puts [format "floorplan: pass-through on M6 from y %.3f to %.3f um" [expr {$pass_low / double($dbu)}] [expr {$pass_high / double($dbu)}]]
 
-# Keep the pass-through stages within 20 um of their edges, between the memo banks and the directory
+# Check that the band clears the memo banks
 set memo_top [expr {max([[[lindex $memo 0] getBBox] yMax], [[[lindex $memo 3] getBBox] yMax])}]
 set band_bottom [expr {int($memo_top + $halo * $dbu)}]
-if {$band_top - $band_bottom < 5 * $dbu} {
-  error [format "floorplan: only %.1f um between the memo banks and the directory for the pass-through" \
-    [expr {($band_top - $band_bottom) / double($dbu)}]]
+if {$pass_low < $band_bottom} {
+  error [format "floorplan: the pass-through reaches down to y %.3f um, into the memo banks' halo" [expr {$pass_low / double($dbu)}]]
 }
-# Stack the bits in slices of about 3 um, in bit order on both edges, so that the wires
-# between the stages spread over the band instead of crowding where the placer packs them
+
+# Keep the pass-through stages within 20 um of their edges, each register beside its track
+# Slices of about 1 um, each holding the registers of the bits whose pins lie in it, save the
+# wires between the stages from changing tracks where every M6 track is taken.
 set reach [expr {int(16 * $dbu)}]
-set slices [expr {max(1, int(($band_top - $band_bottom) / (3.0 * $dbu)))}]
-set slice_height [expr {($band_top - $band_bottom) / $slices}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set stage_low [expr {max($band_bottom, $pass_low - int(0.5 * $dbu))}]
+set stage_low [expr {[$core yMin] + ($stage_low - [$core yMin]) / $row_height * $row_height}]
+set stage_high [expr {min($band_top, $pass_high + int(0.5 * $dbu))}]
+set slice_rows 4
+set slices [expr {max(1, ($stage_high - $stage_low) / ($slice_rows * $row_height))}]
+set slice_height [expr {$slice_rows * $row_height}]
 foreach side {in out} x0 [list [$core xMin] [expr {[$core xMax] - $reach}]] {
   set groups {}
   for {set slice 0} {$slice < $slices} {incr slice} {
     set region [odb::dbRegion_create $block pass_${side}_$slice]
     $region setRegionType INCLUSIVE
-    set y0 [expr {$band_bottom + $slice * $slice_height}]
-    odb::dbBox_create $region $x0 $y0 [expr {$x0 + $reach}] [expr {$y0 + $slice_height}]
+    set y0 [expr {$stage_low + $slice * $slice_height}]
+    set y1 [expr {$slice == $slices - 1 ? $stage_high : $y0 + $slice_height}]
+    odb::dbBox_create $region $x0 $y0 [expr {$x0 + $reach}] $y1
     lappend groups [odb::dbGroup_create $region pass_${side}_$slice]
   }
   for {set bit 0} {$bit < $width} {incr bit} {
-    set group [lindex $groups [expr {$bit * $slices / $width}]]
+    set slice [expr {min($slices - 1, ([lindex $pin_y $bit] - $stage_low) / $slice_height)}]
+    set group [lindex $groups $slice]
 
     # Follow the port through at most two buffers or inverters to its register
     set net [[$block findBTerm "ray_state_$side\[$bit\]"] getNet]
@@ -260,8 +272,8 @@ foreach side {in out} x0 [list [$core xMin] [expr {[$core xMax] - $reach}]] {
       error "floorplan: ray_state_$side\[$bit\] reaches no register"
     }
   }
-  puts [format "floorplan: %d pass-through %s registers in %d slices within %.1f um of the edge" \
-    $width $side $slices [expr {($reach + [$core xMin]) / double($dbu)}]]
+  puts [format "floorplan: %d pass-through %s registers in %d slices of %.2f um within %.1f um of the edge" \
+    $width $side $slices [expr {$slice_height / double($dbu)}] [expr {($reach + [$core xMin]) / double($dbu)}]]
 }
 
 # Place the other ports by interface

@@ -11,6 +11,32 @@ check_constrained
 # resizing of scan flops and clock gates, which cost 17 ps of mean slack over three seeds
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG*}
 
+# Keep the crossbars' cells out of the pass-through band, between its stages
+# The band takes every M6 track, so cells there would crowd M2 and M4 with their own wires.
+# The blockage is soft, because a hard one would cover the band's tap cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_low ""
+set band_high ""
+foreach port [get_ports ray_state_*] {
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  if {$band_low eq "" || [$box yMin] < $band_low} {
+    set band_low [$box yMin]
+  }
+  if {$band_high eq "" || [$box yMax] > $band_high} {
+    set band_high [$box yMax]
+  }
+}
+if {$band_low eq ""} {
+  error "place: no pass-through pins"
+}
+set core [$block getCoreArea]
+set band_west [expr {([$core xMin] + 20 * $dbu) / double($dbu)}]
+set band_east [expr {([$core xMax] - 20 * $dbu) / double($dbu)}]
+create_blockage -region [list $band_west [expr {$band_low / double($dbu)}] $band_east [expr {$band_high / double($dbu)}]] -soft
+puts [format "place: crossbar cells kept out of x %.2f to %.2f um, y %.2f to %.2f um" \
+  $band_west $band_east [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}]]
+
 # Place for timing against the slow corner, and for routes
 # A target density of 0.6 keeps the crossbars short and leaves the rest of the 46% floorplan
 # to the clock tree and the hold buffers. A looser 0.45 lost 25 ps and eased no congestion.
