@@ -44,12 +44,9 @@ if {$overflow eq ""} {
 regexp {GRT-9011\] Tightest area ([^\n]*)} $output -> tightest
 puts "route: global routing overflow $overflow gcell edges, tightest area $tightest"
 
-# Stop on edges without a free track; allow edges over the adjusted capacity that keep some
-# A few horizontal edges where the lane and assembly buses meet near (128, 48) um stay one
-# track over the 25% reserve whatever the layer adjustments, and the detailed router finishes
-# them without a violation. The congestion report keeps them.
-if {$overflow > 0 && ![regexp {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by \d+ tracks; all have free tracks} $output]} {
-  error "route: $overflow gcell edges overflow beyond their tracks, see $reports/congestion.rpt"
+# Stop on any gcell edge over the adjusted capacity
+if {$overflow > 0} {
+  error "route: $overflow gcell edges overflow the adjusted capacity, see $reports/congestion.rpt"
 }
 
 # Repair timing on the global routes
@@ -66,11 +63,9 @@ sta::redirect_string_begin
 global_route -end_incremental
 set output [sta::redirect_string_end]
 puts -nonewline $output
-if {[regexp {GRT-9010\] (\d+) gcell edges exceed} $output -> edges] && $edges > 0} {
-  puts "route: $edges gcell edges over the adjusted capacity after the repairs"
-  if {![regexp {all have free tracks} $output]} {
-    error "route: $edges gcell edges overflow beyond their tracks after the repairs"
-  }
+set overflow [overflow_of $output]
+if {$overflow ne "" && $overflow > 0} {
+  error "route: $overflow gcell edges overflow the adjusted capacity after the repairs"
 }
 check_placement
 estimate_parasitics -global_routing

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout measurements against the specification's targets, in OpenROAD."""
+"""Layout measurements against the specification's targets, in the router."""
 
 import argparse
 import glob
@@ -35,11 +35,11 @@ def main():
     parser.add_argument("--def", dest="layout", help="measure this DEF instead of the flow's checkpoint")
     parser.add_argument("--out", default="build/own-checks/measure", help="work folder")
     parser.add_argument("--route-script", default="flow/route.tcl", help="routing stage, for the router's settings")
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the OpenROAD run")
+    parser.add_argument("--router", required=True, help="command that runs a Tcl script in the router, less the script")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the router's run")
     args = parser.parse_args()
 
-    # Pick the layout; OpenROAD can't read the router's database, so the checkpoint's DEF is read
+    # Pick the layout, and read the checkpoint's DEF
     if args.layout:
         checkpoint, layout = args.layout, args.layout
     else:
@@ -55,14 +55,14 @@ def main():
     environment = dict(os.environ, MEASURE_DEF=layout, MEASURE_OUT=args.out, MEASURE_EDGE_UM=str(STAGE_EDGE_UM),
                        MEASURE_ROUTE_SCRIPT=args.route_script)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "measure_layout.tcl")
-    command = ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", script]
-    print(f"measure: running OpenROAD, log in {log}", flush=True)
+    command = args.router.split() + [script]
+    print(f"measure: running the router, log in {log}", flush=True)
     try:
         with open(log, "w") as output:
             status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment,
                                     timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
-        print(f"FAIL measure: OpenROAD gave no result after {args.timeout} s")
+        print(f"FAIL measure: the router gave no result after {args.timeout} s")
         return 1
     lines = open(log).read().splitlines()
     figures = {}
@@ -72,7 +72,7 @@ def main():
             figures[match.group(1)] = match.group(2).split()
     if status != 0 or "done" not in figures:
         errors = [line for line in lines if re.match(r"^(Error|\[ERROR)", line)][:3] or lines[-3:]
-        print(f"FAIL measure: OpenROAD exited with {status}: " + " | ".join(errors))
+        print(f"FAIL measure: the router exited with {status}: " + " | ".join(errors))
         return 1
 
     for line in lines:
@@ -111,8 +111,10 @@ def main():
             judge("clk skew", skew <= SKEW_PS, f"{skew:.1f} ps at SS, at most {SKEW_PS:.0f} ps")
 
         # Global routing, over the design and where the pass-through crosses the crossbars
-        judge("global routing overflow", number("design_overflow_gcells") == 0,
-              f"{number('design_overflow_gcells'):.0f} gcell layers over capacity in the design")
+        judge("global routing overflow",
+              number("router_overflow_gcell_edges") == 0 and number("router_overflow_tracks") == 0,
+              f"{number('router_overflow_gcell_edges'):.0f} gcell edges, {number('router_overflow_tracks'):.0f} tracks "
+              f"over the adjusted capacity in the router's report")
         region = " ".join(figures["crossing_region_um"])
         gcells = number("crossing_gcells")
         for line in lines:

@@ -149,7 +149,31 @@ close $file
 if {$settings == 0} {
   error "measure: no routing settings in $route_script"
 }
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+sta::redirect_string_begin
+set failed [catch {global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt} message]
+set output [sta::redirect_string_end]
+puts -nonewline $output
+if {$failed} {
+  error "measure: global routing failed: $message"
+}
+
+# Read the overflow total from the router's own report
+set router_overflow ""
+foreach line [split $output "\n"] {
+  if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total]} {
+    set router_overflow $total
+  }
+}
+if {$router_overflow eq ""} {
+  error "measure: no overflow total in the global router's report"
+}
+set router_edges 0
+if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $output -> router_edges tracks] &&
+    $tracks != $router_overflow} {
+  error "measure: the router's report gives $router_overflow and $tracks tracks over capacity"
+}
+puts "measure: router_overflow_tracks $router_overflow"
+puts "measure: router_overflow_gcell_edges $router_edges"
 
 # Read the global router's capacity and use of every gcell
 set grid [$block getGCellGrid]
@@ -173,7 +197,6 @@ set region_overflow 0
 set region_over_limit 0
 set region_peak 0.0
 set region_peak_at none
-set design_overflow 0
 foreach layer $layers {
   set layer_peak([$layer getName]) 0.0
   set layer_over([$layer getName]) 0
@@ -191,7 +214,6 @@ for {set column 0} {$column < [llength $grid_x] - 1} {incr column} {
       set capacity [$grid getCapacity $layer $column $row]
       set usage [$grid getUsage $layer $column $row]
       if {$usage > $capacity} {
-        incr design_overflow
         if {$inside} {
           incr region_overflow
         }
@@ -241,7 +263,6 @@ foreach layer $layers {
   set name [$layer getName]
   puts [format "measure: layer_use %s peak %.1f%%, %d gcells over 95%%" $name $layer_peak($name) $layer_over($name)]
 }
-puts "measure: design_overflow_gcells $design_overflow"
 puts "measure: crossing_gcells $region_gcells"
 puts "measure: crossing_overflow_gcells $region_overflow"
 puts "measure: crossing_over_95_gcells $region_over_limit"
