@@ -24,9 +24,9 @@ if {[file exists $spef]} {
 report_corners "eco: start"
 
 # Find what is left to repair
-# Hold is aimed 5 ps past sign-off's limit, because a block's hold reads up to 6 ps worse
-# when the top is timed flat.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# Hold is repaired to 10 ps at both corners in both modes, the margin that the block keeps for
+# flat timing at the top (derived in the plan's timing budget)
+set hold_margin 10
 proc limit_violations {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators

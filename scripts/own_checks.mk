@@ -4,7 +4,6 @@ BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
 OWN_DIR ?= $(BUILD)/own-checks
 OWN_CELLS := $(OWN_DIR)/cells/cells.f
-OWN_THREADS ?= 4
 
 # The final netlist, else the routed or the stitched one
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/10_eco.v $(FLOW_DIR)/8_route.v $(FLOW_DIR)/6_stitch.v) $(FLOW_DIR)/6_stitch.v)
