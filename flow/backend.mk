@@ -84,10 +84,28 @@ gds: $(FLOW_DIR)/11_final.gds doc/images/routed.png
 $(FLOW_DIR)/11_final.gds: $(FLOW_DIR)/10_eco.odb scripts/merge_gds.py
 	$(call merge_gds,$(FLOW_DIR)/10_eco.def,$@,gds)
 
-doc/images/routed.png: $(FLOW_DIR)/10_eco.odb scripts/routed_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/10_eco.def LAYOUT_IMAGE=$@ \
-	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/routed_picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+doc/images/routed.png: $(FLOW_DIR)/10_eco.odb scripts/routed_picture.py
+	@mkdir -p $(FLOW_DIR)/logs
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/routed_picture.py --def $(FLOW_DIR)/10_eco.def --out $@ \
+	    --legend $(FLOW_DIR)/logs/picture_legend.txt > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@grep -E '^picture: (wrote|legend)' $(FLOW_DIR)/logs/picture.log
+
+# Congestion in the pass-through band, from the gcell table of the layout measurement (make measure)
+BAND_GCELLS ?= build/own-checks/measure/gcells_crossing.csv
+
+.PHONY: band-picture
+
+band-picture: doc/images/band_congestion.png
+
+doc/images/band_congestion.png: $(FLOW_DIR)/10_eco.odb $(BAND_GCELLS) scripts/band_picture.py scripts/routed_picture.py
+	@test $(BAND_GCELLS) -nt $(FLOW_DIR)/10_eco.odb \
+	    || { echo "band picture: $(BAND_GCELLS) is older than the final layout, run make measure first"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/band_picture.py --def $(FLOW_DIR)/10_eco.def --gcells $(BAND_GCELLS) \
+	    --out $@ > $(FLOW_DIR)/logs/band_picture.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/logs/band_picture.log; exit 1; }
+	@grep -E '^band picture: (horizontal|hot|wrote)' $(FLOW_DIR)/logs/band_picture.log
 
 # Hand-off views: abstract, timing models at SS and FF, netlist, parasitics and constraints
 VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib
