@@ -22,7 +22,7 @@ flow_environment = RESULTS_DIR=$(abspath $(FLOW_DIR)) REPORTS_DIR=$(abspath $(FL
 FORCE:
 
 .DELETE_ON_ERROR:
-.PHONY: flow floorplan pdn tap scan_swap place flow-check layout-picture flow-clean FORCE
+.PHONY: flow floorplan pdn tap scan_swap place flow-check flow-clean FORCE
 
 flow: place
 
@@ -59,11 +59,6 @@ $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
 # Floorplan and scan targets on the placed design
 flow-check: $(FLOW_DIR)/5_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/5_place.def --flow flow
-
-# Picture for the README
-layout-picture: $(FLOW_DIR)/5_place.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/5_place.def LAYOUT_IMAGE=doc/images/placed.png \
-	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/layout_picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
