@@ -24,9 +24,10 @@ if {[file exists $spef]} {
 report_corners "eco: start"
 
 # Find what is left to repair
-# Hold is repaired to 10 ps at both corners in both modes, the margin that the block keeps for
-# flat timing at the top (derived in the plan's timing budget)
-set hold_margin 10
+# Hold is repaired to 11 ps at both corners in both modes: the 10 ps that the block keeps for flat
+# timing at the top (derived in the plan's timing budget), and 1 ps because sign-off read 0.6 ps less
+# on the same layout
+set hold_margin 11
 proc limit_violations {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
