@@ -31,6 +31,10 @@ def main():
     options.lefdef_config.lef_files = lefs
     options.lefdef_config.read_lef_with_def = False
 
+    # Leave out the placement blockages and regions, which the layer map puts on layers that no mask takes
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
+
     print(f"gds: reading {args.def_file}")
     layout = db.Layout()
     layout.dbu = technology.dbu
