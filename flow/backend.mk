@@ -108,17 +108,28 @@ doc/images/band_congestion.png: $(FLOW_DIR)/10_eco.odb $(BAND_GCELLS) scripts/ba
 	@grep -E '^band picture: (horizontal|hot|wrote)' $(FLOW_DIR)/logs/band_picture.log
 
 # Hand-off views: abstract, timing models at SS and FF, netlist, parasitics and constraints
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib
+VIEWS_SLOW := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
+	$(VIEWS_DIR)/$(TOP).sdc
+VIEWS := $(VIEWS_SLOW) $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP).gds
+VIEWS_INPUTS := $(FLOW_DIR)/10_eco.odb flow/views.tcl $(BACKEND_SCRIPTS) $(VIEWS_SDC)
 
-views: $(VIEWS) $(VIEWS_DIR)/$(TOP).gds
+.PHONY: views-check
 
-$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/10_eco.odb flow/views.tcl $(BACKEND_SCRIPTS) $(VIEWS_SDC)
+views: $(VIEWS)
+
+# The slow corner's session writes the rest of the views too
+# The session copies the parasitics with their old time stamp, so every view of the group is touched
+# once it exists, or make would take the group as out of date at every call.
+$(VIEWS_SLOW) &: $(VIEWS_INPUTS)
 	$(call write_views,ss)
+	@for view in $(VIEWS_SLOW); do \
+	    test -s $$view || { echo "flow: views at ss did not write $$view"; exit 1; }; \
+	done
+	@touch $(VIEWS_SLOW)
 
-$(VIEWS_DIR)/$(TOP)_ss.lib: $(VIEWS_DIR)/$(TOP).lef
-
-$(VIEWS_DIR)/$(TOP)_ff.lib: $(FLOW_DIR)/10_eco.odb flow/views.tcl $(BACKEND_SCRIPTS) $(VIEWS_SDC)
+$(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_INPUTS)
 	$(call write_views,ff)
+	@test -s $@ || { echo "flow: views at ff did not write $@"; exit 1; }
 
 # The hand-off GDS is the final layout's
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/11_final.gds
@@ -133,3 +144,34 @@ define write_views
 	    || { grep -E '^(Error|\[ERROR)' $(FLOW_DIR)/logs/views_$(1).log | tail -5; echo "flow: views at $(1) failed, see $(FLOW_DIR)/logs/views_$(1).log"; exit 1; }
 	@grep -E '^[a-z]+: ' $(FLOW_DIR)/logs/views_$(1).log || true
 endef
+
+# Load check of the views as they stand in VIEWS_DIR, which it never rebuilds
+# Each model is timed in a top netlist of its own, and the netlist with its parasitics and constraints,
+# one corner to a session. The GDS is then read back. The kit ships the SRAM macros without a layout, so
+# their cells may be empty. Every step runs, and the check fails when any does.
+VIEWS_CHECK_DIR ?= $(BUILD)/views-check
+VIEWS_CHECK_SECONDS ?= 900
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	for corner in ss ff; do \
+	    for views in model netlist; do \
+	        echo "views-check: $$views at $$corner"; \
+	        log=$(VIEWS_CHECK_DIR)/$${views}_$$corner.log; \
+	        FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(abspath $(VIEWS_DIR)) CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) \
+	        VIEW_CORNER=$$corner CHECK_VIEWS=$$views timeout $(VIEWS_CHECK_SECONDS) \
+	            $(PNR) $(PNR_FLAGS) scripts/check_views.tcl > $$log 2>&1 \
+	            || { status=1; echo "views-check: $$views at $$corner failed, see $$log"; }; \
+	        grep '^views-check: ' $$log || true; \
+	    done; \
+	done; \
+	echo "views-check: gds"; \
+	timeout $(VIEWS_CHECK_SECONDS) $(PYTHON_EXE) scripts/check_gds.py --gds $(VIEWS_DIR)/$(TOP).gds \
+	    --lef $(VIEWS_DIR)/$(TOP).lef --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) \
+	    --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    --empty 'fakeram_*' > $(VIEWS_CHECK_DIR)/gds.log 2>&1 \
+	    || { status=1; echo "views-check: gds failed, see $(VIEWS_CHECK_DIR)/gds.log"; }; \
+	grep '^views-check: ' $(VIEWS_CHECK_DIR)/gds.log || true; \
+	if [ $$status -eq 0 ]; then echo "views-check: PASS"; else echo "views-check: FAIL"; fi; \
+	exit $$status

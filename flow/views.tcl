@@ -26,7 +26,7 @@ puts "views: wrote $views/mattock_cvd_$corner.lib"
 # Write the abstract, netlist, parasitics and constraints once, with the slow corner
 if {$corner eq "ss"} {
   write_abstract_lef $views/mattock_cvd.lef
-  write_verilog $views/mattock_cvd.v
+  write_verilog -include_pwr_gnd $views/mattock_cvd.v
   file copy -force $results/10_eco.spef $views/mattock_cvd.spef
   write_sdc $views/mattock_cvd.sdc
   puts "views: wrote the abstract, netlist, parasitics and constraints to $views"
