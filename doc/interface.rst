@@ -4,9 +4,10 @@ Mattock-CVD interface
 
 Mattock-CVD takes leaf hits and fill packets on its north edge and returns
 decoded triangles on its south edge. Its registers sit behind a request and
-acknowledge port on the north edge, in their own clock domain. The ray-state
-bus of traversal crosses the block from west to east through two register
-stages. Every output comes straight from a flip-flop.
+acknowledge port on the north edge, which runs on a clock of its own. The
+ray-state bus of traversal crosses the block from west to east through two
+register stages. Every output is driven by a flip-flop through one buffer, and
+every input other than the two clocks enters through one buffer.
 
 The encodings of fill packets, the decode and dequantization rules and the
 result of a hit are given in Mattock-CVD specification, sections Data formats,
@@ -164,7 +165,7 @@ addr   name                   access reset      contents
 ====== ====================== ====== ========== ===================================
 
 ``STATUS[16]`` is the same bit as ``FILL_ERROR[8]``. ``STATUS[17]`` is high from
-the transfer of a header until the packet has taken effect after its
+the edge after a header transfers until the packet has taken effect after its
 ``fill_tlast``. A slot's valid bit falls when its header takes effect and rises
 when a packet that passed has taken effect.
 
@@ -176,10 +177,12 @@ of vertex requests that carry no error, and at least the number of distinct
 slot's last fill.
 
 ``FILL_COUNT`` and ``FILL_ERROR_COUNT`` count a packet when it has taken effect
-after its ``fill_tlast``. Events reach the counters two core cycles after they
-occur, so a read right after a slot's valid bit has risen can still show the
-old ``FILL_COUNT``, and a read during traffic returns a count between those at
-the rise of ``reg_req`` and at the rise of ``reg_ack``.
+after its ``fill_tlast``. A counter changes two core edges after its event (the
+triangle's transfer edge, the edge at which a walk starts, or the edge at which
+a packet takes effect), and ``HIT_COUNT`` three edges after the hit's transfer
+edge. A read right after a slot's valid bit has risen can therefore still show
+the old ``FILL_COUNT``, and a read during traffic returns a count between those
+at the rise of ``reg_req`` and at the rise of ``reg_ack``.
 
 Register port protocol
 ----------------------

@@ -66,7 +66,9 @@ ports are given in Mattock-CVD interface, section Triangle data.
 unit                 work
 ==================== ===========================================================
 ``cvd_intake``       hit register, slot and index checks, directory read, three
-                     vertex requests per hit
+                     vertex requests per hit, the request buffer and the miss
+                     queue, walk assignment, ``hit_ready`` and the slots' busy
+                     bits
 ``cvd_directory``    the directory bank and the arbiter of its port
 ``cvd_lane``         memo check of one request a cycle, and a walk engine with
                      a window funnel shifter, the reference select, a carry-save
@@ -105,6 +107,16 @@ clock        period      reaches
 The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
 
+Both clock trees are built from the clock ports after the scan chains are
+stitched, with BUFx12 cells at the root and in the trunk. The ``clk`` tree must
+reach every sink, registers and macros alike, with an insertion delay of 300 ps
+or less and a skew of 40 ps or less at SS. The nine macros are taken off the
+clock while the tree is built, because a tree of their own would clock them
+well before the registers that they talk to and cost hold buffers on every
+macro input. Each macro then gets a BUFx12 of its own beside its clock pin,
+driven from the net that feeds the nearest ungated leaf buffer of ``clk``, so
+that it is clocked like the registers around it.
+
 Each clock domain has its own active-low reset, ``rst_n`` for the core and
 ``cfg_rst_n`` for the configuration domain. Each reset port passes a
 synchronizer of three flip-flops (``cvd_reset_sync``) and becomes an
@@ -120,7 +132,8 @@ reset. In ``scan_mode`` both outputs come straight from the reset port. The
 edges at which each port changes, and the shortest reset, are given in
 Mattock-CVD interface, section Resets.
 
-Only control state is reset. Datapath registers, SRAM contents and the
+Control state, the registers of the register map and the ``tri_data`` output
+registers are reset. The other datapath registers, the SRAM contents and the
 pass-through are not. A slot's contents cannot be used after a reset, because
 its valid bit and all its memo valid bits are cleared.
 
@@ -629,11 +642,11 @@ entries are counted at two lanes and 13 at four, so the rule holds back hits
 only while misses wait.
 
 Because the intake takes only a hit that has room everywhere, ``tri_ready``
-never stalls the SRAM stages. The dequantizer input registers, the two
-dequantizer stages and the triangle output registers move together whenever
-``tri_valid`` is low or ``tri_ready`` is high, and all of them hold while a
-triangle waits at the port, which keeps the triangle's outputs stable until the
-transfer.
+never stalls the SRAM stages. The dequantizer input registers and the two
+dequantizer stages, the second of which drives the triangle port, move together
+whenever ``tri_valid`` is low or ``tri_ready`` is high, and all of them hold
+while a triangle waits at the port, which keeps the triangle's outputs stable
+until the transfer.
 
 A triangle that carries an error moves through the output stages like any
 other. Its error bit travels beside the dequantizer stages and clears the nine
@@ -880,8 +893,9 @@ one per dequantizer stage (18)          the stage loading
 one for the counters                    a counted event or a clear
 ======================================= =======================================
 
-The flip-flops behind these gates hold data, apart from the memo valid bits
-and the slot valid bits and generations, which are reset through their gates.
+The flip-flops behind these gates hold data, apart from the memo valid bits,
+the slot valid bits and generations, the counters and the dequantizer output
+registers that drive ``tri_data``, which are reset through their gates.
 
 Floorplan
 =========
@@ -889,14 +903,19 @@ Floorplan
 Sizes
 -----
 
-The floorplan sizes the core from the netlist that it reads, at the starting
-utilization of 46% and 3:2. Heights are rounded up to 2.16 um and widths to
-0.432 um, so that rows, sites and the M3 to M5 tracks all land on the core
-edges. In the global placement run of commit 71b5a4b the standard cells take
-8,027.5 um2 and the macros 8 x 16.72 x 42 + 16.72 x 84 = 7,022.4 um2, so the
-core needs (8,027.5 + 7,022.4) / 0.46 = 32,717 um2. It comes out at
-219.888 x 149.040 um, at 45.9% utilization. The figures below are for this
-core.
+The outline is frozen with the RTL. The core was sized from the netlist of the
+frozen RTL at the starting utilization of 46% and 3:2: the standard cells take
+8,366.6 um2 and the macros 8 x 16.72 x 42 + 16.72 x 84 = 7,022.4 um2, so the
+core needs (8,366.6 + 7,022.4) / 0.46 = 33,454 um2. Heights were rounded up to
+2.16 um and widths to 0.432 um, so that rows, sites and the M3 to M5 tracks all
+land on the core edges. The core came out at 221.616 x 151.200 um, and the die,
+with a 2.16 um margin on each side, at 225.936 x 155.520 um (35,138 um2), in
+the clean ``make signoff`` run on commit 420dd78.
+
+The floorplan stage now takes these figures as fixed, prints the utilization
+that the netlist gives in them (45.9% for the frozen RTL) and stops if the
+netlist needs more than 50% of the core, because the tree, the repairs and scan
+add about 7 points and the crossbars need the rest to route.
 
 Macros are flush with the core edge, in R0 or MY, and stand in facing pairs
 that share one pin channel. The channel carries the pair's logic and the
@@ -919,8 +938,13 @@ memo banks 2, 3     facing pair in the south-east corner
 =================== ==========================================================
 
 A facing pair of 256x64 macros is 2 x 16.72 + 18.058 = 51.5 um wide and 42 um
-tall. The fill and intake logic and the north pins (hits, fill and register
-port) sit between and beside the stream pairs. The directory is near the intake
+tall. The fill and intake logic sit between and beside the stream pairs. The
+north pins run from west to east in this order: the register port, the scan
+ports, ``cfg_clk`` and ``cfg_rst_n`` above the north-west stream pair, the fill
+port up to 4 um short of the middle, ``clk`` and ``rst_n`` within 4 um of the
+middle, and the hit port from there to the directory's halo. The triangle pins
+are on the south edge between the two memo pairs. The north and south pins are
+on M5. The directory is near the intake
 but out of the middle. The assembly buffer and dequantizers sit between the
 memo pairs, at the triangle pins on the south edge. The lanes fill the middle
 band, lane 0 west and the last lane east.
@@ -929,33 +953,44 @@ Pass-through
 ------------
 
 The 258 ray-state wires enter in the lower middle of the west edge and leave
-at the same height on the east edge. Each bit takes every second M6 track,
-skipping the tracks under the M6 straps, and the band is placed directly below
-the directory's halo. In the global placement run of commit 71b5a4b the band
-runs from y 29.904 to 65.168 um (35.3 um), the directory starts at 67.2 um,
-and the memo pairs end at 44.16 um. The lower 14 um of the band therefore
-pass over the memo pairs, which M6 may do because the macros block only M1 to
-M4.
+on the same tracks of the east edge. Each bit takes one M6 track, and every M6
+track that the straps leave free is used, so the band is as short as it can
+be: it runs from y 49.36 to 67.34 um (18.0 um), directly below the directory's
+halo (the directory starts at 69.36 um) and clear of the memo pairs, which end
+at 44.16 um with their halo at 46.16 um. The band does not pass over a macro,
+where M2 to M4 are blocked and only M6 would be left for horizontal wires.
 
-The wires run entirely on M6. Three pairs of M6 straps at 10.8 um run inside
-the band, and the wires use half of the tracks that the straps leave free. That
-leaves room for the router's layer adjustment and the detours to the stage
-registers under the limit of 95% use in any gcell.
+Because the band's M6 is full, the crossbars must not run east-west inside it.
+The placement stage puts a soft blockage over the band between the stages (x
+22.16 to 203.78 um), so that the crossbars' cells stand north and south of it
+and cross it north-south on M3, M5 and M7. Only the pass-through's own repeaters
+are placed in it. The pins are on M6 and the band is laid out for M6, but the
+router is free to use M2 to M7 for the wires between the stages.
 
 The first stage is kept within 16 um of the west core edge and the second
 within 16 um of the east core edge, 18.2 um from the die edge and inside the
-limit of 20 um. Both stay in the rows between the memo pairs' halos and the
-directory's (46.2 um to 65.2 um up), in six slices stacked in bit order, so
-that the wires between the stages spread over the band. There each stage takes
-about 100 um2 of the 305 um2 of rows. The crossbars cross the band north-south
-on M3, M5 and M7 and run east-west on M2 and M4. The crossing region must show
-no global-routing overflow and no gcell over 95%.
+limit of 20 um. Each stage stands in 17 slices of four rows (1.08 um), and each
+register sits in the slice that holds its pin's track, so that a wire leaves
+its register on its own track. With slices of 3 um in bit order, the wires
+changed tracks at the edge of the second stage, where every M6 track was taken,
+and global routing overflowed there. After the clock tree the second stage takes
+109 um2 and the first, with the hold buffers on its inputs, 142 um2 of the
+300 um2 of rows in their slices.
+
+The crossing region is the band between the stages. It must show no
+global-routing overflow and no gcell over 95%. The own layout measurement
+(``make measure``) routes the final layout globally in the router, with the
+routing stage's layers, capacity adjustment and constraints, and reads the
+overflow from the router's own report. The runs that set the band are in the
+run record of the pass-through crossing.
 
 Routing layers
 --------------
 
-Signals use M1 to M7. The straps are on M5, M6, M7 and M8, the supply pins are
-on M8, and M9 is left to the GPU.
+Signals are routed on M2 to M7 and clocks on M4 to M7, inside the M1 to M7 that
+the GPU allows. M1 holds only the cells' own shapes and the followpins. The
+straps are on M5, M6, M7 and M8, the supply pins are on M8, and M9 is left to
+the GPU.
 
 Power grid
 ----------
@@ -1051,36 +1086,86 @@ register port                              40% of 4 ns outside, about 2.3 ns
 hold into an SRAM at FF                    50 ps x 1.1 plus 8 ps, about five
                                            buffers on each input
 crossings and asynchronous inputs          at most 1.0 ns (``set_max_delay``)
+scan and test ports in ``func``            40% of the period of their clock,
+                                           400 ps on ``clk`` and 1.6 ns on
+                                           ``cfg_clk``
+every port in ``shift`` but the resets     40% of 10 ns outside, with 100 ps
+                                           setup uncertainty on both clocks
+hold at FF and SS, both modes              10 ps of slack kept for flat timing
+                                           at the level above
 ========================================== ====================================
 
 The kit's SRAM models have one timing view, measured at TT, which all corners
 share. Their read time of 218 ps and setup and hold of 50 ps are therefore
 scaled by 1.1, and every figure that rests on them is an estimate.
 
-Port budgets count from the mean clock arrival at the port registers. Every
-output comes straight from a flip-flop. Every input goes to a flip-flop or to
-shallow logic in front of one, because 450 ps leaves only about 500 ps inside
-the block. ``tri_ready`` reaches the enables of the output stages, the release
-of the picked assembly entry and the entries' wait counts and classes, each
-through a few gates, and goes no further. ``hit_hold`` from a header or
-``fill_tlast`` transfer feeds only the ``hit_ready`` flip-flop.
+Port budgets count from the mean clock arrival at the port registers. An
+interface's budget holds for its ports in both directions (``hit_ready`` 400
+ps, ``fill_tready`` 500 ps and ``tri_ready`` 450 ps outside). Every output
+comes from a flip-flop through one port buffer. Every input goes to a flip-flop or to shallow
+logic in front of one, because 450 ps leaves only about 500 ps inside the
+block. ``tri_ready`` reaches the valid flip-flops and clock-gate enables of the
+output stages, the release of the picked assembly entry (its busy and
+completion flags and the free-entry count), the entries' wait counts and the
+triangle counters' event flip-flops, and goes no further. ``hit_hold`` from a
+header or ``fill_tlast`` transfer feeds only the ``hit_ready`` flip-flop.
 
-The bridge's held address, data and write flag, the core's read holding
-register and the reset ports cross between the clocks without synchronizers of
-their own. Each is bounded by ``set_max_delay`` of 1.0 ns, the core period.
-The held fields change only when a request starts, together with the request
-level, and the level passes two synchronizer stages before the core uses the
-fields, so a bound of one core period makes sure that they have settled. The
-read data are loaded with the acknowledge level and are bounded in the same way
-in the other direction.
+Every path between the two clocks, and every path from a reset port, is bounded
+by ``set_max_delay`` of 1.0 ns, the core period, and has no hold check. The
+request level, the acknowledge level and the core reset enter two-stage
+synchronizers, and each reset port enters the first stage of its own reset
+synchronizer. The bridge's held address, data and write flag and the core's
+read holding register cross without synchronizers. The held fields change only
+when a request starts, together with the request level, and the level passes
+two synchronizer stages before the core uses the fields, so a bound of one core
+period makes sure that they have settled. The read data are loaded with the
+acknowledge level and are bounded in the same way in the other direction.
 
-LVT is the main threshold flavour. SLVT is used only where a path needs it and
-stays at 32% of cells or less. Placed timing with scan flip-flops, clock gates,
-OCV and uncertainty should reach -50 ps or better before the flow goes on, and
-long paths are mended in the RTL first. The global placement run of commit
-71b5a4b, with LVT cells alone and ideal clocks, has a worst setup slack of
-+53.7 ps at SS. This is an estimate, because it rests on the typical-only SRAM
-views and has no clock tree or routed wires.
+Synthesis maps to LVT cells alone. Placement and the repairs after it choose
+among LVT, RVT and SLVT, and SLVT must stay at 32% of cells or less. The
+release run's figures are in the README. Placed timing with scan flip-flops,
+clock gates, OCV and uncertainty should reach -50 ps or better before the flow
+goes on, and long paths are mended in the RTL first. The placement stage of
+the layout in the run record of the pass-through crossing (third change) has a
+worst setup slack of +22.1 ps at SS with ideal clocks. This is an estimate,
+because it rests on the typical-only SRAM views and has no clock tree or
+routed wires.
+
+Hold margin
+-----------
+
+The GPU times its netlist flat, with each copy of the block read from its
+netlist and parasitics and clocked by the GPU's own tree. Hold inside the block
+then reads worse than it does alone, for three reasons, and the block keeps
+10 ps of hold slack at FF and SS in both modes to cover them:
+
+================================================ =========== ====================
+cause                                            allowance   source
+================================================ =========== ====================
+flat timing against the block alone: the top's   6 ps        sign-off tool's
+clock slew and wiring at the clock port, and                 notes, "Tool traps
+coupling to the wires above the block                        between a stock flow
+                                                             and sign-off",
+                                                             ASAP7 at 20,000
+                                                             cells and more
+clock port transition from 5 to 80 ps            1.1 ps      timing run below
+input drivers stronger than the BUFx4 that the   3.2 ps      timing run below
+constraints assume
+total                                            10 ps
+================================================ =========== ====================
+
+The last two rows were measured on the routed layout of commit 420dd78 at FF,
+in a session with the FF corner alone and the hand-off constraints. Stepping
+the transition at ``clk`` and ``cfg_clk`` from 5 to 80 ps moved the worst hold
+slack from 2.1 to 1.0 ps. Removing ``set_driving_cell`` from the inputs took it
+from 5.3 to 2.1 ps, which is the most that any stronger driver can take.
+
+The ECO stage repairs hold to this margin on the extracted layout, in both
+modes at FF and SS, and keeps setup at SS at zero or better. It aims at 11 ps,
+because sign-off read 0.6 ps less than the stage's own timing on the same
+layout. The clock tree stage repairs hold to 12 ps and the routing stage to
+10 ps on estimated wires, and the ECO stage mends what extraction takes away. The run record of the hold margin gives the
+figures before and after.
 
 RTL freeze
 ==========
