@@ -17,10 +17,18 @@ first whole pass          e84d77b 6ea3479 GDS, views   +31.9 ps  0      +29.0, +
 band routability, aim 0.7 e84d77b 6b1e2bb GDS, views   +28.7 ps  0      +25.0, +8.9  3         0     not read
 second whole pass         d284d09 d314555 GDS, views   +21.8 ps  0      +12.8, +5.3  1         0     10,481 um2
 clean make signoff        d284d09 420dd78 GDS, views   +21.8 ps  0      +12.8, +5.3  1         0     10,481 um2
+band 1, every M6 track    d284d09 3a814da clock tree   +31.2 ps  0      +27.6, +12.0 83        --    not read
+band 1b, wider stage      d284d09 3a814da clock tree   +41.5 ps  0      +26.9, +12.0 51        --    not read
+band 2, soft blockage     d284d09 3a814da clock tree   +30.9 ps  0      +19.2, +12.0 46        --    not read
+band 2b, partial blockage d284d09 3a814da placement    failed    --     --           --        --    --
+band 3, aligned stages    d284d09 3a814da clock tree   +38.0 ps  0      +18.3, +12.0 0         --    not read
+new band, hold aim 10 ps  d284d09 6cfb3d4 GDS, views   +19.5 ps  0      +31.1, +10.5 0         0     10,556 um2
+new band, hold aim 11 ps  d284d09 f59e721 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     see README
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
-the record of the first whole sign-off run.
+the record of the first whole sign-off run. The band runs 1 to 3 are variants of the scripts of commit
+3a814da (which holds the third), and their overflow is the layout measurement's after the clock tree.
 
 Records
 -------
@@ -37,3 +45,14 @@ Records
 ``second_full_pass.rst``
     The whole sign-off run on the RTL that keeps memo hits within 8 edges under any traffic, recorded in
     ``signoff.csv``.
+
+``crossing_band.rst``
+    The cause of the overflow and of the gcells over 95% in the pass-through band, and the three changes
+    that cleared both.
+
+``hold_margin.rst``
+    The hold margin that the block keeps at FF for flat timing at the level above, and the ECO stage's
+    repair to it.
+
+``views_load.rst``
+    The load check of the hand-off views.
