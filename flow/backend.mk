@@ -108,9 +108,10 @@ doc/images/band_congestion.png: $(FLOW_DIR)/10_eco.odb $(BAND_GCELLS) scripts/ba
 	@grep -E '^band picture: (horizontal|hot|wrote)' $(FLOW_DIR)/logs/band_picture.log
 
 # Hand-off views: abstract, timing models at SS and FF, netlist, parasitics and constraints
-VIEWS_SLOW := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
-	$(VIEWS_DIR)/$(TOP).sdc
-VIEWS := $(VIEWS_SLOW) $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP).gds
+VIEWS_SLOW := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ss.sdc $(VIEWS_DIR)/$(TOP).v \
+	$(VIEWS_DIR)/$(TOP).spef
+VIEWS_FAST := $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP)_ff.sdc
+VIEWS := $(VIEWS_SLOW) $(VIEWS_FAST) $(VIEWS_DIR)/$(TOP).gds
 VIEWS_INPUTS := $(FLOW_DIR)/10_eco.odb flow/views.tcl $(BACKEND_SCRIPTS) $(VIEWS_SDC)
 
 .PHONY: views-check
@@ -127,9 +128,12 @@ $(VIEWS_SLOW) &: $(VIEWS_INPUTS)
 	done
 	@touch $(VIEWS_SLOW)
 
-$(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_INPUTS)
+$(VIEWS_FAST) &: $(VIEWS_INPUTS)
 	$(call write_views,ff)
-	@test -s $@ || { echo "flow: views at ff did not write $@"; exit 1; }
+	@for view in $(VIEWS_FAST); do \
+	    test -s $$view || { echo "flow: views at ff did not write $$view"; exit 1; }; \
+	done
+	@touch $(VIEWS_FAST)
 
 # The hand-off GDS is the final layout's
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/11_final.gds

@@ -237,7 +237,7 @@ foreach bterm [$block getBTerms] {
 }
 compare_names "signal ports" LEF [dict keys $pins] netlist $ports
 
-load_view read_sdc $views/$top.sdc
+load_view read_sdc $views/${top}_$corner.sdc
 note "[llength [all_clocks]] clocks: [join [lmap clock [all_clocks] {get_name $clock}] {, }]"
 
 # Read the parasitics and fail on a loaded net without them
