@@ -1136,8 +1136,8 @@ Hold margin
 
 The GPU times its netlist flat, with each copy of the block read from its
 netlist and parasitics and clocked by the GPU's own tree. Hold inside the block
-then reads worse than it does alone, for three reasons, and the block keeps
-10 ps of hold slack at FF and SS in both modes to cover them:
+then reads worse than it does alone, and the block keeps 10 ps of hold slack at
+FF and SS in both modes to cover it:
 
 ================================================ =========== ====================
 cause                                            allowance   source
@@ -1149,16 +1149,24 @@ coupling to the wires above the block                        between a stock flo
                                                              ASAP7 at 20,000
                                                              cells and more
 clock port transition from 5 to 80 ps            1.1 ps      timing run below
-input drivers stronger than the BUFx4 that the   3.2 ps      timing run below
-constraints assume
+left for the difference between the flow's       2.9 ps
+timing and sign-off's, and for rounding
 total                                            10 ps
 ================================================ =========== ====================
 
-The last two rows were measured on the routed layout of commit 420dd78 at FF,
-in a session with the FF corner alone and the hand-off constraints. Stepping
-the transition at ``clk`` and ``cfg_clk`` from 5 to 80 ps moved the worst hold
-slack from 2.1 to 1.0 ps. Removing ``set_driving_cell`` from the inputs took it
-from 5.3 to 2.1 ps, which is the most that any stronger driver can take.
+The clock-slew row was measured at FF on the routed layouts of commit 420dd78
+and of the release, in a session with the FF corner alone and the hand-off
+constraints: stepping the transition at ``clk`` and ``cfg_clk`` from 5 to
+80 ps lowered the worst hold slack by 1.1 ps on both.
+
+Inputs are timed with a BUFx4 in front of each port and a minimum input delay
+of 0 from the mean clock arrival at the port registers. The BUFx4 takes about
+12 ps at FF. Without any driver (the hand-off constraints at FF), the worst
+input path of the release layout, ``scan_in[8]`` into the register bridge's
+scan chain, keeps +3.5 ps, and the pass-through's first stage +7.7 ps. A path
+at the GPU level starts at a register, whose clock-to-output at FF (29 ps for
+the block's own SDFHx1) is longer than the BUFx4's delay, so these figures
+bound what flat timing can show at the inputs rather than predict it.
 
 The ECO stage repairs hold to this margin on the extracted layout, in both
 modes at FF and SS, and keeps setup at SS at zero or better. It aims at 11 ps,

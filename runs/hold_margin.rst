@@ -18,6 +18,14 @@ no input driver, clock ports at 50 ps               +1.3 ps
 no input driver, clock ports at 80 ps               +1.0 ps
 =================================================== ================
 
+The same steps on the release layout (flow of commit f59e721) moved the worst hold at FF without an input
+driver from +3.4 ps at 5 ps to +2.3 ps at 80 ps, again 1.1 ps. There the worst path without a driver is
+``scan_in[8]`` into the register bridge's scan chain, at +3.5 ps, against +15.8 ps with the BUFx4 of the
+sign-off constraints, so the driver's delay is worth about 12 ps on input paths. The first draft of the
+margin took the 3.2 ps of the earlier layout as an allowance for stronger drivers. The plan now takes none,
+because a path at the GPU level starts at a register whose clock-to-output at FF (29 ps for SDFHx1) is longer
+than the BUFx4's delay.
+
 The ECO stage now repairs hold in both modes at SS and FF on the extracted layout, where it aimed at 5 ps
 before and found nothing to repair. Commit 6cfb3d4 aimed at 10 ps. Sign-off then read +9.9 ps at FF on the new
 band's layout, on a shift path between two pass-through registers, 0.6 ps less than the stage's own timing,
