@@ -305,7 +305,15 @@ module mattock_cvd_tb;
 
   function automatic logic [288:0] content_expect(int content, int triangle);
     if (content >= CONTENTS) begin
-      return (triangle < built_triangles[content - CONTENTS]) ? built_expect[content - CONTENTS] : {1'b1, 288'b0};
+      if (triangle >= built_triangles[content - CONTENTS]) begin
+        return {1'b1, 288'b0};
+      end
+      for (int corner = 0; corner < 3 + unroll_guard; corner++) begin
+        if (triangle_vertex(content, triangle, corner) >= built_vertices[content - CONTENTS]) begin
+          return {1'b1, 288'b0};
+        end
+      end
+      return built_expect[content - CONTENTS];
     end
     return expect_memory[(content / 16) * 1024 + (content % 16) * 64 + triangle][288:0];
   endfunction
@@ -503,6 +511,11 @@ module mattock_cvd_tb;
   int in_flight_at_header = 0;
   bit hits_after_fill = 1'b0;
 
+  // Transfer edges by tag, kept while a run times triangles against the specification
+  bit edge_log_on = 1'b0;
+  longint hit_edge_by_tag [int];
+  longint triangle_edge_by_tag [int];
+
   // Mirrors of the counters, since their last clear
   int count_hits = 0;
   int count_triangles = 0;
@@ -565,6 +578,9 @@ module mattock_cvd_tb;
     end
     count_hits++;
     class_count[hit_class(slot, int'(hit_triangle))]++;
+    if (edge_log_on) begin
+      hit_edge_by_tag[int'(hit_tag)] = cycle;
+    end
   endfunction
 
   // Edges from a conflict-free memo hit to its triangle: 8 at two lanes, 7 at three and four
@@ -642,6 +658,9 @@ module mattock_cvd_tb;
     end
     phase_hit_cycle[phase] = outstanding[found].cycle;
     phase_transfer_cycle[phase] = cycle;
+    if (edge_log_on) begin
+      triangle_edge_by_tag[int'(tri_tag)] = cycle;
+    end
     outstanding.delete(found);
   endfunction
 
@@ -1412,6 +1431,9 @@ module mattock_cvd_tb;
       "dequant": test_dequant();
       "arbitration": test_arbitration();
       "tags": test_tags();
+      "bank_order": test_bank_order();
+      "reset_port": test_reset_port();
+      "walk_engines": test_walk_engines();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     drain("end of run");

@@ -1842,3 +1842,513 @@
     end
     check_counters("end of the tag run");
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Memo bank order
+
+  // Build a cluster of whole groups whose vertices all decode to 1.0, with the listed triangles, each given as
+  // v0 + 64 v1 + 4096 v2. A vertex record is 21 bits at widths of 4, so a group takes 48 + 7 x 21 = 195 bits.
+  function automatic int uniform_packet(int slot, int groups, int triangles [$]);
+    int packet;
+    int first;
+    int content;
+    int stream_beats;
+    int beats;
+    logic [127:0] header;
+    logic [127:0] row;
+    stream_beats = (195 * groups + 127) / 128;
+    beats = 17 + stream_beats;
+    if (packet_count >= MAX_PACKETS || scratch_next + beats > BEAT_SPACE || built_count >= BUILT ||
+        triangles.size() == 0 || triangles.size() > 64 || groups < 1 || groups > 8) begin
+      fail("no room for a uniform packet, or a bad triangle list");
+      return -1;
+    end
+    packet = packet_count++;
+    first = scratch_next;
+    scratch_next += beats;
+    content = CONTENTS + built_count;
+    built_count++;
+    header = '0;
+    header[2:0] = 3'b101;
+    header[6:3] = 4'(slot);
+    header[12:7] = 6'(8 * groups - 1);
+    header[18:13] = 6'(triangles.size() - 1);
+    header[23:19] = 5'(stream_beats - 1);
+    header[63:32] = 32'h3f80_0000;
+    header[95:64] = 32'h3f80_0000;
+    header[127:96] = 32'h3f80_0000;
+    beat_memory[first] = header;
+    for (int number = 0; number < 16; number++) begin
+      row = '0;
+      for (int k = 0; k < 4 + unroll_guard; k++) begin
+        if (4 * number + k < triangles.size()) begin
+          row[18 * k +: 18] = 18'(triangles[4 * number + k]);
+        end
+      end
+      if (number < groups) begin
+        row[83:72] = 12'(195 * number);
+        row[88:84] = 5'd4;
+        row[93:89] = 5'd4;
+        row[98:94] = 5'd4;
+      end
+      beat_memory[first + 1 + number] = row;
+    end
+    for (int beat = 17; beat < beats; beat++) begin
+      beat_memory[first + beat] = '0;
+    end
+    packet_first[packet] = first;
+    packet_beats[packet] = beats;
+    packet_slot[packet] = slot;
+    packet_cause[packet] = 0;
+    packet_content[packet] = content;
+    content_packet[content] = packet;
+    built_expect[content - CONTENTS] = {1'b0, {9{32'h3f80_0000}}};
+    built_vertices[content - CONTENTS] = 8 * groups;
+    built_triangles[content - CONTENTS] = triangles.size();
+    return packet;
+  endfunction
+
+  function automatic int vertex_triple(int v0, int v1, int v2);
+    return v0 + 64 * v1 + 4096 * v2;
+  endfunction
+
+  localparam int ORDER_HITS = 64;
+  longint order_hit_edge [ORDER_HITS];
+  int order_bank [ORDER_HITS * 3];
+  longint order_predicted [ORDER_HITS];
+
+  // Give the edge at which each hit's triangle transfers, from the edges of the hits and the memo banks of their
+  // vertices, for memo hits on an otherwise idle block with tri_ready high. The rules are those of Mattock-CVD
+  // specification, sections Memo hit, Memo bank conflicts and Assembly buffer and credits.
+  function automatic void predict_memo_edges(int count);
+    longint arrival [ORDER_HITS * 3];
+    int lane_of [ORDER_HITS * 3];
+    longint read_cycle [ORDER_HITS * 3];
+    longint complete [ORDER_HITS];
+    bit picked [ORDER_HITS];
+    int waiting [$];
+    int left;
+    int nominal;
+    nominal = (lanes == 2) ? 5 : 4;
+    for (int request = 0; request < 3 * count; request++) begin
+      arrival[request] = -1;
+      lane_of[request] = 0;
+      read_cycle[request] = -1;
+    end
+    for (int number = 0; number < count; number++) begin
+      complete[number] = -1;
+      picked[number] = 1'b0;
+      order_predicted[number] = -1;
+    end
+    left = count;
+    for (longint now = order_hit_edge[0] + 2; left > 0 && now < order_hit_edge[count - 1] + 1000; now++) begin
+      int choice;
+
+      // Pick one complete triangle, the one that completes in its nominal cycle first, else the oldest
+      choice = -1;
+      for (int number = 0; number < count; number++) begin
+        if (!picked[number] && complete[number] >= 0 && complete[number] <= now) begin
+          if (complete[number] == now && now == order_hit_edge[number] + nominal) begin
+            choice = number;
+            break;
+          end
+          if (choice < 0) begin
+            choice = number;
+          end
+        end
+      end
+      if (choice >= 0) begin
+        picked[choice] = 1'b1;
+        order_predicted[choice] = now + 3;
+        left--;
+      end
+
+      // Read one request per bank, from the earliest cycle of arrival and the lowest lane within it
+      for (int bank = 0; bank < 4 + unroll_guard; bank++) begin
+        int best;
+        best = -1;
+        for (int request = 0; request < 3 * count; request++) begin
+          if (order_bank[request] == bank && arrival[request] >= 0 && arrival[request] < now &&
+              read_cycle[request] < 0) begin
+            if (best < 0 || arrival[request] < arrival[best] ||
+                (arrival[request] == arrival[best] && lane_of[request] < lane_of[best])) begin
+              best = request;
+            end
+          end
+        end
+        if (best >= 0) begin
+          read_cycle[best] = now;
+        end
+      end
+
+      // Complete a triangle in the cycle after its last read
+      for (int number = 0; number < count; number++) begin
+        if (complete[number] < 0 && read_cycle[3 * number] >= 0 && read_cycle[3 * number + 1] >= 0 &&
+            read_cycle[3 * number + 2] >= 0) begin
+          complete[number] = 1;
+          for (int corner = 0; corner < 3 + unroll_guard; corner++) begin
+            if (read_cycle[3 * number + corner] + 1 > complete[number]) begin
+              complete[number] = read_cycle[3 * number + corner] + 1;
+            end
+          end
+        end
+      end
+
+      // Queue each hit's requests in its cycle 2, and let lane j take the j-th oldest
+      for (int number = 0; number < count; number++) begin
+        if (order_hit_edge[number] + 2 == now) begin
+          for (int corner = 0; corner < 3 + unroll_guard; corner++) begin
+            waiting.push_back(3 * number + corner);
+          end
+        end
+      end
+      for (int lane = 0; lane < lanes && waiting.size() > 0; lane++) begin
+        int request;
+        request = waiting.pop_front();
+        arrival[request] = now;
+        lane_of[request] = lane;
+      end
+    end
+  endfunction
+
+  // Send memo hits back to back and compare the edge of every triangle with the specification's
+  task automatic order_case(input string what, input int slot, input int list [$], output int mismatches);
+    int content;
+    longint start;
+    content = slot_content[slot];
+    mismatches = 0;
+    hit_edge_by_tag.delete();
+    triangle_edge_by_tag.delete();
+    edge_log_on = 1'b1;
+    foreach (list[index]) begin
+      hit(slot, list[index], 0, 16'h6000 + index, 0);
+    end
+    drain(what);
+    edge_log_on = 1'b0;
+    foreach (list[index]) begin
+      if (!hit_edge_by_tag.exists(16'h6000 + index) || !triangle_edge_by_tag.exists(16'h6000 + index)) begin
+        fail($sformatf("%s: hit %0d has no recorded edge", what, index));
+        return;
+      end
+      order_hit_edge[index] = hit_edge_by_tag[16'h6000 + index];
+      for (int corner = 0; corner < 3 + unroll_guard; corner++) begin
+        order_bank[3 * index + corner] = triangle_vertex(content, list[index], corner) % 4;
+      end
+    end
+    predict_memo_edges(list.size());
+    start = order_hit_edge[0];
+    foreach (list[index]) begin
+      longint got;
+      got = triangle_edge_by_tag[16'h6000 + index];
+      if (got != order_predicted[index]) begin
+        mismatches++;
+        fail($sformatf("%s: triangle %0d (vertices %0d %0d %0d, banks %0d %0d %0d), hit at edge %0d, transferred at edge %0d, the specification gives %0d",
+                       what, list[index], triangle_vertex(content, list[index], 0),
+                       triangle_vertex(content, list[index], 1), triangle_vertex(content, list[index], 2),
+                       order_bank[3 * index], order_bank[3 * index + 1], order_bank[3 * index + 2],
+                       order_hit_edge[index] - start, got - start, order_predicted[index] - start));
+      end
+    end
+  endtask
+
+  task automatic test_bank_order();
+    int slot;
+    int triangles [$];
+    int everything [$];
+    int burst [$];
+    int mismatches;
+    int total_mismatches;
+    int conflicts;
+
+    // Triangles 0 to 4 set up the directed cases, and the rest are random over 16 vertices in four banks
+    slot = 6;
+    triangles = '{vertex_triple(0, 1, 2), vertex_triple(6, 3, 10), vertex_triple(6, 3, 4), vertex_triple(2, 6, 10),
+                  vertex_triple(14, 1, 3)};
+    while (triangles.size() < 48) begin
+      int v0;
+      int v1;
+      int v2;
+      v0 = random_below(16);
+      v1 = random_below(16);
+      v2 = random_below(16);
+      if (v0 != v1 && v1 != v2 && v0 != v2) begin
+        triangles.push_back(vertex_triple(v0, v1, v2));
+      end
+    end
+    fill(uniform_packet(slot, 2, triangles));
+    drain("uniform cluster in slot 6");
+    for (int triangle = 0; triangle < triangles.size(); triangle++) begin
+      everything.push_back(slot * 64 + triangle);
+    end
+    warm(slot);
+    settle_memo(everything, "uniform cluster");
+    total_mismatches = 0;
+
+    // Two requests reach bank 2 in one cycle from lanes 0 and 1, and lane 1 adds another a cycle later, so the
+    // fullest queue is not the oldest
+    note("bank 2: lanes 0 and 1 arrive in one cycle, lane 1 queues another request a cycle later");
+    order_case("lane 0 ahead of a fuller lane 1", slot, '{0, 1}, mismatches);
+    total_mismatches += mismatches;
+    if (lanes == 2 && order_hit_edge[1] != order_hit_edge[0] + 1) begin
+      fail($sformatf("the two hits were taken %0d edges apart, so the requests did not meet in one cycle",
+                     order_hit_edge[1] - order_hit_edge[0]));
+    end
+    note($sformatf("first triangle after %0d edges, second after %0d edges of its hit",
+                   triangle_edge_by_tag[16'h6000] - order_hit_edge[0],
+                   triangle_edge_by_tag[16'h6001] - order_hit_edge[1]));
+
+    // With the lowest lane first both triangles complete on time, and the other way round the younger one
+    // would leave first
+    note("bank 2: a tie in one cycle decides which triangle leaves first");
+    order_case("lowest lane first in one cycle", slot, '{0, 2}, mismatches);
+    total_mismatches += mismatches;
+    if (triangle_edge_by_tag[16'h6000] > triangle_edge_by_tag[16'h6001]) begin
+      fail("the younger triangle left before the older one");
+    end
+
+    // A request from an earlier cycle goes before one from a lower lane in a later cycle
+    note("bank 2: an earlier cycle ahead of a lower lane");
+    order_case("earlier cycle first", slot, '{3, 4}, mismatches);
+    total_mismatches += mismatches;
+    order_case("earlier cycle first, three hits", slot, '{3, 4, 1}, mismatches);
+    total_mismatches += mismatches;
+
+    // Random triangles at full rate
+    for (int number = 0; number < 60; number++) begin
+      burst.push_back(random_below(triangles.size()));
+    end
+    conflicts = 0;
+    foreach (burst[index]) begin
+      if (!distinct_banks(slot_content[slot], burst[index])) begin
+        conflicts++;
+      end
+    end
+    note($sformatf("60 random memo hits, %0d of them with two vertices in one bank", conflicts));
+    order_case("random memo hits", slot, burst, mismatches);
+    total_mismatches += mismatches;
+    note($sformatf("%0d triangles off the edges that the bank order gives", total_mismatches));
+    check_counters("end of the bank order run", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Triangle port in a core reset
+
+  function automatic logic [314:0] triangle_bundle();
+    return {tri_data, tri_tag, tri_slot, tri_triangle, tri_error};
+  endfunction
+
+  task automatic test_reset_port();
+    int list [$];
+    string how [3] = '{"tri_ready low throughout", "tri_ready high at edge 4 alone", "tri_ready high from edge 5"};
+
+    fill(content_packet[BASE * 16 + 0]);
+    fill(content_packet[BASE * 16 + 1]);
+    drain("slots 0 and 1");
+    good_triangles(0, 1'b0, list);
+    warm(0, 0, 15);
+
+    for (int round = 0; round < 3 + unroll_guard; round++) begin
+      logic [314:0] waiting;
+      int taken_before;
+      int transfers;
+      int settled;
+
+      // Hold a triangle at the port, with more in flight, a walk in slot 1 and a packet half sent
+      note($sformatf("round %0d: triangle held at the port in a core reset, %s", round, how[round]));
+      fill(content_packet[BASE * 16 + 0]);
+      fill(content_packet[BASE * 16 + 1]);
+      drain("fresh slots before the reset");
+      warm(0, 0, 15);
+      tri_ready_percent = 0;
+      for (int number = 0; number < 6 + unroll_guard; number++) begin
+        hit(0, list[number] % 64, 0, -1, 0);
+      end
+      hit(1, deep_triangle(1), 0, -1, 0);
+      fill(content_packet[BASE * 16 + 2], 60);
+      settled = 0;
+      for (int waited = 0; waited < 200 && settled < 4; waited++) begin
+        @(posedge clk);
+        #(drive_delay);
+        settled = tri_valid ? settled + 1 : 0;
+      end
+      if (settled < 4) begin
+        fail("no triangle waited at the port");
+        tri_ready_percent = 100;
+        drain("after a failed hold");
+        continue;
+      end
+      if (fill_driver_idle()) begin
+        fail("the packet ended before the reset");
+      end
+      waiting = triangle_bundle();
+      taken_before = count_triangles;
+
+      // Drop rst_n clear of an edge, then look after each edge
+      core_reset_start();
+      transfers = 0;
+      for (int edge_number = 1; edge_number <= 8 + unroll_guard; edge_number++) begin
+        bit offered;
+        offered = tri_valid && tri_ready;
+        @(posedge clk);
+        #(drive_delay);
+        if (offered) begin
+          transfers++;
+          if (!(round == 1 && edge_number == 4)) begin
+            fail($sformatf("round %0d: a triangle transferred at edge %0d after rst_n fell", round, edge_number));
+          end
+        end
+        if (edge_number <= 3 && !tri_valid) begin
+          fail($sformatf("round %0d: tri_valid fell at edge %0d after rst_n fell, before edge 4", round, edge_number));
+        end
+        if (edge_number <= 3 && tri_valid && triangle_bundle() !== waiting) begin
+          fail($sformatf("round %0d: the waiting triangle changed at edge %0d after rst_n fell (tag %04h to %04h)",
+                         round, edge_number, waiting[26:11], tri_tag));
+        end
+        if (edge_number >= 3 && (hit_ready || fill_tready)) begin
+          fail($sformatf("round %0d: hit_ready %0b fill_tready %0b after edge %0d of the reset", round, hit_ready,
+                         fill_tready, edge_number));
+        end
+        if (edge_number >= 4 && tri_valid) begin
+          fail($sformatf("round %0d: tri_valid high after edge %0d of the reset", round, edge_number));
+        end
+
+        // Time tri_ready, which the port samples at the edge after it is set
+        if (round == 1 && edge_number == 2) begin
+          tri_ready_percent = 100;
+        end
+        if (round == 1 && edge_number == 3) begin
+          tri_ready_percent = 0;
+        end
+        if (round == 2 && edge_number == 3) begin
+          tri_ready_percent = 100;
+        end
+        if (round == 1 && edge_number == 4) begin
+          if (count_triangles != taken_before + 1) begin
+            fail($sformatf("round 1: the triangle offered at edge 4 was not taken (%0d triangles before, %0d after)",
+                           taken_before, count_triangles));
+          end
+          else begin
+            note($sformatf("round 1: tag %04h transferred at edge 4 of the reset", waiting[26:11]));
+          end
+        end
+      end
+      if (round == 1 && transfers != 1) begin
+        fail($sformatf("round 1: %0d transfers in the reset, one expected at edge 4", transfers));
+      end
+
+      // Release the reset and see that the lost triangles never come
+      #(40.0 - 8.0 * period_ns);
+      rst_n = 1'b1;
+      tri_ready_percent = 100;
+      transfers = 0;
+      for (int waited = 0; waited < 40 + unroll_guard; waited++) begin
+        @(posedge clk);
+        #(drive_delay);
+        transfers += tri_valid ? 1 : 0;
+      end
+      if (transfers != 0) begin
+        fail($sformatf("round %0d: %0d cycles of tri_valid after the reset with no hit sent", round, transfers));
+      end
+      else begin
+        note($sformatf("round %0d: no triangle offered in 40 cycles after the reset", round));
+      end
+
+      // Slots are invalid until filled again
+      hit(0, list[0] % 64, 0, -1, 0);
+      hit(1, 0, 0, -1, 0);
+      drain("hits after the reset");
+    end
+    fill(content_packet[BASE * 16 + 0]);
+    drain("slot 0 filled again");
+    for (int number = 0; number < 16 + unroll_guard; number++) begin
+      hit(0, list[number] % 64, 0, -1, 0);
+    end
+    drain("slot 0 after the resets");
+    check_counters("end of the reset port run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Walk engines
+
+  // Each variant starts from a core reset released at the same phase of every rotating order, fills the same
+  // cluster, runs one earlier walk in the engine of lane 1 that serves a different number of misses, and then
+  // sends the same hit at the same edge. The hit's two walks start in the engines of the lanes that checked
+  // their first misses whatever the earlier walk served, so its triangle must leave at the same edge in every
+  // variant.
+  task automatic test_walk_engines();
+    int slot;
+    int triangles [$];
+    int packet;
+    int first_latency [3];
+    int first_edge [3];
+    int differing;
+    localparam int START_EDGES = 160;
+
+    // Groups 0 and 1 hold the two walks of triangle 2, group 2 the earlier walk, and vertex 40 is out of range
+    slot = 5;
+    triangles = '{vertex_triple(40, 19, 40), vertex_triple(40, 19, 18), vertex_triple(6, 14, 7)};
+    packet = uniform_packet(slot, 3, triangles);
+    differing = 0;
+    for (int offset = 0; offset < 3 + unroll_guard; offset++) begin
+      for (int misses = 1; misses <= 8 + unroll_guard; misses++) begin
+        longint release_edge;
+        int latency;
+        int edge_after_release;
+
+        // Release the core reset at a multiple of 60 edges, a common multiple of every rotation length
+        while (cycle % 60 != 0) begin
+          @(posedge clk);
+        end
+        #(drive_delay);
+        core_reset_start();
+        #(40.0 * period_ns);
+        rst_n = 1'b1;
+        release_edge = cycle;
+
+        // Fill the cluster, then walk group 2 in lane 1's engine for the given number of misses
+        fill(packet);
+        drain("cluster after the reset");
+        if (misses % 2 == 1) begin
+          hit(slot, 0, 0, -1, 0);
+        end
+        for (int number = 0; number < misses / 2 + unroll_guard; number++) begin
+          hit(slot, 1, 0, -1, 0);
+        end
+        drain("earlier walk");
+        if (cycle >= release_edge + START_EDGES + offset) begin
+          fail($sformatf("the earlier walk ended %0d edges after the reset, later than the start of the hit",
+                         cycle - release_edge));
+          continue;
+        end
+
+        // Send the hit at a fixed edge after the reset
+        while (cycle < release_edge + START_EDGES + offset) begin
+          @(posedge clk);
+        end
+        hit_edge_by_tag.delete();
+        triangle_edge_by_tag.delete();
+        edge_log_on = 1'b1;
+        hit(slot, 2, 0, 16'h7000, 0);
+        drain("two walks");
+        edge_log_on = 1'b0;
+        if (!hit_edge_by_tag.exists(16'h7000) || !triangle_edge_by_tag.exists(16'h7000)) begin
+          fail("the hit of the two walks left no edges");
+          continue;
+        end
+        latency = int'(triangle_edge_by_tag[16'h7000] - hit_edge_by_tag[16'h7000]);
+        edge_after_release = int'(hit_edge_by_tag[16'h7000] - release_edge);
+        if (misses == 1) begin
+          first_latency[offset] = latency;
+          first_edge[offset] = edge_after_release;
+          note($sformatf("offset %0d: the hit transferred %0d edges after the reset and its triangle %0d edges later",
+                         offset, edge_after_release, latency));
+        end
+        else if (latency != first_latency[offset] || edge_after_release != first_edge[offset]) begin
+          differing++;
+          fail($sformatf("offset %0d, %0d misses before: hit %0d edges after the reset, triangle %0d edges later; with one miss before, %0d and %0d",
+                         offset, misses, edge_after_release, latency, first_edge[offset], first_latency[offset]));
+        end
+      end
+    end
+    note($sformatf("%0d of 21 variants differ from the variant with one miss before", differing));
+  endtask

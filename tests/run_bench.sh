@@ -22,6 +22,9 @@ runs=(
   "+test=dequant"
   "+test=arbitration"
   "+test=tags"
+  "+test=bank_order"
+  "+test=reset_port"
+  "+test=walk_engines"
 )
 
 # Take the RTL list from design.json where it exists, with rtl/ swapped for the chosen folder
