@@ -117,10 +117,12 @@ First review
        pass-through's crossing, and its blockage of M1 to M4 left 265 M4
        tracks for 385 wires.
      - serious
-     - The directory moves to the north-east corner, and the pass-through runs
-       on M6 alone in a band about 30 um tall in the lower middle.
-     - ``scripts/check_floorplan.py``: gcell use in the crossing region after
-       global routing, in a later stage of the flow
+     - The directory moves to the north-east corner. The pass-through's pins
+       take every free M6 track in an 18 um band below the directory, clear
+       of the memo banks, and the crossbars' cells are kept out of the band.
+     - ``scripts/measure_layout.py`` (``make measure``): overflow and gcell
+       use in the crossing region from the router's global route of the
+       final layout (run record of the pass-through crossing)
    * - R11
      - Pin channels of 10 um leave 6 um of rows after the halos, which get no
        tap cells, so the SRAMs' hold buffers cannot be placed legally.
@@ -168,8 +170,8 @@ First review
      - ``+test=refill`` (every triangle of each new generation) in the
        project's simulation and in the sign-off testbench
    * - R16
-     - The locked ceiling of 100,000 cells lets synthesis reach three times
-       the estimate of 50,000.
+     - The locked ceiling of 100,000 cells lets synthesis reach twice the
+       estimate of 50,000.
      - note
      - None. The ceiling is twice the estimate because synthesis settings
        alone move the count by half. The size is held to the estimate by
@@ -219,9 +221,10 @@ Second review
        bridge reported the erased write as done, and a read could mix bits of
        the old and new values.
      - serious
-     - The bridge discards every core acknowledge from before a core reset,
-       and a request not yet acknowledged at the port is carried out again
-       after it.
+     - The bridge takes no acknowledge while it sees the core reset, and an
+       acknowledge that it sees together with the reset is marked stale and
+       never taken. A request not yet acknowledged at the port when the
+       bridge sees the reset is therefore carried out again after it.
      - ``+test=core_reset`` (a read and a write in flight, and a read late
        enough that the core may already have answered it)
    * - S5
@@ -310,7 +313,7 @@ below is a concrete case in which the two disagreed.
        three cycles, 667 triangles per 1,000 cycles from the first
        ``tri_valid`` to the last, above the one per two cycles that the
        requirements accept. The locked goal is listed as open under R14, and
-       the figures were measured again on the RTL of commit 6ea3479.
+       the figures were measured again on the RTL of commit d284d09.
      - ``+test=workload`` (``triangles_per_kilocycle``, held to 666 at two
        lanes), ``tests/run_lanes.sh`` at three and four lanes
    * - F4
@@ -323,8 +326,12 @@ below is a concrete case in which the two disagreed.
      - Commit e84d77b serves a bank's requests by the cycle in which they
        arrived and, within one cycle, the lowest lane first, which is the
        order of the request buffer. The specification was corrected.
-     - none for the order itself. ``+test=arbitration`` checks the triangles
-       under bank conflicts, not the order of the reads.
+     - ``+test=bank_order``: this case, a tie in one cycle that decides which
+       of two triangles leaves first, an earlier cycle ahead of a lower lane,
+       and 60 random memo hits of one warm cluster. The run gives every
+       triangle the edge that follows from the bank order and the pick order
+       of the specification and fails on any other edge. It failed on a copy
+       of the RTL that serves the highest lane of a cycle first.
    * - F5
      - A core reset during a register read whose acknowledge the bridge
        samples together with the reset: the specification said only that the
@@ -351,10 +358,14 @@ below is a concrete case in which the two disagreed.
      - The specification was corrected, with no RTL change. A core reset is
        the only exception to the rule, on the triangle port and on the hit
        and fill ports, where you may lower valid during the reset.
-     - none for a triangle held at the port across a core reset.
-       ``+test=core_reset`` resets with ``tri_ready`` high, holds hit and fill
-       valid through a reset, and checks that ``tri_valid`` is low once the
-       reset has been held for five edges.
+     - ``+test=reset_port``: ``rst_n`` falls while a triangle waits behind a
+       low ``tri_ready``, with more triangles, a walk and a packet in flight.
+       The triangle must stay offered and unchanged after edges 1 to 3, and
+       ``tri_valid`` must be low after edge 4, with ``hit_ready`` and
+       ``fill_tready`` low after edge 3. In a second round ``tri_ready`` is
+       high at edge 4 alone and the triangle must transfer there. No triangle
+       may leave later in the reset or in the 40 cycles after it. The run
+       failed on a copy of the RTL whose logic is reset one edge early.
 
 Testbench runs
 ==============
@@ -369,9 +380,12 @@ waits, and on an unknown control output after reset. Every run also checks that
 ``ray_state_out`` is ``ray_state_in`` of exactly two edges earlier, that
 ``hit_ready``, ``fill_tready`` and ``tri_valid`` stay low once the core reset
 has been held for five edges, and that ``reg_ack`` stays low in either reset
-and never rises without a request. ``tests/run_bench.sh`` runs all twelve, and
-``tests/run_lanes.sh`` runs them on copies of the RTL with ``LANES`` set to 3
-and 4. The testbench reads the lane count from ``ID`` and holds the throughput
+and never rises without a request. Sign-off's bench check runs the twelve runs
+that ``design.json`` lists. The runs ``bank_order``, ``reset_port`` and
+``walk_engines`` are sign-off's extra bench, which its mutation and coverage
+runs use but its bench check does not, so they count in neither at a release.
+``tests/run_bench.sh`` runs all fifteen, and ``tests/run_lanes.sh`` runs them
+on copies of the RTL with ``LANES`` set to 3 and 4. The testbench reads the lane count from ``ID`` and holds the throughput
 to 666 triangles per 1,000 cycles at two lanes and to 1,000 at three and four.
 The assembly buffer's assertion on the wait of a complete triangle is checked
 in every run.
@@ -409,6 +423,15 @@ run                 contents
                     after a fill, walks while other slots fill, bank conflicts
 ``tags``            equal tags on different slots, repeated keys, tags under
                     back-pressure
+``bank_order``      memo reads that tie in one cycle, an earlier cycle ahead of
+                    a lower lane, and 60 random memo hits of one warm cluster,
+                    each triangle at the edge that the bank and pick orders of
+                    the specification give (F4)
+``reset_port``      a core reset while a triangle waits behind a low
+                    ``tri_ready``, the triangle held for three edges and gone
+                    after the fourth, and a transfer at edge 4 alone (F6)
+``walk_engines``    the same two-walk hit after one to eight earlier misses in
+                    lane 1's engine, which must leave at the same edge
 =================== ===========================================================
 
 The testbench sees only the ports. It checks the stream arbiter's bound as the
@@ -421,23 +444,55 @@ named in their rows, not by the testbench.
 Surviving mutants
 -----------------
 
-The sign-off mutation run on the RTL of commit d284d09 passes its bar. Its
-runs caught 29 or 30 of 30 mutants in the whole draw and 19 of 20 in the
-control draw, and between them they leave two survivors.
-Neither could be killed by a test written from the specification, and the
-design was left as it is.
+The sign-off mutation run draws 30 mutants over all modules and 20 more in
+control logic. Both runs below were made on the RTL of commit e7e79d8, once
+with the twelve runs of the testbench and once with the runs
+``bank_order``, ``reset_port`` and ``walk_engines`` added as the extra bench of
+the sign-off configuration.
 
-- ``u_fill.slot_store[3].generation[0]`` stuck at 0. A memo write must match
-  its slot's fill generation, but a header takes effect only once no hit,
-  walk or memo write of the slot is in flight, so no write of an older
-  generation is left to refuse. The compare is a second guard, and the
-  mutant is equivalent at the ports. ``+test=refill`` now refills slot 3
-  six more times, three of them with a write of the old cluster held in a
-  busy memo bank when the header arrives. On a copy of the RTL with this
-  mutant and the busy count weakened as well, the run fails with an old
-  vertex read from the memo, and with the busy count weakened alone it
-  passes.
-- A bit of ``u_intake.miss_lane`` stuck at 1. The field only chooses which
-  idle walk engine runs a walk. The engines are identical, so only the
-  order in which contended walks finish can change, which the specification
-  leaves free.
+================================ ============== ============== ===========
+bench                            all modules    control logic  survivors
+================================ ============== ============== ===========
+twelve runs                      29 of 30       19 of 20       2
+twelve runs and the extra bench  30 of 30       19 of 20       1
+================================ ============== ============== ===========
+
+Both runs set aside 9 drawn mutants by the command's rule, as changing only a
+RAM's idle pins, unused reads or scan mode, and drew others in their place.
+The extra bench does not count at a release, where the twelve runs alone give
+29 of 30 and 19 of 20.
+
+- Bit 6 of an inverter in the logic of ``u_intake.miss_lane`` stuck at 1,
+  which holds bit 0 of the lane of miss queue entry 3 at 1, is killed by
+  ``+test=walk_engines``. It was taken to change only the order
+  of contended walks, but it breaks the rule that a miss takes the engine of
+  the lane that checked it while that engine is idle. A miss of lane 0 that
+  sits in entry 3 starts in lane 1's engine, and the walks of a triangle
+  then meet the rotating orders of the stream banks and the memo in other
+  engines. Run with the same inputs on the RTL and on the mutant, 6 of the
+  14 other runs gave triangles at other edges, and all of them passed. In
+  ``walk_engines`` each variant releases a core reset at a multiple of 60
+  edges, fills one cluster, runs an earlier walk in lane 1's engine that
+  serves one to eight misses, and sends the same hit at the same edge
+  after the reset, whose two walks start in the engines of lanes 0 and 1.
+  The specification ties a walk's engine to the lane and not to the miss
+  queue, so the triangle must leave at the same edge in every variant. On
+  the mutant the variant with three earlier misses, which puts the hit's
+  first miss into entry 3, differs at all three start edges (25 edges
+  against 27, 30 against 25, 29 against 25), and it passes on the RTL at
+  two, three and four lanes.
+- ``u_fill.slot_store[3].generation[0]`` stuck at 0 survives, and no proof
+  of it stands. The generation is used only by the memo's compare of a
+  waiting write against its slot, and the compare can refuse only a write
+  of a walk that started before the last header of the slot. A header
+  takes effect only once the slot's busy bit is clear, so the mutant is
+  expected to be equivalent at the ports, and every run of the testbench
+  gave the same triangles at the same edges on the RTL and on the mutant.
+  A formal check of a scratch copy of the RTL with this mutant (the
+  SRAM outputs left free) asserts that a header takes effect only with no
+  walk of its slot running or starting and no walk write of it waiting. A
+  bounded run found no violation in the first 46 cycles, counted from the
+  start of the core reset, and the same check fails at cycle 40 on a copy
+  whose header ignores the busy bit. The unbounded proof did not finish, because it needs invariants on
+  every place that holds a vertex request and on the intake's credits, so
+  the mutant is listed as a survivor and the bounded run is no proof.
