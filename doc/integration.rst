@@ -1,0 +1,574 @@
+=============================
+Mattock-CVD integration notes
+=============================
+
+Mattock-CVD is a flat ASAP7 hard macro, ``mattock_cvd``, that decodes compressed
+geometry clusters for the ray-tracing unit. It runs its core clock ``clk`` at
+1.0 GHz at SS (0.63 V, 100 C) and its configuration clock ``cfg_clk`` at
+250 MHz, holds nine SRAM macros, and carries the 258-bit ray-state bus from
+traversal to the any-hit stage through two register stages. You place one copy
+in each ray-tracing unit, 144 in all. What the block does at its ports is
+specified in Mattock-CVD interface, and its design in Mattock-CVD
+specification. These notes give what you need to place, route, clock, power
+and time the macro.
+
+The block passes every sign-off check in the recorded sign-off run (commit
+c3df12e), the goals included, and the pending list is empty. That run left out
+coverage and mutants, so its verdict is SIGNOFF PARTIAL. Whether the block is
+signed off is decided by the release run, a clean ``make signoff``, which had
+not been made when these figures were taken. Its verdict is given in the
+README.
+
+Figures
+=======
+
+Every figure in these notes names its source in a Run column or in the text
+below its table. The sources are:
+
+==================== ==========================================================
+run                  what it is
+==================== ==========================================================
+sign-off             the recorded sign-off run (commit c3df12e), a run with
+                     ``--record`` of every check but mutants and coverage, on
+                     the layout of the flow of commit f59e721 (RTL of commit
+                     d284d09), and its sign-off report
+own checks           the project's own checks on the same layout (the layout
+                     measurement and the scan shift simulation) and the flow's
+                     chain report
+views                the hand-off views of that layout, read as files
+load check           ``make views-check`` on those views, and the sessions on
+                     the same views that the run record Hand-off views load
+                     check describes
+==================== ==========================================================
+
+The figures will change with the release run, so they stand in tables, one
+figure to a cell.
+
+Outline and placement
+=====================
+
+The outline is frozen.
+
+================================ ===================================== =========
+item                             value                                 run
+================================ ===================================== =========
+die (the LEF's SIZE)             225.936 x 155.52 um, 35,137.6 um2      sign-off
+core                             221.616 x 151.2 um, inset 2.16 um on  sign-off
+                                 every side
+area of 144 copies               5.06 mm2                              sign-off
+LEF class                        BLOCK, origin at the lower left       views
+================================ ===================================== =========
+
+Place the block in R0 only. The pin sides follow the GPU's floorplan (hits,
+fill and registers face traversal and L1 on the north edge, triangles face
+intersection on the south edge, the ray-state bus runs west to east), and any
+other orientation breaks one of them. The LEF carries no SYMMETRY statement.
+
+Put the block's origin on a multiple of 0.048 um in x and of 0.064 um in y
+from your die origin, with the kit's track offsets (M5 tracks at x = 0.012 um
++ n x 0.048 um, M6 tracks at y = 0.016 um + n x 0.064 um). Every M5 pin then
+sits on one of your M5 tracks and every M6 pin on one of your M6 tracks.
+
+The block's own cells stop 2.16 um inside the outline, but its wires to the
+pins on M2 to M7 come within 0.05 um of the edges. Keep a placement halo of
+at least 2 um around the outline, as the block keeps around its own SRAMs
+(Mattock-CVD specification, section Floorplan), so that your followpins and
+cells stay clear of them. Between the block and another macro, leave either
+18 um or more (14 um of rows, because shorter rows beside a macro get no tap
+cells, and a 2 um halo on each side, as in the block's own macro channels) or
+no rows at all. In front of each pin edge, keep the pin layer free on the
+pin's track, so that each pin is reached straight on its own track (M5 on the
+north and south edges, M6 on the west and east edges).
+
+Pins
+====
+
+Signal pins stand on the die edge, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um
+on M6. The spans below are the pin centres, read from the LEF of the views.
+Take the position of each bit from ``mattock_cvd.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 50
+
+   * - pins
+     - count
+     - edge, layer
+     - span along the edge (um)
+   * - ``scan_in[8:0]``
+     - 9
+     - north, M5
+     - x 4.044 to 4.812
+   * - ``scan_out[8:0]``
+     - 9
+     - north, M5
+     - x 41.868 to 44.748
+   * - ``scan_mode``, ``scan_en``
+     - 2
+     - north, M5
+     - x 46.092, 46.188
+   * - register port (``reg_write``, ``reg_wdata``, ``reg_req``,
+       ``reg_rdata``, ``reg_addr``, ``reg_ack``)
+     - 75
+     - north, M5
+     - x 46.284 to 53.388, in that order
+   * - ``cfg_rst_n``, ``cfg_clk``
+     - 2
+     - north, M5
+     - x 53.484, 53.580
+   * - fill (``fill_tdata``, with ``fill_tvalid``, ``fill_tready`` and
+       ``fill_tlast`` among its bits)
+     - 131
+     - north, M5
+     - x 68.268 to 108.876 (the three controls at 104.844, 104.940, 105.036)
+   * - ``rst_n``, ``clk``
+     - 2
+     - north, M5
+     - x 108.972, 116.076
+   * - hit (``hit_tag``, ``hit_triangle``, ``hit_ready``, ``hit_valid``,
+       ``hit_slot``)
+     - 28
+     - north, M5
+     - x 119.052 to 148.908 (``hit_ready`` at 125.292, ``hit_valid`` at
+       144.300)
+   * - triangle (``tri_data``, with ``tri_error``, ``tri_valid`` and
+       ``tri_ready`` among its bits)
+     - 291
+     - south, M5
+     - x 53.676 to 105.036 (the three controls at 82.284, 89.484, 89.676)
+   * - ``tri_tag``, ``tri_triangle``, ``tri_slot``
+     - 26
+     - south, M5
+     - x 120.876 to 125.676
+   * - ``ray_state_in[257:0]``
+     - 258
+     - west, M6
+     - y 49.360 (bit 0) to 67.344 (bit 257)
+   * - ``ray_state_out[257:0]``
+     - 258
+     - east, M6
+     - y 49.360 (bit 0) to 67.344 (bit 257)
+
+The north edge carries 258 pins, the south edge 317, the west and east edges
+258 each (views).
+
+Bit n of ``ray_state_in`` and bit n of ``ray_state_out`` stand at the same y,
+on the same M6 track, so the bus runs straight through the block on M6. The
+bits take every M6 track (0.064 um apart), except at two gaps of 0.832 um,
+between bits 13 and 14 and between bits 170 and 171, where the block's M6
+straps run. The band is 18.0 um tall and lies clear of the memo banks, whose
+halo ends at y = 46.16 um. Route the bus up to the west edge and away from the
+east edge straight on those tracks, because no free M6 track is left between
+them for a wire to change tracks near the edge.
+
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` are horizontal M8 straps across the whole width of the
+block. They are the top of the block's grid and the pins at the same time.
+
+====== ======= ======== ====================================== ========
+net    layer   width    centre lines (um)                      count
+====== ======= ======== ====================================== ========
+VSS    M8      1.6 um   y = 3.56 + 16 n, n = 0 to 9            10
+VDD    M8      1.6 um   y = 6.36 + 16 n, n = 0 to 9            10
+====== ======= ======== ====================================== ========
+
+Source: views (LEF). Connect your M9 grid to every strap with V8 vias where
+your M9 straps cross them.
+
+Routing over the block
+======================
+
+The block's signals use M2 to M7 and none is routed above M7 (sign-off). You
+may route over the block as follows:
+
+====== ==================================================================
+layer  over the block
+====== ==================================================================
+M9     free for your grid and your signals
+M8     taken by the supply pins, so route no signal of your own there
+M1-M7  taken by the block, so route nothing of your own there
+====== ==================================================================
+
+The LEF's obstructions are the block's own shapes on M1 to M8 and on the
+threshold-voltage layers, not a cover over the whole outline, so a router sees
+free tracks between them. Put a routing blockage over the outline on M1 to M8
+so that none of your wires enters the block.
+
+The LEF carries no antenna data, so your antenna check sees neither the gates
+behind the block's input pins nor the drivers behind its outputs. Every port
+has a buffer inside the block (sign-off). Keep each of your wires into the
+block within the antenna rule on its own, or put a diode beside the pin.
+
+Clocks
+======
+
+``clk`` enters on the north edge at x = 116.076 um and ``cfg_clk`` at
+x = 53.580 um. Each drives one tree inside the block, and the two clocks are
+asynchronous to each other.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, the registers that take an input or drive an output. Your tree must
+therefore clock your registers that talk to the block at the time that the
+clock reaches the block's clock pin plus the mean arrival below, so that both
+sides of each port path see the same edge.
+
+======== ======= ============================ ================= ================ =========
+clock    corner  mean arrival at the port     skew at the port  port registers   run
+                 registers from the pin       registers (limit)
+======== ======= ============================ ================= ================ =========
+clk      SS      266.6 ps                     12.3 ps (50 ps)   1,217            sign-off
+clk      TT      193.8 ps                     11.8 ps (50 ps)   1,217            sign-off
+clk      FF      152.8 ps                     11.5 ps (50 ps)   1,217            sign-off
+cfg_clk  SS      81.9 ps                      0.66 ps (200 ps)  77               sign-off
+cfg_clk  TT      57.7 ps                      0.66 ps (200 ps)  77               sign-off
+cfg_clk  FF      44.3 ps                      0.74 ps (200 ps)  77               sign-off
+======== ======= ============================ ================= ================ =========
+
+Skew here is the largest offset of a port register's arrival from the mean. At
+every corner the latest port register of ``clk`` is ``u_pass.stage_1[134]``,
+in the pass-through's first stage. These arrivals include the
+``BUFx4_ASAP7_75t_L`` that the sign-off constraints put in front of every
+input, the clocks included. The whole ``clk`` tree reaches its 12,365 sinks at
+SS in 246.8 to 281.5 ps, with 34.6 ps of skew (own checks).
+
+The Liberty models carry the same insertion as clock tree path arcs on each
+clock pin, which a tree builder that reads them takes as the pin's latency.
+
+======== ======= ===================== ==================== ============ =========
+clock    corner  clock tree path, min  clock tree path, max  pin load    run
+                 (rise, 20 ps slew)    (rise, 20 ps slew)
+======== ======= ===================== ==================== ============ =========
+clk      SS      209.8 ps              244.0 ps              9.59 fF     views
+clk      FF      125.9 ps              150.1 ps              9.82 fF     views
+cfg_clk  SS      54.7 ps               59.3 ps               2.60 fF     views
+cfg_clk  FF      33.8 ps               36.6 ps               2.83 fF     views
+======== ======= ===================== ==================== ============ =========
+
+If your tree does not allow for this insertion, the block's input registers
+are clocked late and hold fails at its inputs. With a register of your own on
+``hit_valid``, clocked at the same time as ``clk`` reaches the block and with
+no wire between, the hold check at ``hit_valid`` misses by 62.4 ps at SS and
+66.4 ps at FF. With ideal clocks, which stand for a balanced tree, the same
+path meets hold by 175.6 ps at SS and 79.8 ps at FF (load check).
+
+Hold at the inputs is budgeted with a minimum input delay of 0, so new data
+from your side must not reach a pin before the clock edge at the block's port
+registers (the mean arrival). The block keeps 10 ps of hold slack at FF and SS
+in both modes for flat timing at your level, as derived in Mattock-CVD
+specification, section Hold margin. With the sign-off's input drivers, the
+whole block meets hold by 10.2 ps at FF and 30.9 ps at SS (sign-off).
+
+The netlist timed at FF with the FF constraints view, which drives the inputs
+with ideal edges, keeps less at the inputs: 3.5 ps on ``scan_in[8]`` into the
+register bridge's scan chain, 4.3 ps on ``scan_in[0]`` and 7.7 ps on the
+pass-through's inputs (load check). The BUFx4 of the sign-off constraints
+takes about 12 ps at FF. A path at your level starts at a register, whose
+clock-to-output at FF (29 ps for the block's own SDFHx1) is longer than that,
+so these figures bound what your flat run can show at the inputs.
+
+Resets
+======
+
+``rst_n`` resets the core and ``cfg_rst_n`` the configuration domain. Both are
+asynchronous, active low and independent of each other, and each passes a
+synchronizer on its own clock inside the block, so you drive them without
+synchronizing them first. Neither touches the ray-state pass-through. What a
+reset of each domain alone does is given in Mattock-CVD specification, section
+Clocks, resets and modes. How long a reset must be held, the edges at which
+each port changes, and the first transfer after each reset ends are given in
+Mattock-CVD interface, section Resets.
+
+The reset ports are bounded by a maximum delay of one core period (1.0 ns)
+from the port into their synchronizers, with no hold check. The Liberty models
+therefore hold a setup arc for each reset port and no hold arc. In
+``scan_mode`` the reset ports reach the logic directly.
+
+Port timing
+===========
+
+The block meets these budgets, set in ``constraints/func.sdc`` and derived in
+Mattock-CVD specification, section Timing budget. The input delay is the time
+that your side may take from the clock edge to the pin, and the output delay
+the time that your side needs after the pin. Both count from the mean clock
+arrival at the block's port registers. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 16 24
+
+   * - interface
+     - clock
+     - input delay, max
+     - output delay, max
+     - ports
+   * - hit
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - ``hit_*``
+   * - fill
+     - ``clk``
+     - 500 ps
+     - 500 ps
+     - ``fill_*``
+   * - triangle
+     - ``clk``
+     - 450 ps
+     - 450 ps
+     - ``tri_*``
+   * - ray-state pass-through
+     - ``clk``
+     - 550 ps
+     - 500 ps
+     - ``ray_state_in``, ``ray_state_out``
+   * - register port
+     - ``cfg_clk``
+     - 1,600 ps (40%)
+     - 1,600 ps (40%)
+     - ``reg_*``
+   * - core scan and test controls
+     - ``clk``
+     - 400 ps (40%)
+     - 400 ps (40%)
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+   * - configuration scan chain
+     - ``cfg_clk``
+     - 1,600 ps (40%)
+     - 1,600 ps (40%)
+     - ``scan_in[8]``, ``scan_out[8]``
+
+The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on
+each pin.
+
+=============================================== =============== =========
+result                                          figure          run
+=============================================== =============== =========
+setup at SS, whole block, ``func``              +26.4 ps        sign-off
+setup at SS, worst output (``tri_data[84]``)    +216.9 ps       sign-off
+hold at FF, whole block, ``func``               +10.2 ps        sign-off
+hold at SS, whole block, ``func``               +30.9 ps        sign-off
+hold at FF, worst output (``tri_data[128]``)    +53.4 ps        sign-off
+setup at SS, ``shift``                          +179.5 ps       sign-off
+hold at FF, ``shift``                           +10.2 ps        sign-off
+=============================================== =============== =========
+
+Timing models
+-------------
+
+``mattock_cvd_ss.lib`` and ``mattock_cvd_ff.lib`` each hold one corner, written
+in a session with that corner alone loaded. They model functional mode only,
+with ``scan_en`` and ``scan_mode`` low, from the functional constraints
+without their input driver, because the driver's delay would otherwise be
+counted into every arc.
+
+=================================== ======================= ======================= =======
+content                             SS model                FF model                run
+=================================== ======================= ======================= =======
+library name                        ``mattock_cvd_ss``      ``mattock_cvd_ff``      views
+inputs with setup and hold arcs     467                     467                     views
+inputs with a setup arc only        2 (``rst_n``,           2                       views
+                                    ``cfg_rst_n``)
+inputs without arcs                 2 (``scan_en``,         2                       views
+                                    ``scan_mode``)
+outputs with clock-to-output arcs   618 (min and max)       618                     views
+``clk`` minimum period              981.0 ps                650.1 ps                views
+``cfg_clk`` minimum period          598.8 ps                345.9 ps                views
+=================================== ======================= ======================= =======
+
+Note the following about the models:
+
+- The SRAMs have typical-only timing views, which the block times with a 10%
+  derate at every corner, so every arc whose path passes through an SRAM is an
+  estimate.
+- The model writer leaves out path exceptions given with ``-to`` or
+  ``-through``. An arc that such an exception would relax is modelled without
+  it, which can only make the model tighter than the block.
+- Both files give nominal conditions of 0.70 V and 25 C in their headers,
+  which do not name their corners. Tell your tools which file is SS and which
+  is FF.
+- Shift mode is not modelled. Time it flat with the netlist, the parasitics
+  and ``constraints/shift.sdc`` if you need it.
+
+Power
+=====
+
+The grid has followpins on M1 and M2 and straps on M5 to M8, designed in
+Mattock-CVD specification, section Power grid.
+
+========= ====== ========== ======== ==========================
+layer     dir    width      pitch    use
+========= ====== ========== ======== ==========================
+M1, M2    H      0.018 um   0.54 um  followpins on every row
+M5        V      0.12 um    5.4 um   straps
+M6        H      0.288 um   10.8 um  straps
+M7        V      0.544 um   16.0 um  straps
+M8        H      1.6 um     16.0 um  straps and supply pins
+========= ====== ========== ======== ==========================
+
+Pitches are per net, and VDD and VSS alternate at half the pitch.
+
+The static drop may be 3% of each rail in all, and the drops of the block and
+of your grid add. The block's grid was designed for half of it, 10.5 mV of the
+21 mV at 0.7 V and TT, measured from its M8 pins with ideal supplies there,
+which leaves you the other half.
+
+====== =============== ================= ========================= ================ =========
+rail   limit in all    block, designed   block, measured           left to you      run
+====== =============== ================= ========================= ================ =========
+VDD    3% (21 mV)      1.5% (10.5 mV)    1.40% (9.80 mV), above    1.5% (10.5 mV)   sign-off
+                                         memo bank 3 at the east
+                                         edge
+VSS    3% (21 mV)      1.5% (10.5 mV)    1.33% (9.34 mV), above    1.5% (10.5 mV)   sign-off
+                                         memo bank 3 at the east
+                                         edge
+====== =============== ================= ========================= ================ =========
+
+Both worst points lie at (223.4, 46.4 to 46.7) um, between the top of memo
+bank 3 and the pass-through band. Hold your grid's drop to the block's M8 pins
+within 1.5%, although the measured figures would leave 1.60% on VDD and 1.67%
+on VSS, because the SRAM power behind them is an estimate. The grid was
+designed for the assumed SRAM power of 3 mW per 256x64 macro and 5 mW for the
+256x128 (29 mW in all), while the drop was measured with the power of the
+SRAMs' typical views on the workload run (54.5 mW in all).
+
+================================================ ===================== =========
+power at TT on the testbench's workload run      figure                run
+================================================ ===================== =========
+one copy                                         68.9 mW (estimate)    sign-off
+of which the nine SRAMs                          54.5 mW (estimate)    sign-off
+of which leakage                                 1.25 mW               sign-off
+supply current of one copy at 0.7 V              98.5 mA (estimate)    sign-off
+144 copies                                       9.93 W (estimate)     sign-off
+================================================ ===================== =========
+
+The power is an estimate, because the SRAMs have typical-only views. The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop, 12,442 of them on nine chains (sign-off,
+own checks). The scan shift simulation shifted a pattern through every chain
+with the lengths and inversions below.
+
+====== ================================== =========== ======== ======== ==========
+chain  ports                              clock       length   inverts  run
+====== ================================== =========== ======== ======== ==========
+0      ``scan_in[0]`` to ``scan_out[0]``  ``clk``     1,544    no       own checks
+1      ``scan_in[1]`` to ``scan_out[1]``  ``clk``     1,545    yes      own checks
+2      ``scan_in[2]`` to ``scan_out[2]``  ``clk``     1,544    no       own checks
+3      ``scan_in[3]`` to ``scan_out[3]``  ``clk``     1,545    yes      own checks
+4      ``scan_in[4]`` to ``scan_out[4]``  ``clk``     1,544    no       own checks
+5      ``scan_in[5]`` to ``scan_out[5]``  ``clk``     1,545    yes      own checks
+6      ``scan_in[6]`` to ``scan_out[6]``  ``clk``     1,544    no       own checks
+7      ``scan_in[7]`` to ``scan_out[7]``  ``clk``     1,545    yes      own checks
+8      ``scan_in[8]`` to ``scan_out[8]``  ``cfg_clk`` 86       no       own checks
+====== ================================== =========== ======== ======== ==========
+
+The ASAP7 scan flip-flops have only an inverting output, so a chain of odd
+length delivers each bit inverted. Shift runs both clocks at 10 ns (100 MHz)
+with ``scan_en`` and ``scan_mode`` high. Every clock gate is open while
+``scan_en`` is high, and in ``scan_mode`` the reset ports reach the logic
+directly.
+
+In functional mode you must hold ``scan_en`` and ``scan_mode`` low. The
+block's functional timing and its Liberty models assume both low, and with
+``scan_mode`` high the resets bypass their synchronizers.
+
+Ray-state pass-through
+======================
+
+``ray_state_out`` is ``ray_state_in`` two ``clk`` cycles later, without a
+handshake (Mattock-CVD interface, section Handshakes). The two stages have no
+reset, so neither reset of the block interrupts the bus, and the output is
+unknown for the first two cycles after power-up only. The first stage stands
+within 16 um of the west core edge and the second within 16 um of the east
+core edge, 18.2 um or less from the die edge. Each stage stands in 17 slices of
+four rows (1.08 um), with every register in the slice that holds its pin's
+track. Between the stages a soft placement blockage keeps the crossbars' cells
+out of the band, so that only the pass-through's repeaters stand in it. Your
+side gets 550 ps from its clock edge to ``ray_state_in`` and has 500 ps after
+``ray_state_out`` (section Port timing).
+
+Hand-off views
+==============
+
+``make views`` writes all seven views into ``build/views`` from the final
+checkpoint ``build/flow/10_eco.odb``, after the ECO stage. Each Liberty model
+is written in a session of its own, and the slow corner's session writes the
+LEF, the netlist, the parasitics and the constraints too. ``make backend`` and
+``make signoff`` build them as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 25 35
+
+   * - view
+     - file
+     - made from
+     - what it leaves out
+   * - GDS
+     - ``mattock_cvd.gds``
+     - a copy of ``build/flow/11_final.gds``, the routed DEF of the ECO stage
+       with the kit's cell layouts merged in
+     - the SRAM layouts (the kit ships none, so ``fakeram_256x64`` and
+       ``fakeram_256x128`` are empty cells) and metal fill. The DEF's
+       placement blockages and regions are left out, so every layer in it is
+       one that the kit's layer table names.
+   * - LEF abstract
+     - ``mattock_cvd.lef``
+     - the checkpoint, in the slow corner's session
+     - antenna data and a SYMMETRY statement. Its obstructions are the shapes
+       themselves, not a cover.
+   * - Liberty at SS
+     - ``mattock_cvd_ss.lib``
+     - the checkpoint and its parasitics, SS alone, functional constraints
+       without the input driver
+     - shift mode, exceptions given with ``-to`` or ``-through``, SRAM timing
+       other than typical
+   * - Liberty at FF
+     - ``mattock_cvd_ff.lib``
+     - as at SS, FF alone
+     - as at SS
+   * - netlist
+     - ``mattock_cvd.v``
+     - the checkpoint, in the slow corner's session
+     - nothing. It has the supply ports ``VDD`` and ``VSS`` and the supply
+       connections of every instance, and holds every placed instance, fill
+       and tap cells included (574,533).
+   * - parasitics
+     - ``mattock_cvd.spef``
+     - a copy of the ECO stage's extraction ``build/flow/10_eco.spef``
+     - a separate extraction per corner. The 101 drivers without parasitics
+       drive nothing (the two supply ports, 89 unused outputs of the SRAMs and
+       10 of full adders).
+   * - constraints
+     - ``mattock_cvd_ss.sdc``, ``mattock_cvd_ff.sdc``
+     - the functional constraints without the input driver, each as its
+       corner's session reads them
+     - shift mode. The port delays refer to the clock pin of the register
+       whose arrival is nearest the mean at that corner, so each file serves
+       timing of this netlist at its own corner, not of your top.
+
+``make views-check`` loads each view as you would, without rebuilding it. It
+times each Liberty model with the LEF in a small top netlist, the netlist with
+its parasitics and constraints at SS and at FF, and reads the GDS back. On the
+views of the flow of commit f59e721 every view loaded in full and the check
+passed (load check). The check prints the slack of the port paths and does not
+judge it.
+
+Open points
+===========
+
+- The release run has not been made, and the recorded sign-off run left out
+  coverage and mutants. The README gives the release run's verdict.
+- Hold at FF is met by 10.2 ps in sign-off, which keeps the 10 ps margin for
+  flat timing at your level. With ideal input edges the inputs keep 3.5 ps
+  (``scan_in[8]``) and more, so a launch at your level that reaches a pin
+  faster than a BUFx4 would can show a miss there.
+- Figures through the SRAMs are estimates, and the SRAMs have no layout.
+- The drop was measured with the SRAMs' typical power of 54.5 mW, itself an
+  estimate, while the grid was designed for the requirement's 29 mW.
