@@ -1178,7 +1178,6 @@ figures before and after.
 RTL freeze
 ==========
 
-The RTL is frozen at commit d284d09. Its routed layout meets setup at SS by
-29 ps and hold at FF by 6 ps in both modes, with extracted parasitics (the
-second whole sign-off run). After the freeze, an RTL change needs a reason
+The RTL is frozen at commit d284d09. The outline is frozen with it (section
+Sizes). The release run's timing of its routed layout is given in the README. After the freeze, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
