@@ -12,12 +12,10 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-The block passes every sign-off check in the recorded sign-off run (commit
-c3df12e), the goals included, and the pending list is empty. That run left out
-coverage and mutants, so its verdict is SIGNOFF PARTIAL. Whether the block is
-signed off is decided by the release run, a clean ``make signoff``, which had
-not been made when these figures were taken. Its verdict is given in the
-README.
+This is release 1.0, commit 7f9bcc6. It is signed off: a clean ``make
+signoff`` from a fresh checkout and the release run of the sign-off command on
+its result both ended in SIGNOFF PASS, and the project's own checks passed
+(run record Release 1.0).
 
 Figures
 =======
@@ -28,10 +26,9 @@ below its table. The sources are:
 ==================== ==========================================================
 run                  what it is
 ==================== ==========================================================
-sign-off             the recorded sign-off run (commit c3df12e), a run with
-                     ``--record`` of every check but mutants and coverage, on
-                     the layout of the flow of commit f59e721 (RTL of commit
-                     d284d09), and its sign-off report
+sign-off             the release run of commit 7f9bcc6 (RTL of commit
+                     d284d09), whose figures equal those of the recorded
+                     sign-off run of commit c3df12e, and its sign-off report
 own checks           the project's own checks on the same layout (the layout
                      measurement and the scan shift simulation) and the flow's
                      chain report
@@ -40,9 +37,6 @@ load check           ``make views-check`` on those views, and the sessions on
                      the same views that the run record Hand-off views load
                      check describes
 ==================== ==========================================================
-
-The figures will change with the release run, so they stand in tables, one
-figure to a cell.
 
 Outline and placement
 =====================
@@ -556,15 +550,13 @@ LEF, the netlist, the parasitics and the constraints too. ``make backend`` and
 ``make views-check`` loads each view as you would, without rebuilding it. It
 times each Liberty model with the LEF in a small top netlist, the netlist with
 its parasitics and constraints at SS and at FF, and reads the GDS back. On the
-views of the flow of commit f59e721 every view loaded in full and the check
-passed (load check). The check prints the slack of the port paths and does not
+release's views every view loaded in full and the check passed (run record
+Release 1.0). The check prints the slack of the port paths and does not
 judge it.
 
 Open points
 ===========
 
-- The release run has not been made, and the recorded sign-off run left out
-  coverage and mutants. The README gives the release run's verdict.
 - Hold at FF is met by 10.2 ps in sign-off, which keeps the 10 ps margin for
   flat timing at your level. With ideal input edges the inputs keep 3.5 ps
   (``scan_in[8]``) and more, so a launch at your level that reaches a pin

@@ -23,7 +23,8 @@ band 2, soft blockage     d284d09 3a814da clock tree   +30.9 ps  0      +19.2, +
 band 2b, partial blockage d284d09 3a814da placement    failed    --     --           --        --    --
 band 3, aligned stages    d284d09 3a814da clock tree   +38.0 ps  0      +18.3, +12.0 0         --    not read
 new band, hold aim 10 ps  d284d09 6cfb3d4 GDS, views   +19.5 ps  0      +31.1, +10.5 0         0     10,556 um2
-new band, hold aim 11 ps  d284d09 f59e721 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     see README
+new band, hold aim 11 ps  d284d09 f59e721 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
+release 1.0               d284d09 7f9bcc6 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
@@ -56,3 +57,7 @@ Records
 
 ``views_load.rst``
     The load check of the hand-off views.
+
+``release.rst``
+    Release 1.0: ``make signoff`` and the release run from a clean checkout of commit 7f9bcc6, both SIGNOFF
+    PASS, and the load check of its views.
