@@ -376,6 +376,10 @@ two hits with equal tags and a different    told apart by ``tri_slot`` and
 slot or triangle                            ``tri_triangle``, in either order
 hits that share vertices or a group         the same triangles as alone, in
                                             either order
+memo hits whose vertices lie in one memo    the same triangles as alone. The
+bank (vertex index modulo 4)                bank reads one vertex a cycle, in
+                                            the order of the hits, so only
+                                            these triangles are delayed
 a memo hit behind a miss                    may leave before the missing
                                             triangle
 counter read and its increment in the same  the read returns the count at one
