@@ -58,16 +58,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=miss",
+      "+test=miss,walk_engines",
       "+test=refill",
-      "+test=core_reset",
+      "+test=core_reset,reset_port",
       "+test=cfg_reset",
       "+test=backpressure",
       "+test=malformed",
       "+test=registers",
       "+test=random +seed=7",
       "+test=dequant",
-      "+test=arbitration",
+      "+test=arbitration,bank_order",
       "+test=tags"
     ]
   },

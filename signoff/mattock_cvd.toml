@@ -69,11 +69,3 @@ reason = "loaded only when a request starts and held until its acknowledge is ta
 scheme = "qualified"
 from = ["u_regs.rdata_held"]
 reason = "loaded before the acknowledge level rises and held until the request level falls; the bridge samples it only when it takes the synchronized acknowledge"
-
-# Directed runs beyond the twelve that design.json may list: the memo banks' read order, the triangle port in a
-# core reset, and the walk engines chosen by the lane that checked the miss
-[[extra_bench]]
-top = "mattock_cvd_tb"
-files = ["tb/mattock_cvd_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=bank_order", "+test=reset_port", "+test=walk_engines"]

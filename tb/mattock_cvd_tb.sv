@@ -1340,6 +1340,13 @@ module mattock_cvd_tb;
 
   task automatic start_run();
     clear_phases();
+    packet_count = 0;
+    built_count = 0;
+    scratch_next = SET_COUNT * SET_BEATS;
+    next_tag = 1;
+    edge_log_on = 1'b0;
+    hit_edge_by_tag.delete();
+    triangle_edge_by_tag.delete();
     for (int slot = 0; slot < 16; slot++) begin
       slot_content[slot] = NO_CONTENT;
       slot_filling[slot] = 1'b0;
@@ -1405,20 +1412,8 @@ module mattock_cvd_tb;
 
   real watchdog_ns = 80000.0;
 
-  initial begin
-    logic [31:0] seed;
-    seed = 32'd1;
-    void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed)) begin
-      note($sformatf("seed %0d", seed));
-    end
-    random_state = (seed * 32'h9e37_79b9) ^ 32'h2545_f491;
-    if (random_state == 0) begin
-      random_state = 32'h1;
-    end
-    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
-    start_run();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "miss": test_miss();
       "refill": test_refill();
@@ -1434,8 +1429,42 @@ module mattock_cvd_tb;
       "bank_order": test_bank_order();
       "reset_port": test_reset_port();
       "walk_engines": test_walk_engines();
-      default: fail($sformatf("unknown test '%s'", test_name));
+      default: fail($sformatf("unknown test '%s'", name));
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas. Each later test starts from both resets at the
+  // clock phase of time zero, with the random sequence seeded again, so that it runs as it does alone.
+  initial begin
+    logic [31:0] seed;
+    string tests [$];
+    int first;
+    seed = 32'd1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      note($sformatf("seed %0d", seed));
+    end
+    first = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name.getc(position) == 8'h2c) begin
+        tests.push_back(test_name.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+    note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        drain($sformatf("end of test %s", tests[index - 1]));
+        @(negedge cfg_clk);
+      end
+      random_state = (seed * 32'h9e37_79b9) ^ 32'h2545_f491;
+      if (random_state == 0) begin
+        random_state = 32'h1;
+      end
+      note($sformatf("starting test %s", tests[index]));
+      start_run();
+      run_test(tests[index]);
+    end
     drain("end of run");
     if (transfers_in_reset != 0) begin
       fail($sformatf("%0d port transfers while the core was in reset", transfers_in_reset));

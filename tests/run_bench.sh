@@ -9,23 +9,12 @@ out=${2:-build/bench}
 threads=${BENCH_THREADS:-4}
 mkdir -p "$out"
 
-runs=(
-  "+test=workload"
-  "+test=miss"
-  "+test=refill"
-  "+test=core_reset"
-  "+test=cfg_reset"
-  "+test=backpressure"
-  "+test=malformed"
-  "+test=registers"
-  "+test=random +seed=7"
-  "+test=dequant"
-  "+test=arbitration"
-  "+test=tags"
-  "+test=bank_order"
-  "+test=reset_port"
-  "+test=walk_engines"
-)
+# Take the runs from design.json, which sign-off runs too
+mapfile -t runs < <(python3 -c '
+import json
+for args in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(args)
+')
 
 # Take the RTL list from design.json where it exists, with rtl/ swapped for the chosen folder
 if [ -f design.json ]; then
