@@ -326,12 +326,13 @@ below is a concrete case in which the two disagreed.
      - Commit e84d77b serves a bank's requests by the cycle in which they
        arrived and, within one cycle, the lowest lane first, which is the
        order of the request buffer. The specification was corrected.
-     - ``+test=bank_order``: this case, a tie in one cycle that decides which
-       of two triangles leaves first, an earlier cycle ahead of a lower lane,
-       and 60 random memo hits of one warm cluster. The run gives every
-       triangle the edge that follows from the bank order and the pick order
-       of the specification and fails on any other edge. It failed on a copy
-       of the RTL that serves the highest lane of a cycle first.
+     - ``bank_order`` (run ``+test=arbitration,bank_order``): this case, a tie
+       in one cycle that decides which of two triangles leaves first, an earlier
+       cycle ahead of a lower lane, and 60 random memo hits of one warm cluster.
+       The run gives every triangle the edge that follows from the bank order
+       and the pick order of the specification and fails on any other edge. It
+       failed on a copy of the RTL that serves the highest lane of a cycle
+       first.
    * - F5
      - A core reset during a register read whose acknowledge the bridge
        samples together with the reset: the specification said only that the
@@ -358,14 +359,15 @@ below is a concrete case in which the two disagreed.
      - The specification was corrected, with no RTL change. A core reset is
        the only exception to the rule, on the triangle port and on the hit
        and fill ports, where you may lower valid during the reset.
-     - ``+test=reset_port``: ``rst_n`` falls while a triangle waits behind a
-       low ``tri_ready``, with more triangles, a walk and a packet in flight.
-       The triangle must stay offered and unchanged after edges 1 to 3, and
-       ``tri_valid`` must be low after edge 4, with ``hit_ready`` and
-       ``fill_tready`` low after edge 3. In a second round ``tri_ready`` is
-       high at edge 4 alone and the triangle must transfer there. No triangle
-       may leave later in the reset or in the 40 cycles after it. The run
-       failed on a copy of the RTL whose logic is reset one edge early.
+     - ``reset_port`` (run ``+test=core_reset,reset_port``): ``rst_n`` falls
+       while a triangle waits behind a low ``tri_ready``, with more triangles, a
+       walk and a packet in flight. The triangle must stay offered and unchanged
+       after edges 1 to 3, and ``tri_valid`` must be low after edge 4, with
+       ``hit_ready`` and ``fill_tready`` low after edge 3. In a second round
+       ``tri_ready`` is high at edge 4 alone and the triangle must transfer
+       there. No triangle may leave later in the reset or in the 40 cycles after
+       it. The run failed on a copy of the RTL whose logic is reset one edge
+       early.
 
 Testbench runs
 ==============
@@ -380,18 +382,22 @@ waits, and on an unknown control output after reset. Every run also checks that
 ``ray_state_out`` is ``ray_state_in`` of exactly two edges earlier, that
 ``hit_ready``, ``fill_tready`` and ``tri_valid`` stay low once the core reset
 has been held for five edges, and that ``reg_ack`` stays low in either reset
-and never rises without a request. Sign-off's bench check runs the twelve runs
-that ``design.json`` lists. The runs ``bank_order``, ``reset_port`` and
-``walk_engines`` are sign-off's extra bench, which its mutation and coverage
-runs use but its bench check does not, so they count in neither at a release.
-``tests/run_bench.sh`` runs all fifteen, and ``tests/run_lanes.sh`` runs them
-on copies of the RTL with ``LANES`` set to 3 and 4. The testbench reads the lane count from ``ID`` and holds the throughput
+and never rises without a request. A run may name several tests, separated by
+commas. Each later test starts from both resets at the clock phase of time
+zero, with the random sequence and the packet list set up again, and its log
+equals that of the test run alone, apart from times. The twelve runs of
+``design.json`` hold the fifteen tests below, with ``walk_engines``,
+``reset_port`` and ``bank_order`` run after ``miss``, ``core_reset`` and
+``arbitration``. Sign-off's bench, gate-level, coverage and mutation checks
+all run them, at a release too. ``tests/run_bench.sh`` runs the same twelve,
+and ``tests/run_lanes.sh`` runs them on copies of the RTL with ``LANES`` set
+to 3 and 4. The testbench reads the lane count from ``ID`` and holds the throughput
 to 666 triangles per 1,000 cycles at two lanes and to 1,000 at three and four.
 The assembly buffer's assertion on the wait of a complete triangle is checked
 in every run.
 
 =================== ===========================================================
-run                 contents
+test                contents
 =================== ===========================================================
 ``workload``        1,200 conflict-free memo hits (the throughput and latency
                     figures), 600 more while two other slots fill, and 1,200
@@ -445,42 +451,45 @@ Surviving mutants
 -----------------
 
 The sign-off mutation run draws 30 mutants over all modules and 20 more in
-control logic. Both runs below were made on the RTL of commit e7e79d8, once
-with the twelve runs of the testbench and once with the runs
-``bank_order``, ``reset_port`` and ``walk_engines`` added as the extra bench of
-the sign-off configuration.
+control logic. The runs below were made on the RTL of commit d284d09. The
+first two ran with the tests ``bank_order``, ``reset_port`` and
+``walk_engines`` as sign-off's extra bench, which a release run does not
+count. Since commit 0a6947c these tests stand in the twelve runs of
+``design.json``, and the last two rows are ``make signoff`` and the release
+run from a clean checkout of that commit.
 
-================================ ============== ============== ===========
-bench                            all modules    control logic  survivors
-================================ ============== ============== ===========
-twelve runs                      29 of 30       19 of 20       2
-twelve runs and the extra bench  30 of 30       19 of 20       1
-================================ ============== ============== ===========
+=========================================== ============ ============ =========
+bench                                       all modules  control      survivors
+=========================================== ============ ============ =========
+twelve runs, commit e7e79d8                 29 of 30     19 of 20     2
+twelve runs and the extra bench, e7e79d8    30 of 30     19 of 20     1
+twelve runs, ``make signoff`` of 0a6947c    30 of 30     19 of 20     1
+twelve runs, release run of 0a6947c         30 of 30     19 of 20     1
+=========================================== ============ ============ =========
 
-Both runs set aside 9 drawn mutants by the command's rule, as changing only a
+Every run set aside 9 drawn mutants by the command's rule, as changing only a
 RAM's idle pins, unused reads or scan mode, and drew others in their place.
-The extra bench does not count at a release, where the twelve runs alone give
-29 of 30 and 19 of 20.
 
-- Bit 6 of an inverter in the logic of ``u_intake.miss_lane`` stuck at 1,
-  which holds bit 0 of the lane of miss queue entry 3 at 1, is killed by
-  ``+test=walk_engines``. It was taken to change only the order
-  of contended walks, but it breaks the rule that a miss takes the engine of
-  the lane that checked it while that engine is idle. A miss of lane 0 that
-  sits in entry 3 starts in lane 1's engine, and the walks of a triangle
-  then meet the rotating orders of the stream banks and the memo in other
-  engines. Run with the same inputs on the RTL and on the mutant, 6 of the
+- Bit 6 of an inverter in the logic of ``u_intake.miss_lane`` stuck at 1, which
+  holds bit 0 of the lane of miss queue entry 3 at 1, is killed by the test
+  ``walk_engines`` (run ``+test=miss,walk_engines``). It was taken to change
+  only the order of contended walks, but it breaks the rule that a miss takes
+  the engine of the lane that checked it while that engine is idle. A miss of
+  lane 0 that sits in entry 3 starts in lane 1's engine, and the walks of a
+  triangle then meet the rotating orders of the stream banks and the memo in
+  other engines. Run with the same inputs on the RTL and on the mutant, 6 of the
   14 other runs gave triangles at other edges, and all of them passed. In
-  ``walk_engines`` each variant releases a core reset at a multiple of 60
-  edges, fills one cluster, runs an earlier walk in lane 1's engine that
-  serves one to eight misses, and sends the same hit at the same edge
-  after the reset, whose two walks start in the engines of lanes 0 and 1.
-  The specification ties a walk's engine to the lane and not to the miss
-  queue, so the triangle must leave at the same edge in every variant. On
-  the mutant the variant with three earlier misses, which puts the hit's
-  first miss into entry 3, differs at all three start edges (25 edges
-  against 27, 30 against 25, 29 against 25), and it passes on the RTL at
-  two, three and four lanes.
+  ``walk_engines`` each variant releases a core reset at a multiple of 60 edges,
+  fills one cluster, runs an earlier walk in lane 1's engine that serves one to
+  eight misses, and sends the same hit at the same edge after the reset, whose
+  two walks start in the engines of lanes 0 and 1. The specification ties a
+  walk's engine to the lane and not to the miss queue, so the triangle must
+  leave at the same edge in every variant. On the mutant the variant with three
+  earlier misses, which puts the hit's first miss into entry 3, differs at all
+  three start edges (25 edges against 27, 30 against 25, 29 against 25), and it
+  passes on the RTL at two, three and four lanes. Run after ``miss`` in one run
+  (commit 0a6947c), it fails in the same way on a copy of the RTL whose head
+  entry 3 reads bit 0 of its lane as 1.
 - ``u_fill.slot_store[3].generation[0]`` stuck at 0 survives, and no proof
   of it stands. The generation is used only by the memo's compare of a
   waiting write against its slot, and the compare can refuse only a write

@@ -12,7 +12,7 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-This is release 1.0, commit 7f9bcc6. It is signed off: a clean ``make
+This is release 1.0, commit 0a6947c. It is signed off: a clean ``make
 signoff`` from a fresh checkout and the release run of the sign-off command on
 its result both ended in SIGNOFF PASS, and the project's own checks passed
 (run record Release 1.0).
@@ -26,7 +26,7 @@ below its table. The sources are:
 ==================== ==========================================================
 run                  what it is
 ==================== ==========================================================
-sign-off             the release run of commit 7f9bcc6 (RTL of commit
+sign-off             the release run of commit 0a6947c (RTL of commit
                      d284d09), whose figures equal those of the recorded
                      sign-off run of commit c3df12e, and its sign-off report
 own checks           the project's own checks on the same layout (the layout

@@ -24,7 +24,9 @@ band 2b, partial blockage d284d09 3a814da placement    failed    --     --      
 band 3, aligned stages    d284d09 3a814da clock tree   +38.0 ps  0      +18.3, +12.0 0         --    not read
 new band, hold aim 10 ps  d284d09 6cfb3d4 GDS, views   +19.5 ps  0      +31.1, +10.5 0         0     10,556 um2
 new band, hold aim 11 ps  d284d09 f59e721 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
-release 1.0               d284d09 7f9bcc6 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
+release candidate         d284d09 7f9bcc6 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
+rebuild on a new machine  d284d09 7ccc0db GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
+release 1.0               d284d09 0a6947c GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
@@ -59,5 +61,5 @@ Records
     The load check of the hand-off views.
 
 ``release.rst``
-    Release 1.0: ``make signoff`` and the release run from a clean checkout of commit 7f9bcc6, both SIGNOFF
-    PASS, and the load check of its views.
+    Release 1.0: ``make signoff`` and the release run from a clean checkout of commit 0a6947c, both SIGNOFF
+    PASS, the load check of its views, the earlier candidate 7f9bcc6 and the rebuild of 7ccc0db.

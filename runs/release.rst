@@ -1,17 +1,21 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7f9bcc6, tagged ``v1.0``, with the RTL of commit d284d09. A fresh checkout of it, with
-``build`` linked to an empty scratch folder, ran the whole rebuild and sign-off, and the release bars ran
-on its result::
+Release 1.0 is commit 0a6947c, tagged ``v1.0``, with the RTL of commit d284d09. A fresh checkout of it,
+with ``build`` linked to an empty scratch folder, ran the whole rebuild and sign-off, and then the release
+bars and the views' load check on its result::
 
-    git clone REPOSITORY release && cd release
+    git clone REPOSITORY release && cd release && git checkout 0a6947c
     make signoff
-    signoff run signoff/mattock_cvd.toml --release -j 6 --out build/signoff/release
+    signoff run signoff/mattock_cvd.toml --release -j 8 --out build/signoff/release
     make views-check
 
-The release run was started once ``make signoff`` had written the GDS and the views, and ran beside that
-target's own sign-off run. Both read the same files.
+An earlier candidate, commit 7f9bcc6, passed the same runs, but a release run counted only the twelve runs
+of ``design.json`` then, and left the tests ``bank_order``, ``reset_port`` and ``walk_engines`` out. Commit
+0a6947c runs those tests inside the twelve runs and changes no RTL, constraint or flow script. A clean
+``make signoff`` of commit 7ccc0db, whose build inputs equal those of 7f9bcc6, was run again on this machine
+first and gave the same figures, with the miss queue mutant as the second survivor. The routed DEF of the
+two rebuilds is the same file, and so is the layout picture.
 
 Result
 ------
@@ -25,16 +29,16 @@ Both sign-off runs end in SIGNOFF PASS, and the own checks pass. The design is s
 Lines from the release run::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  lvs          7 of 7 items passed, 624 s
-    PASS  coverage     3 of 3 items passed, 1048 s
-    PASS  slack        36 of 36 items passed, 1365 s
+    PASS  lvs          7 of 7 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 380 s
+    PASS  bench        16 of 16 items passed, 395 s
+    PASS  slack        36 of 36 items passed, 572 s
             note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
-    PASS  ir           2 of 2 items passed, 1984 s
-    PASS  drc          3 of 3 items passed, 2381 s
+    PASS  ir           2 of 2 items passed, 880 s
+    PASS  gatesim      24 of 24 items passed, 882 s
+    PASS  drc          3 of 3 items passed, 996 s
             note: the deck ran on 74 of the die's 368 windows; --seed draws others
-            note: 40126 markers lie in 13 rules that stock blocks break too, and are not judged
-    PASS  mutants      2 of 2 items passed, 2480 s
-            note: survivor 19 (all): bit 6 of 'not' stuck at 1, in the logic of u_intake.miss_lane
+    PASS  mutants      2 of 2 items passed, 1085 s
             note: survivor 96 (control): rtl/cvd_fill.sv:443: u_fill.slot_store[3].generation[0] stuck at 0
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
@@ -43,9 +47,8 @@ Lines from the release run::
              hold_slack_ns=0.010243
 
 The figures equal those recorded in ``runs/signoff.csv`` from the run of commit c3df12e, because the flow
-repeats exactly at four router threads. At a release, mutants and coverage count only the twelve runs that
-``design.json`` lists: 29 of 30 and 19 of 20 mutants caught, 100% of lines and 98.8% of branches. With the
-extra bench (``make signoff``'s run) the whole draw is 30 of 30.
+repeats exactly at four router threads. The release run's mutation check caught 30 of 30 mutants over all
+modules and 19 of 20 in control logic, and its coverage check found 100% of lines and 98.8% of branches.
 
 ============================================ ============== ===========================================
 figure                                       release run    limit

@@ -10,21 +10,21 @@ stages.
 
 ![Routed layout by unit](doc/images/routed.png)
 
-The final layout of release 1.0 (commit 7f9bcc6), drawn by `scripts/routed_picture.py`. The SRAMs are
+The final layout of release 1.0 (commit 0a6947c), drawn by `scripts/routed_picture.py`. The SRAMs are
 labelled, the standard cells are coloured by unit, and the black outline is the pass-through band, which
 takes every free M6 track from y 49.3 to 67.4 um and holds only the pass-through's own repeaters. Synthesis
 flattens the design, so a cell without a register name takes the unit of the nearest registers in the
 netlist, and the stream and directory units, which have few registers, are drawn smaller than they are.
 
-**The design is signed off.** Release 1.0 is commit 7f9bcc6 (tag `v1.0`). From a fresh checkout of it,
+**The design is signed off.** Release 1.0 is commit 0a6947c (tag `v1.0`). From a fresh checkout of it,
 `make signoff` and `signoff run signoff/mattock_cvd.toml --release` on its result both end in SIGNOFF PASS
 (29 checks passed, 5 with nothing to judge), and the project's own checks pass. The figures below come from
-that run; the commits after 7f9bcc6 change only documents and run records.
+that run. The commits after 0a6947c change only documents, run records and checks outside the build.
 
 ## Targets and results
 
 Every figure comes from the release run (`runs/release.rst`): a clean `make signoff` from a fresh checkout
-of commit 7f9bcc6 (RTL of commit d284d09), and `signoff run signoff/mattock_cvd.toml --release` on its
+of commit 0a6947c (RTL of commit d284d09), and `signoff run signoff/mattock_cvd.toml --release` on its
 result. In the run column, `signoff` is the sign-off report of `make signoff`, `release` that of the release
 run, `measure`, `scan-sim` and `xsim` are the project's own checks (`make own-checks`), and `lanes` is the
 testbench at three and four lanes (`runs/second_full_pass.rst`, same RTL).
@@ -47,7 +47,7 @@ testbench at three and four lanes (`runs/second_full_pass.rst`, same RTL).
 | Global-routing overflow, in the router's own report at the flow's 25% reserve | none | 0 gcell edges | flow, measure |
 | Gcell use where the pass-through crosses the crossbars | none over 95% | none; peak 91.7% | measure |
 | Clock tree at SS | own targets: insertion at most 300 ps, skew at most 40 ps | 246.8 to 281.5 ps, 34.6 ps | measure |
-| Testbench, coverage and mutants | bench passes; 90% of lines and branches; 85% and 70% of mutants | bench 16 of 16 items; 100% of lines, 98.8% of branches; 29 of 30 and 19 of 20 mutants by the twelve listed runs, 30 of 30 with the extra bench | signoff |
+| Testbench, coverage and mutants | bench passes; 90% of lines and branches; 85% and 70% of mutants | bench 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants, at the release run too | signoff, release |
 | Scan | full scan, every chain shifts | 12,442 scan flip-flops on 9 chains, all shift | scan-sim |
 | Four-state run after both resets | no unknown control output | none on the RTL and the synthesized netlist | xsim |
 | Equivalence, crossings, gate-level runs | pass | pass | signoff |
@@ -69,8 +69,9 @@ Closed:
 - The outline is frozen in the floorplan and in the locked limits, and the throughput goal is locked at the
   two-lane rate. The pending list is empty.
 - The testbench, coverage, mutants, gate-level runs, equivalence, clock-domain crossings, placement, macros,
-  routing layers, the power grid, static IR drop, LVS and DRC. Directed runs cover the memo banks' tie
-  order (F4) and a triangle at the port in a core reset (F6).
+  routing layers, the power grid, static IR drop, LVS and DRC. Directed tests cover the memo banks' read
+  order (F4), which `doc/interface.rst` now states, and a triangle at the port in a core reset (F6). They
+  run inside the twelve runs of `design.json`, so they count at a release.
 - The hand-off views (`make views`) and their load check (`make views-check`), and the integration notes
   (`doc/integration.rst`).
 
@@ -80,10 +81,6 @@ Open:
   (`doc/design_review.rst`, section Surviving mutants). A bounded formal run of the mutated RTL found no
   violation of the invariant that makes it redundant in 46 cycles, but the unbounded proof did not finish,
   so no proof stands.
-- The runs `bank_order` (F4), `reset_port` (F6) and `walk_engines` are sign-off's extra bench, because
-  `design.json` holds twelve runs. Sign-off's mutation and coverage runs use them, but its bench check
-  does not, and neither counts them at a release. `bank_order` checks the memo banks' read order of the
-  plan, which `doc/interface.rst` does not state.
 - Figures through the SRAMs are estimates: their timing views are typical only, their power comes from
   those views, and they have no layout, so LVS and DRC take them as their LEF pins. DRC judged 74 of the
   die's 368 windows.
@@ -107,7 +104,7 @@ a report, a review or a failing test, and its commit message names it. Release 1
 | `make views-check` | Loads each view as an integrator would, without rebuilding it (`runs/views_load.rst`) |
 | `make own-checks` | Scan shift through every chain, the four-state run after both resets, and the layout measurements |
 | `make band-picture` | The congestion map of the pass-through band, from the layout measurement |
-| `make bench`, `make lanes` | The testbench (fifteen runs) at two lanes, and at three and four lanes on copies of the RTL |
+| `make bench`, `make lanes` | The testbench (the twelve runs of `design.json`, fifteen tests) at two lanes, and at three and four lanes on copies of the RTL |
 
 `build/` may be a link to a scratch folder. Each Liberty model and its constraints file are written in a
 session with only their corner loaded.
