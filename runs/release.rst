@@ -89,9 +89,22 @@ netlist, and the netlist with its parasitics and each corner's constraints::
 The worst hold of the netlist at FF, +3.5 ps, is ``scan_in[8]`` with no input driver, which the plan's
 section Hold margin discusses.
 
+DRC on other windows
+--------------------
+
+Sign-off's DRC check runs the deck on a fifth of the die's 368 windows, 74 of them, drawn by a seed. On the
+release's layout it ran six more times, each with another draw::
+
+    for seed in 2 3 4 5 6 7; do
+        signoff run signoff/mattock_cvd.toml --only drc --seed $seed -j 3 --out build/signoff/drc-seed$seed
+    done
+
+Every run passed, with no violation in its 74 windows and 38,586 to 41,217 markers in the 13 or 14 rules
+that stock blocks break too. The draws overlap, so the seven runs together do not cover the whole die.
+
 Not checked
 -----------
 
-DRC judged 74 of the die's 368 windows. The SRAMs are black boxes in LVS and DRC and have typical-only
-timing views, so every figure through them is an estimate. The runs ``bank_order``, ``reset_port`` and
-``walk_engines`` do not count at a release. The fill generation mutant survives without a proof.
+DRC judged seven draws of 74 of the die's 368 windows, and the rest of the die was not checked. The SRAMs
+are black boxes in LVS and DRC and have typical-only timing views, so every figure through them is an
+estimate. The fill generation mutant survives without a proof.

@@ -26,8 +26,9 @@ that run. The commits after 0a6947c change only documents, run records and check
 Every figure comes from the release run (`runs/release.rst`): a clean `make signoff` from a fresh checkout
 of commit 0a6947c (RTL of commit d284d09), and `signoff run signoff/mattock_cvd.toml --release` on its
 result. In the run column, `signoff` is the sign-off report of `make signoff`, `release` that of the release
-run, `measure`, `scan-sim` and `xsim` are the project's own checks (`make own-checks`), and `lanes` is the
-testbench at three and four lanes (`runs/second_full_pass.rst`, same RTL).
+run, `drc seeds` six more runs of its DRC check with other draws of windows on the same layout, `measure`,
+`scan-sim` and `xsim` are the project's own checks (`make own-checks`), and `lanes` is the testbench at
+three and four lanes (`runs/second_full_pass.rst`, same RTL).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -51,7 +52,7 @@ testbench at three and four lanes (`runs/second_full_pass.rst`, same RTL).
 | Scan | full scan, every chain shifts | 12,442 scan flip-flops on 9 chains, all shift | scan-sim |
 | Four-state run after both resets | no unknown control output | none on the RTL and the synthesized netlist | xsim |
 | Equivalence, crossings, gate-level runs | pass | pass | signoff |
-| LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 40,126 markers in 13 rules that stock blocks break too, on 74 of the die's 368 windows | signoff |
+| LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 40,126 markers in 13 rules that stock blocks break too, on 74 of the die's 368 windows; six more draws of 74 found none | signoff, drc seeds |
 | Power on the workload at TT | reported | 68.9 mW, of which 54.5 mW in the SRAMs (an estimate: the SRAM views are typical only) | signoff |
 
 ## Status
@@ -82,8 +83,9 @@ Open:
   violation of the invariant that makes it redundant in 46 cycles, but the unbounded proof did not finish,
   so no proof stands.
 - Figures through the SRAMs are estimates: their timing views are typical only, their power comes from
-  those views, and they have no layout, so LVS and DRC take them as their LEF pins. DRC judged 74 of the
-  die's 368 windows.
+  those views, and they have no layout, so LVS and DRC take them as their LEF pins. Sign-off's DRC judges 74
+  of the die's 368 windows a run. Six more draws on the release's layout (`--seed 2` to `7`) also found no
+  violation, but the draws overlap, and the rest of the die was not checked (`runs/release.rst`).
 - The hold margin's 6 ps for flat timing comes from the sign-off tool's notes, not from a GPU netlist.
   Without any input driver the inputs keep 3.5 ps of hold at FF (`scan_in[8]`).
 - The pass-through's wires between its stages are not held to M6 by the router.
