@@ -12,13 +12,14 @@ SIGNOFF_CONFIG := signoff/mattock_cvd.toml
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan bench lanes cases model-test
+.PHONY: help signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan bench lanes cases model-test formal
 
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       the testbench in Verilator, all twelve runs"
 	@echo "make lanes       the testbench at the other lane counts"
 	@echo "make model-test  the reference model's own tests"
+	@echo "make formal      the proof that fill generations never refuse a memo write (open, see doc/design_review.rst)"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make synth       synthesis; make trial-synth for every lane count"
 	@echo "make place       the layout flow through global placement"
@@ -63,6 +64,10 @@ model-test:
 
 cases:
 	python3 model/gen_cases.py
+
+# Fill generation proof, outside CI because its request token task runs for up to an hour
+formal:
+	formal/run.sh $(BUILD)/formal
 
 # Clean rebuild from the RTL to GDS and the hand-off views, then the whole sign-off run and the own
 # checks. Both run even when the first fails, and the target fails when either does.

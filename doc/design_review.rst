@@ -492,16 +492,43 @@ RAM's idle pins, unused reads or scan mode, and drew others in their place.
   entry 3 reads bit 0 of its lane as 1.
 - ``u_fill.slot_store[3].generation[0]`` stuck at 0 survives, and no proof
   of it stands. The generation is used only by the memo's compare of a
-  waiting write against its slot, and the compare can refuse only a write
-  of a walk that started before the last header of the slot. A header
-  takes effect only once the slot's busy bit is clear, so the mutant is
-  expected to be equivalent at the ports, and every run of the testbench
-  gave the same triangles at the same edges on the RTL and on the mutant.
-  A formal check of a scratch copy of the RTL with this mutant (the
-  SRAM outputs left free) asserts that a header takes effect only with no
-  walk of its slot running or starting and no walk write of it waiting. A
-  bounded run found no violation in the first 46 cycles, counted from the
-  start of the core reset, and the same check fails at cycle 40 on a copy
-  whose header ignores the busy bit. The unbounded proof did not finish, because it needs invariants on
-  every place that holds a vertex request and on the intake's credits, so
-  the mutant is listed as a survivor and the bounded run is no proof.
+  waiting write against its slot. With the bit held at 0, slot 3 keeps
+  generation 0, every walk of it carries 0, and its compare always passes.
+  The mutant is therefore equivalent at the ports if the compare never
+  refuses a write whose slot is valid, which is property P: for every bank,
+  a waiting write whose slot is valid carries that slot's generation. Every
+  run of the testbench gave the same triangles at the same edges on the RTL
+  and on the mutant.
+
+  ``make formal`` (``formal/``) tries to prove P on the RTL with SymbiYosys.
+  The model holds ``scan_en`` and ``scan_mode`` at 0, runs ``cfg_clk`` on
+  ``clk``, holds both resets for the first four cycles and then leaves
+  them free, leaves the SRAM outputs free, and turns each clock gate into
+  a clock enable. It leaves out the RTL's own assertions, which its reader
+  does not parse. The proof is split in two tasks, with two bounded runs
+  beside them:
+
+  ============ ======================================================= ========
+  task         property                                                result
+  ============ ======================================================= ========
+  generation   P, and that every walk, lane write and waiting write    PASS
+               holds the current generation of a busy slot, assuming
+               that a miss at the head of the queue belongs to a busy
+               slot (k-induction)
+  start        that assumption, with invariants on every place that    time-out
+               holds a vertex request and on the intake's credits
+               (PDR, one hour)
+  bmc, bad     the properties of the first task from reset, on a copy  FAIL
+               whose header ignores the busy bit
+  bmc          the same on the RTL, apart from ``make formal``         open
+  ============ ======================================================= ========
+
+  The second task did not converge in any attempt (PDR stopped at frame 10
+  to 19 after 40 to 55 minutes, and k-induction gave no answer in 30), so
+  P stands only under the assumption. The bounded run on the RTL found no
+  violation in 21 steps from reset before it was stopped. The step from P
+  to equal ports is argued above and was not run as a miter. The
+  equivalence checker's sequential mode, run on the RTL against a netlist
+  of the mutant, gave no answer, as it did against the netlist of the RTL
+  itself (``tools/README.rst``). The mutant stays listed as a survivor
+  (``runs/fill_generation_proof.rst``).

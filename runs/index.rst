@@ -60,6 +60,10 @@ Records
 ``views_load.rst``
     The load check of the hand-off views.
 
+``fill_generation_proof.rst``
+    The formal proof that fill generations never refuse a memo write, which would prove the surviving
+    mutant equivalent. It holds only under an assumption whose own proof did not converge.
+
 ``release.rst``
     Release 1.0: ``make signoff`` and the release run from a clean checkout of commit 0a6947c, both SIGNOFF
     PASS, the load check of its views, the earlier candidate 7f9bcc6 and the rebuild of 7ccc0db.

@@ -79,9 +79,9 @@ Closed:
 Open:
 
 - One mutant survives, a fill generation bit that guards memo writes a second time
-  (`doc/design_review.rst`, section Surviving mutants). A bounded formal run of the mutated RTL found no
-  violation of the invariant that makes it redundant in 46 cycles, but the unbounded proof did not finish,
-  so no proof stands.
+  (`doc/design_review.rst`, section Surviving mutants). `make formal` proves the property that makes it
+  redundant only under an assumption about the miss queue, whose own proof did not converge in an hour, so
+  `make formal` fails and no proof stands (`runs/fill_generation_proof.rst`).
 - Figures through the SRAMs are estimates: their timing views are typical only, their power comes from
   those views, and they have no layout, so LVS and DRC take them as their LEF pins. Sign-off's DRC judges 74
   of the die's 368 windows a run. Six more draws on the release's layout (`--seed 2` to `7`) also found no
@@ -107,6 +107,7 @@ a report, a review or a failing test, and its commit message names it. Release 1
 | `make own-checks` | Scan shift through every chain, the four-state run after both resets, and the layout measurements |
 | `make band-picture` | The congestion map of the pass-through band, from the layout measurement |
 | `make bench`, `make lanes` | The testbench (the twelve runs of `design.json`, fifteen tests) at two lanes, and at three and four lanes on copies of the RTL |
+| `make formal` | The fill generation proof, outside CI; it fails while one of its tasks stays undecided (`runs/fill_generation_proof.rst`) |
 
 `build/` may be a link to a scratch folder. Each Liberty model and its constraints file are written in a
 session with only their corner loaded.
@@ -118,6 +119,7 @@ The project needs these installed tools:
   runs, are in `tools/README.rst`, and everything that names them is kept in `tools/`.
 - Verilator, KLayout's Python module (the GDS merge, the views' read-back and the pictures) and the ASAP7
   platform of OpenROAD-flow-scripts at `/opt/orfs/flow`.
+- SymbiYosys with Yosys, ABC and Yices, for `make formal` only.
 
 ## Documents
 
