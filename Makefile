@@ -3,16 +3,18 @@
 # Plain make prints the targets
 .DEFAULT_GOAL := help
 
+# The speed grade (GRADE=1000, the default, or 1100) sets the build folder and sign-off configuration
+include grades.mk
+
 # The layout flow brings in the synthesis and equivalence rules
 include flow/Makefile
 include flow/backend.mk
 include scripts/own_checks.mk
 
-SIGNOFF_CONFIG := signoff/mattock_cvd.toml
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan bench lanes cases model-test formal
+.PHONY: help signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config bench lanes cases model-test formal
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -27,10 +29,20 @@ help:
 	@echo "make backend     scan stitch, clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make own-checks  scan shift, four-state reset run and layout measurements"
 	@echo "make signoff     clean rebuild to GDS and views, the whole sign-off run and the own checks"
+	@echo "GRADE=1100       any of these targets for the 1,100 MHz grade, in build/1100 (grades.mk)"
 
-# Checks on every landing
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
+# Checks on every landing: all of the 1,000 MHz grade's, and the 1,100 MHz grade's lock, configuration and
+# placed layout
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade
 	@echo "ci: every check passed"
+
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1100 ci-config ci-early
+
+# The grade's configuration, read without running anything, and its lock
+ci-config:
+	signoff validate $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only lock -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-lock
 
 # Lock, design description, testbench, mutants and coverage, as sign-off runs them
 ci-function:
@@ -72,7 +84,7 @@ formal:
 # Clean rebuild from the RTL to GDS and the hand-off views, then the whole sign-off run and the own
 # checks. Both run even when the first fails, and the target fails when either does.
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(OWN_DIR) $(SIGNOFF_OUT)/full
+	rm -rf $(CONSTRAINTS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(OWN_DIR) $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory backend
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \

@@ -81,6 +81,7 @@
   "flow": {
     "config": "flow/Makefile",
     "sdc": [
+      "constraints/grade_1000.sdc",
       "constraints/func.sdc"
     ]
   },

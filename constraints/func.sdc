@@ -1,7 +1,11 @@
 # Mattock-CVD functional mode
 
 # Clocks
-set clk_period 1000
+# The core period is the speed grade's, in constraints/grade_1000.sdc or grade_1100.sdc, which is read ahead
+# of this file
+if {![info exists clk_period]} {
+  error "constraints: no core period, read a speed grade's constraints/grade_*.sdc first"
+}
 set cfg_period 4000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]

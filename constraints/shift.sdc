@@ -59,7 +59,12 @@ set_output_delay {*}$config_outside -min 0 $config_outputs
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$config_outside 0 [get_ports cfg_rst_n]
 
-set core_period 1000
+# The core period is the speed grade's, in constraints/grade_1000.sdc or grade_1100.sdc, which is read ahead
+# of this file
+if {![info exists clk_period]} {
+  error "constraints: no core period, read a speed grade's constraints/grade_*.sdc first"
+}
+set core_period $clk_period
 
 # Bound each reset port to one core period. In this mode the port bypasses its synchronizer and is held
 # still by the tester while the chains shift

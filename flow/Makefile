@@ -2,8 +2,20 @@
 
 # Paths count from the repository's root: run make -f flow/Makefile, or include this file
 # ahead of tools/tools.mk, so that equivalence checking takes the placed netlist
-FLOW_DIR ?= build/flow
+ifeq ($(origin GRADE_SDC),undefined)
+include grades.mk
+endif
+FLOW_DIR ?= $(BUILD)/flow
 EQUIV_NETLIST ?= $(FLOW_DIR)/5_place.v
+
+# Constraints of the grade: its core period, then each mode's own file
+CONSTRAINTS_DIR := $(BUILD)/constraints
+FLOW_SDC ?= $(CONSTRAINTS_DIR)/func.sdc
+SYNTH_CONSTRAINTS ?= $(FLOW_SDC)
+
+$(CONSTRAINTS_DIR)/%.sdc: $(GRADE_SDC) constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
 
 ifeq ($(origin PNR),undefined)
 include tools/tools.mk
@@ -13,7 +25,6 @@ FLOW_THREADS ?= 4
 PNR_THREADS = $(FLOW_THREADS)
 
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_SDC ?= constraints/func.sdc
 FLOW_SCRIPTS := flow/kit.tcl
 
 flow_environment = RESULTS_DIR=$(abspath $(FLOW_DIR)) REPORTS_DIR=$(abspath $(FLOW_DIR))/reports \

@@ -1,7 +1,7 @@
 # Layout flow from scan stitching to the hand-off views
 
 # Include after flow/Makefile, whose variables and stage checkpoints this file uses
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD)/views
 BACKEND_SCRIPTS := flow/kit.tcl flow/corners.tcl
 # Options that only the router takes are kept with the tools
 PNR_OPTIONS ?= tools/pnr_options.tcl
@@ -12,7 +12,7 @@ BACKEND_SDC := $(FLOW_DIR)/func_flow.sdc
 # Views take the sign-off constraints without set_driving_cell, which would add the input
 # driver's delay to every arc of the timing model
 VIEWS_SDC := $(FLOW_DIR)/func_views.sdc
-SHIFT_SDC := constraints/shift.sdc
+SHIFT_SDC := $(CONSTRAINTS_DIR)/shift.sdc
 
 backend_environment = RESULTS_DIR=$(abspath $(FLOW_DIR)) REPORTS_DIR=$(abspath $(FLOW_DIR))/reports \
 	SDC_FILE=$(abspath $(BACKEND_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) SIGNOFF_SDC=$(abspath $(FLOW_SDC)) FLOW_HOME=$(FLOW_HOME) \
@@ -77,14 +77,14 @@ define merge_gds
 	echo "$(3) $$(( $$(date +%s) - start ))" >> $(FLOW_DIR)/times.txt
 endef
 
-gds: $(FLOW_DIR)/11_final.gds doc/images/routed.png
+gds: $(FLOW_DIR)/11_final.gds $(ROUTED_PICTURE)
 
 # Both depend on the checkpoint, which the ECO stage writes with the DEF, because make takes the DEF's
 # rule without a recipe as unchanged and would keep a stale GDS
 $(FLOW_DIR)/11_final.gds: $(FLOW_DIR)/10_eco.odb scripts/merge_gds.py
 	$(call merge_gds,$(FLOW_DIR)/10_eco.def,$@,gds)
 
-doc/images/routed.png: $(FLOW_DIR)/10_eco.odb scripts/routed_picture.py
+$(ROUTED_PICTURE): $(FLOW_DIR)/10_eco.odb scripts/routed_picture.py
 	@mkdir -p $(FLOW_DIR)/logs
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/routed_picture.py --def $(FLOW_DIR)/10_eco.def --out $@ \
 	    --legend $(FLOW_DIR)/logs/picture_legend.txt > $(FLOW_DIR)/logs/picture.log 2>&1 \
@@ -92,13 +92,13 @@ doc/images/routed.png: $(FLOW_DIR)/10_eco.odb scripts/routed_picture.py
 	@grep -E '^picture: (wrote|legend)' $(FLOW_DIR)/logs/picture.log
 
 # Congestion in the pass-through band, from the gcell table of the layout measurement (make measure)
-BAND_GCELLS ?= build/own-checks/measure/gcells_crossing.csv
+BAND_GCELLS ?= $(BUILD)/own-checks/measure/gcells_crossing.csv
 
 .PHONY: band-picture
 
-band-picture: doc/images/band_congestion.png
+band-picture: $(BAND_PICTURE)
 
-doc/images/band_congestion.png: $(FLOW_DIR)/10_eco.odb $(BAND_GCELLS) scripts/band_picture.py scripts/routed_picture.py
+$(BAND_PICTURE): $(FLOW_DIR)/10_eco.odb $(BAND_GCELLS) scripts/band_picture.py scripts/routed_picture.py
 	@test $(BAND_GCELLS) -nt $(FLOW_DIR)/10_eco.odb \
 	    || { echo "band picture: $(BAND_GCELLS) is older than the final layout, run make measure first"; exit 1; }
 	@mkdir -p $(FLOW_DIR)/logs
@@ -164,7 +164,7 @@ views-check:
 	        echo "views-check: $$views at $$corner"; \
 	        log=$(VIEWS_CHECK_DIR)/$${views}_$$corner.log; \
 	        FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(abspath $(VIEWS_DIR)) CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) \
-	        VIEW_CORNER=$$corner CHECK_VIEWS=$$views timeout $(VIEWS_CHECK_SECONDS) \
+	        VIEW_CORNER=$$corner CHECK_VIEWS=$$views CHECK_PERIOD_PS=$(CLK_PERIOD_PS) timeout $(VIEWS_CHECK_SECONDS) \
 	            $(PNR) $(PNR_FLAGS) scripts/check_views.tcl > $$log 2>&1 \
 	            || { status=1; echo "views-check: $$views at $$corner failed, see $$log"; }; \
 	        grep '^views-check: ' $$log || true; \

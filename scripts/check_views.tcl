@@ -194,11 +194,11 @@ if {$session eq "model"} {
   puts $stream "endmodule"
   close $stream
 
-  # Clock the top as the block's specification does
+  # Clock the top as the block's specification does, at the period of the grade that make names
   set constraints $work/views_top.sdc
   set stream [open $constraints w]
   puts $stream "# Clocks of the views load check, written by scripts/check_views.tcl"
-  puts $stream "create_clock -name clk -period 1000 \[get_ports clk\]"
+  puts $stream "create_clock -name clk -period $::env(CHECK_PERIOD_PS) \[get_ports clk\]"
   puts $stream "create_clock -name cfg_clk -period 4000 \[get_ports cfg_clk\]"
   close $stream
 

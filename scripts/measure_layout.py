@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--def", dest="layout", help="measure this DEF instead of the flow's checkpoint")
     parser.add_argument("--out", default="build/own-checks/measure", help="work folder")
     parser.add_argument("--route-script", default="flow/route.tcl", help="routing stage, for the router's settings")
+    parser.add_argument("--sdc", required=True, help="the grade's functional constraints, with its core period")
     parser.add_argument("--router", required=True, help="command that runs a Tcl script in the router, less the script")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the router's run")
     args = parser.parse_args()
@@ -53,7 +54,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     log = os.path.join(args.out, "measure.log")
     environment = dict(os.environ, MEASURE_DEF=layout, MEASURE_OUT=args.out, MEASURE_EDGE_UM=str(STAGE_EDGE_UM),
-                       MEASURE_ROUTE_SCRIPT=args.route_script)
+                       MEASURE_ROUTE_SCRIPT=args.route_script, MEASURE_SDC=args.sdc)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "measure_layout.tcl")
     command = args.router.split() + [script]
     print(f"measure: running the router, log in {log}", flush=True)

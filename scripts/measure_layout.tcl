@@ -28,7 +28,7 @@ foreach flavor {LVT RVT SLVT} {
 foreach memory {fakeram_256x64 fakeram_256x128} {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
-read_sdc constraints/func.sdc
+read_sdc $::env(MEASURE_SDC)
 source $platform/setRC.tcl
 
 # Report utilization

@@ -36,9 +36,9 @@ xsim: $(OWN_CELLS)
 	    --out $(OWN_DIR)/xprop --sim $(OWN_SIM)
 
 # Utilization, clock tree, SLVT share and gcell use where the pass-through crosses the crossbars
-measure:
+measure: $(FLOW_SDC)
 	@mkdir -p $(OWN_DIR)/measure
-	python3 scripts/measure_layout.py --flow $(FLOW_DIR) --out $(OWN_DIR)/measure --router "$(PNR) $(PNR_FLAGS)"
+	python3 scripts/measure_layout.py --flow $(FLOW_DIR) --out $(OWN_DIR)/measure --sdc $(FLOW_SDC) --router "$(PNR) $(PNR_FLAGS)"
 
 # Each check on a corrupted copy of its input, which must fail
 own-checks-bad: scan-sim-bad xsim-bad measure-bad
@@ -63,15 +63,15 @@ xsim-bad: $(OWN_CELLS)
 
 MEASURE_BAD_SOURCE ?= $(FLOW_DIR)/7_cts.def
 
-measure-bad:
+measure-bad: $(FLOW_SDC)
 	@mkdir -p $(OWN_DIR)/bad
 	head -c 3000000 $(MEASURE_BAD_SOURCE) > $(OWN_DIR)/bad/truncated.def
-	@if python3 scripts/measure_layout.py --def $(OWN_DIR)/bad/truncated.def --out $(OWN_DIR)/bad/measure_truncated \
+	@if python3 scripts/measure_layout.py --def $(OWN_DIR)/bad/truncated.def --out $(OWN_DIR)/bad/measure_truncated --sdc $(FLOW_SDC) \
 	    --router "$(PNR) $(PNR_FLAGS)"; then \
 	    echo "measure-bad: a truncated layout was measured"; exit 1; \
 	else echo "measure-bad: truncated layout rejected as it must be"; fi
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(MEASURE_BAD_SOURCE) > $(OWN_DIR)/bad/all_slvt.def
-	@if python3 scripts/measure_layout.py --def $(OWN_DIR)/bad/all_slvt.def --out $(OWN_DIR)/bad/measure_slvt \
+	@if python3 scripts/measure_layout.py --def $(OWN_DIR)/bad/all_slvt.def --out $(OWN_DIR)/bad/measure_slvt --sdc $(FLOW_SDC) \
 	    --router "$(PNR) $(PNR_FLAGS)"; then \
 	    echo "measure-bad: a layout of SLVT cells alone passed"; exit 1; \
 	else echo "measure-bad: SLVT layout rejected as it must be"; fi

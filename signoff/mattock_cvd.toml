@@ -1,4 +1,4 @@
-# Mattock-CVD sign-off configuration
+# Mattock-CVD sign-off configuration, the 1,000 MHz grade of release 1.0
 include = "signoff/mattock_cvd.limits.toml"
 design = "design.json"
 
@@ -11,11 +11,11 @@ gds = "build/flow/11_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/grade_1000.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/grade_1000.sdc", "constraints/shift.sdc"]
 
 # Memories, simulated by the corrected model (the kit's model ORs a write into the old word)
 [[macro]]

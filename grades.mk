@@ -1,0 +1,38 @@
+# Speed grades of the block
+#
+# make TARGET GRADE=1100 builds and signs off the 1,100 MHz grade. Without GRADE, the 1,000 MHz grade of
+# release 1.0 builds into build/ as before. Both grades share the RTL, the testbench, the floorplan, grid, band
+# and pin scripts, the body of the constraints and every stage of the flow; what differs is set here, once for
+# each grade, and in the grade's constraints file, which holds its core period (constraints/grade_*.sdc).
+
+GRADE ?= 1000
+
+ifeq ($(GRADE),1000)
+# Release 1.0: its build folder, sign-off configuration and layout picture keep their names
+BUILD := build
+SIGNOFF_CONFIG := signoff/mattock_cvd.toml
+ROUTED_PICTURE := doc/images/routed.png
+BAND_PICTURE := doc/images/band_congestion.png
+# Synthesis maps to LVT alone; the flow's repair may still take RVT and SLVT, and took 4.5% SLVT
+SYNTH_VTS := LVT
+else ifeq ($(GRADE),1100)
+# The 1,100 MHz grade builds beside it, so that both can stand at once
+BUILD := build/1100
+SIGNOFF_CONFIG := signoff/mattock_cvd_1100.toml
+ROUTED_PICTURE := doc/images/routed_1100.png
+BAND_PICTURE := doc/images/band_congestion_1100.png
+# Synthesis maps to LVT and SLVT, LVT first so that flip-flops and clock buffers stay LVT. With LVT alone at
+# 909 ps, setup at SS missed by 217 ps after the tree before repair, and the repaired netlist overflowed 3 gcell
+# edges at the register port's pins; with SLVT offered it missed by 128 ps there, routed without overflow and
+# kept 9.1% SLVT, against the 32% cap (runs/grade_1100.rst, attempt 1)
+SYNTH_VTS := LVT SLVT
+else
+$(error GRADE is 1000 or 1100, not '$(GRADE)')
+endif
+
+# The grade's core period in ps, read ahead of each mode's constraints
+GRADE_SDC := constraints/grade_$(GRADE).sdc
+CLK_PERIOD_PS := $(shell sed -n 's/^set clk_period \([0-9][0-9]*\)$$/\1/p' $(GRADE_SDC))
+ifeq ($(CLK_PERIOD_PS),)
+$(error no 'set clk_period' line in $(GRADE_SDC))
+endif
