@@ -64,7 +64,9 @@ else
     candidate_files=("${mutant_files[@]}")
 fi
 echo "eqcheck-sequential: netlist of the $candidate"
-gatesyn tools/synth.tcl -top mattock_cvd -lanes 2 -sources "${candidate_files[*]}" -sdc constraints/func.sdc \
+# The 1,000 MHz grade's functional constraints: its core period, then the shared file
+cat constraints/grade_1000.sdc constraints/func.sdc > "$work/in/func.sdc"
+gatesyn tools/synth.tcl -top mattock_cvd -lanes 2 -sources "${candidate_files[*]}" -sdc "$work/in/func.sdc" \
     -netlist "$work/in/mutant.v" -reports "$work/synth/reports" -stages "$work/synth/stages" -vts LVT \
     -effort medium -threads 4 > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; exit 4; }
 

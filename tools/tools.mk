@@ -30,7 +30,9 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC ?= $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_STAGES ?= $(SYNTH_DIR)/stages
-SYNTH_CONSTRAINTS ?= constraints/func.sdc
+# The grade's functional constraints and flavours come from grades.mk and flow/Makefile; these are the
+# defaults of a standalone call
+SYNTH_CONSTRAINTS ?= $(BUILD)/constraints/func.sdc
 SYNTH_VTS ?= LVT
 SYNTH_EFFORT ?= medium
 SYNTH_THREADS ?= 4
