@@ -276,29 +276,33 @@ foreach side {in out} x0 [list [$core xMin] [expr {[$core xMax] - $reach}]] {
     $width $side $slices [expr {$slice_height / double($dbu)}] [expr {($reach + [$core xMin]) / double($dbu)}]]
 }
 
-# Place the other ports by interface
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Place the other ports where release 1.0 placed them
+# Release 1.0 placed them with the pin placer, each interface in a region of the top or bottom edge: the
+# register port, scan ports and configuration clock and reset over the west pair of stream banks, the fill
+# port east of them, clk and rst_n in the middle, the hit port east of the middle up to the directory, and
+# the triangle port on the bottom edge between the memo pairs. The placer orders pins within a region by the
+# netlist, so another grade's netlist moved them; the table freezes them, so both grades share every pin.
+source [file join [file dirname [info script]] pins.tcl]
+set placed [dict create]
+foreach row $pin_table {
+  lassign $row name layer x y width height
+  if {[get_ports $name] eq ""} {
+    error "floorplan: the pin table names $name, which is no port"
   }
-  return $names
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  # Placed, not fixed, as the pin placer left them, so that the floorplan is the one of release 1.0
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    $bpin setPlacementStatus PLACED
+  }
+  dict set placed $name 1
 }
-set west_pair_end [expr {$pair_offset + $bank_width}]
-set directory_west [expr {$east_bank - $halo}]
-set_io_pin_constraint -region top:$west-$west_pair_end \
-  -pin_names [port_names {reg_* scan_* cfg_clk cfg_rst_n}]
-set_io_pin_constraint -region top:$west_pair_end-[expr {$middle - 4}] \
-  -pin_names [port_names {fill_*}]
-set_io_pin_constraint -region top:[expr {$middle - 4}]-[expr {$middle + 4}] \
-  -pin_names [port_names {clk rst_n}]
-set_io_pin_constraint -region top:[expr {$middle + 4}]-$directory_west \
-  -pin_names [port_names {hit_*}]
-set_io_pin_constraint -region bottom:$west_pair_end-$east_pair \
-  -pin_names [port_names {tri_*}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![string match ray_state_* $name] && ![dict exists $placed $name]} {
+    error "floorplan: port $name has no row in the pin table"
+  }
+}
+puts "floorplan: [dict size $placed] pins from the table of release 1.0"
 
 # Save the checkpoint
 write_db $results/1_floorplan.odb
