@@ -14,7 +14,7 @@ include scripts/own_checks.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config bench lanes cases model-test formal
+.PHONY: help signoff retime views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config bench lanes cases model-test formal
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -29,6 +29,8 @@ help:
 	@echo "make backend     scan stitch, clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make own-checks  scan shift, four-state reset run and layout measurements"
 	@echo "make signoff     clean rebuild to GDS and views, the whole sign-off run and the own checks"
+	@echo "make views-compare  the two grades' abstracts: same outline and pins"
+	@echo "make retime      failing endpoints of a routed layout under the grade's constraints, by class"
 	@echo "GRADE=1100       any of these targets for the 1,100 MHz grade, in build/1100 (grades.mk)"
 
 # Checks on every landing: all of the 1,000 MHz grade's, and the 1,100 MHz grade's lock, configuration and
@@ -80,6 +82,38 @@ cases:
 # Fill generation proof, outside CI because its request token task runs for up to an hour
 formal:
 	formal/run.sh $(BUILD)/formal
+
+# Failing endpoints of a routed layout under this grade's constraints, one corner a session, grouped by path
+# class and unit (runs/grade_1100.rst). The layout and its parasitics default to the 1,000 MHz grade's final
+# layout and sign-off's extraction of it.
+RETIME_LAYOUT ?= build/flow/10_eco.odb
+RETIME_PARASITICS ?= build/signoff/full/parasitics
+RETIME_DIR ?= $(BUILD)/retime
+
+retime: $(FLOW_SDC)
+	@mkdir -p $(RETIME_DIR)
+	@for corner in ss ff; do \
+	    spef=$(RETIME_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef; \
+	    test -s $$spef || { echo "retime: no parasitics $$spef"; exit 1; }; \
+	    RETIME_OUT=$(abspath $(RETIME_DIR)) RETIME_ODB=$(abspath $(RETIME_LAYOUT)) RETIME_CORNER=$$corner \
+	    RETIME_SDC=$(abspath $(FLOW_SDC)) RETIME_SPEF=$$(realpath $$spef) FLOW_HOME=$(FLOW_HOME) \
+	        $(PNR) $(PNR_FLAGS) scripts/retime_paths.tcl > $(RETIME_DIR)/retime_$$corner.log 2>&1 \
+	        || { tail -3 $(RETIME_DIR)/retime_$$corner.log; echo "retime: $$corner failed"; exit 1; }; \
+	    grep '^retime: ' $(RETIME_DIR)/retime_$$corner.log; \
+	done
+	python3 scripts/retime_classes.py $(RETIME_DIR)/failing_ss.tsv $(RETIME_DIR)/failing_ff.tsv
+
+# The abstracts of both grades, which must have the same outline and pins so that one can stand in for the
+# other, and the comparison on a copy with one pin moved, which must fail
+views-compare:
+	python3 scripts/compare_lef.py build/views/$(TOP).lef build/1100/views/$(TOP).lef
+
+views-compare-bad:
+	@mkdir -p build/bad
+	sed '0,/^        RECT  \([0-9.]*\) 155.436 /s//        RECT  1.000 155.436 /' build/1100/views/$(TOP).lef > build/bad/moved_pin.lef
+	@if python3 scripts/compare_lef.py build/views/$(TOP).lef build/bad/moved_pin.lef; then \
+	    echo "views-compare-bad: a moved pin was not found"; exit 1; \
+	else echo "views-compare-bad: rejected as it must be"; fi
 
 # Clean rebuild from the RTL to GDS and the hand-off views, then the whole sign-off run and the own
 # checks. Both run even when the first fails, and the target fails when either does.
