@@ -27,11 +27,23 @@ new band, hold aim 11 ps  d284d09 f59e721 GDS, views   +19.5 ps  0      +31.1, +
 release candidate         d284d09 7f9bcc6 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
 rebuild on a new machine  d284d09 7ccc0db GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
 release 1.0               d284d09 0a6947c GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
+1.0 rebuilt, pin table    d284d09 2d4f483 ECO          +19.5 ps  0      +31.1, +11.4 0         0     not read
+1100: release re-timed    d284d09 0a6947c re-timing    -64.7 ps  -17.9  +30.9, +10.2 --        --    10,557 um2
+                                                                 ns
+1100: 1, LVT              d284d09 a171780 clock tree   +14.3 ps  0      +23.9, +12.0 3         --    not read
+1100: 1, LVT and SLVT     d284d09 a171780 GDS, views   +23.3 ps  0      +31.5, +11.8 0         0     10,573 um2
+1100: pins of release 1.0 d284d09 2d4f483 ECO          +19.7 ps  0      +30.5, +12.0 0         0     not read
+1100: 2, skew bound 20 ps d284d09 2d4f483 ECO          +24.5 ps  0      +30.1, +11.5 0         0     not read
+1100: make signoff        d284d09 d517475 GDS, views   +24.5 ps  0      +30.1, +11.5 0         0     10,609 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
 the record of the first whole sign-off run. The band runs 1 to 3 are variants of the scripts of commit
 3a814da (which holds the third), and their overflow is the layout measurement's after the clock tree.
+The rows marked 1100 are runs of the 1,100 MHz grade (``runs/grade_1100.rst``); the re-timing row times
+release 1.0's final layout with the grade's constraints and sign-off's parasitics, and the run 2 row is
+the pin-table run with the options of ``tools/pnr_options_1100.tcl``. The area of attempt 1 with SLVT is
+sign-off's figure of that run.
 
 Records
 -------
@@ -63,6 +75,11 @@ Records
 ``fill_generation_proof.rst``
     The formal proof that fill generations never refuse a memo write, which would prove the surviving
     mutant equivalent. It holds only under an assumption whose own proof did not converge.
+
+``grade_1100.rst``
+    The 1,100 MHz grade: the re-timing of release 1.0's layout at 909 ps by path class, the closure runs,
+    the testbench run that fails at 909 ps and its cause, the grade's sign-off run, the SRAM input paths
+    at both corners, and the grade's views.
 
 ``release.rst``
     Release 1.0: ``make signoff`` and the release run from a clean checkout of commit 0a6947c, both SIGNOFF

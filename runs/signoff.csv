@@ -15,3 +15,19 @@ mattock_cvd,setup_slack_ns,0.026372
 mattock_cvd,synth_cells,58582
 mattock_cvd,timed_endpoints,52558
 mattock_cvd,wire_length_um,555564
+mattock_cvd_1100,bench_hit_latency_cycles,8
+mattock_cvd_1100,bench_random_triangles_per_kilocycle,666
+mattock_cvd_1100,bench_triangles_per_kilocycle,667
+mattock_cvd_1100,cell_area_um2,10609.5
+mattock_cvd_1100,core_area_um2,33508.3
+mattock_cvd_1100,die_area_um2,35137.6
+mattock_cvd_1100,excepted_endpoints,5316
+mattock_cvd_1100,exceptions,14
+mattock_cvd_1100,hold_slack_ns,0.010846
+mattock_cvd_1100,max_delays_ns,0.909
+mattock_cvd_1100,period_ns,0.909
+mattock_cvd_1100,power_mw,76.0641
+mattock_cvd_1100,setup_slack_ns,0.031204
+mattock_cvd_1100,synth_cells,57611
+mattock_cvd_1100,timed_endpoints,52559
+mattock_cvd_1100,wire_length_um,551649
