@@ -369,6 +369,64 @@ below is a concrete case in which the two disagreed.
        it. The run failed on a copy of the RTL whose logic is reset one edge
        early.
 
+Review of the 1,100 MHz speed grade
+===================================
+
+The grade's plan, limits and order of work were reviewed once against the grade's budgets and limits before
+the grade was built. The plan (``doc/plan.rst``, section Speed grade at 1,100 MHz) and the grade's locked
+limits carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - G1
+     - Port budgets written as shares of the period would shrink the neighbours' side at 909 ps by 36 to
+       50 ps (the hit budget to 363.6 ps against the 400 ps promised), so the grade could pass its own
+       sign-off and still fail in the GPU's flat timing.
+     - serious
+     - The core clock's interface budgets keep their values in ps at both grades (hits 400, fill 500,
+       triangles 450, pass-through 550 in and 500 out); only the register and scan ports keep 40% of their
+       clock. ``constraints/func.sdc`` writes them in ps and is shared by both grades.
+     - The sign-off run of ``mattock_cvd_1100``: its slack items and port budget checks
+       (``runs/grade_1100.rst``)
+   * - G2
+     - The locked testbench's pending list has one row, ``*``, without a level name, and could be read as
+       covering no sign-off item, or as opening the released grade too.
+     - not changed
+     - No change. A failing item of either grade would be listed in ``signoff/pending``, the project's one
+       list; the release run of each configuration admits no open item.
+     - ``signoff run --only lock`` of both configurations in CI, and the release run of both
+       configurations (``runs/release.rst``)
+   * - G3
+     - The overflow and band checks divide by the router's capacity after its reserve, so a grade that set a
+       10% reserve in place of 25% would read the release's 91.7% band peak as about 76% and pass up to about
+       114% of today's use.
+     - serious
+     - The 25% reserve is one setting for both grades, in the routing stage, and the layout measurement reads
+       it from that stage's script. A lower reserve is not a fix.
+     - The own layout measurement of both grades (``make measure`` and ``make measure GRADE=1100``)
+   * - G4
+     - The plan said that an earlier macro clock costs setup one for one against hold. The ``clk`` tree's
+       delay at SS is about 1.7 times that at FF, so moving a clock by x at FF costs about 1.7x at SS.
+     - medium
+     - The plan states the tree's SS to FF ratio (1.73 on the release layout), and each change to the SRAM
+       input paths is judged by timing it at both corners.
+     - The SRAM input paths of the grade at SS and FF (``runs/grade_1100.rst``)
+   * - G5
+     - The gap was given as 91 ps, but the release's worst register path had +26.4 ps, so it missed by about
+       65 ps, and a list of endpoints within 91 ps of the worst took in ones that pass.
+     - low
+     - The first step re-times the released layout with the grade's constraints and counts the failing
+       endpoints by class, before any change.
+     - ``make retime GRADE=1100`` on the release layout (``runs/grade_1100.rst``, section Re-timing of
+       release 1.0 at 909 ps): 576 endpoints, worst -64.7 ps
+
 Testbench runs
 ==============
 

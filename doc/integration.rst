@@ -487,6 +487,41 @@ out of the band, so that only the pass-through's repeaters stand in it. Your
 side gets 550 ps from its clock edge to ``ray_state_in`` and has 500 ps after
 ``ray_state_out`` (section Port timing).
 
+Speed grades
+============
+
+The block comes in two grades of the same design: ``mattock_cvd``, with ``clk`` at 1,000 MHz, and
+``mattock_cvd_1100``, with ``clk`` at 1,100 MHz (909 ps). Both are the cell ``mattock_cvd`` with the same
+RTL, two lanes, nine SRAMs and ray-state band, and both are built by the same flow; ``make views`` writes
+the 1,000 MHz views into ``build/views`` and ``make views GRADE=1100`` the grade's into
+``build/1100/views``.
+
+The same in both, so that one can stand in for the other without a change to your floorplan:
+
+- The outline, 225.936 x 155.52 um, and every one of the 1,093 pins, with its name, direction, use, layer
+  and shape, and the supply pins on M8. ``make views-compare`` compares the two LEFs and passes
+  (run record The 1,100 MHz speed grade, section Views of the grade).
+- The layers that the block takes (M1 to M8) and what you may route over it, the power grid and its supply
+  pins, the clock and reset ports, and the scan ports with the nine chains' lengths (the order of the
+  flip-flops on a chain follows each layout).
+- The port budgets outside the block in ps: hits 400, fill 500, triangles 450, pass-through 550 in and 500
+  out, and 40% of 4 ns on the register port.
+
+What differs:
+
+- The Liberty models at SS and FF and the constraints files: ``clk`` has a period of 909 ps in the grade's,
+  the crossings and reset ports are bounded by 0.909 ns, and the scan ports on ``clk`` take 40% of 909 ps
+  (364 ps). Time your top with the models and constraints of the grade that you place.
+- The netlist, parasitics and GDS, and the LEF's obstructions, which are the routed shapes of each layout.
+  They lie on the layers that you block over the outline anyway (section Routing over the block).
+- Power: the grade draws 76.1 mW on the sign-off workload at TT, against 68.9 mW.
+
+The 1,100 MHz grade is not signed off. Its timing, layout and own checks pass (setup at SS +31.2 ps, hold
+at FF +10.8 ps), but the testbench's miss run fails at 909 ps, and with it the gate-level runs of that test,
+coverage and mutants (run record The 1,100 MHz speed grade, section Testbench at 909 ps). The failure is a
+memo hit that the test expects and the design, as specified, does not give after a dropped memo write; it
+does not show at your ports as wrong data, only as a longer latency for that triangle.
+
 Hand-off views
 ==============
 

@@ -1121,7 +1121,8 @@ two synchronizer stages before the core uses the fields, so a bound of one core
 period makes sure that they have settled. The read data are loaded with the
 acknowledge level and are bounded in the same way in the other direction.
 
-Synthesis maps to LVT cells alone. Placement and the repairs after it choose
+At 1,000 MHz, synthesis maps to LVT cells alone (at 1,100 MHz to LVT and SLVT, section Speed grade at
+1,100 MHz). Placement and the repairs after it choose
 among LVT, RVT and SLVT, and SLVT must stay at 32% of cells or less. The
 release run's figures are in the README. Placed timing with scan flip-flops,
 clock gates, OCV and uncertainty should reach -50 ps or better before the flow
@@ -1175,9 +1176,84 @@ layout. The clock tree stage repairs hold to 12 ps and the routing stage to
 10 ps on estimated wires, and the ECO stage mends what extraction takes away. The run record of the hold margin gives the
 figures before and after.
 
+Speed grade at 1,100 MHz
+========================
+
+The block has a second grade, ``mattock_cvd_1100``, beside the 1,000 MHz grade ``mattock_cvd`` of release
+1.0. It is the same design: the same RTL, two lanes, the nine macros, the outline, the pins, the
+pass-through band, the testbench and every stage of the flow. Only the core period and what follows from it
+change. ``make TARGET GRADE=1100`` builds and signs it off in ``build/1100``; ``grades.mk`` holds what is set
+for each grade, and ``constraints/grade_1000.sdc`` and ``grade_1100.sdc`` hold each grade's core period,
+which the functional and shift constraints read.
+
+What changes
+------------
+
+============================================ ======================= ======================================
+item                                         1,000 MHz               1,100 MHz
+============================================ ======================= ======================================
+``clk`` period                               1,000 ps                909 ps
+flip-flop to flip-flop at SS                 about 920 ps            about 835 ps (909 ps less 30 ps
+                                                                     uncertainty, then 5% derate)
+hit input to register, inside the block      about 550 ps            about 460 ps
+fill input to register, inside               about 450 ps            about 360 ps
+register to triangle output, inside          about 500 ps            about 410 ps
+pass-through in, middle, out                 420, 920 and 470 ps     330, 830 and 380 ps
+scan ports on ``clk`` in ``func``            400 ps outside          364 ps outside (40% of 909 ps)
+crossings and reset ports                    1.0 ns                  0.909 ns (``set_max_delay``)
+registers on port paths, spread of clock     50 ps                   45.5 ps (5% of the period)
+arrival
+macro power for the drop analysis            3.0 mW a 256x64,        3.3 mW and 5.5 mW, scaled with the
+                                             5.0 mW the 256x128      clock
+synthesis flavours                           LVT                     LVT and SLVT, LVT first
+============================================ ======================= ======================================
+
+The port budgets outside the block keep their values in ps (hits 400, fill 500, triangles 450, pass-through
+550 in and 500 out), because the neighbours' delays do not shrink with the block's period. The block
+therefore takes the whole 91 ps cut on its side of every port path. The register port and the scan ports
+keep 40% of their own clock's period, so the register port's budgets do not change.
+
+Synthesis maps to LVT and SLVT at this grade, because with LVT alone the netlist missed by 217 ps after the
+tree before repair and overflowed at global routing (the run record of the grade, attempt 1). LVT comes
+first, so that flip-flops and clock buffers stay LVT.
+
+What does not change
+--------------------
+
+``cfg_clk`` stays at 250 MHz and the scan shift at 100 MHz, with the same uncertainties (30 ps setup and
+8 ps hold on ``clk``). Latency stays at 8 cycles at most and throughput at 500 triangles per 1,000 cycles
+or more, counted in cycles by the same testbench. The die area (35,138 um2 at most, the frozen outline),
+the cell ceiling, the static drop limit of 3% and the top routing layer M7 are unchanged.
+
+Every own limit of the 1,000 MHz grade holds at 1,100 MHz too, measured by the same scripts:
+
+- SLVT at most 32% of the standard cells (``make measure``).
+- No global-routing overflow at the routing stage's 25% capacity reserve. The reserve is one setting,
+  ``set_global_routing_layer_adjustment M2-M7 0.25`` in ``flow/route.tcl``, for both grades; the layout
+  measurement reads it from that script, so the stage and the measurement cannot differ. A lower reserve
+  for either grade is not a fix.
+- No gcell over 95% in the pass-through band (README, section Pass-through band, for the definition).
+- The 10 ps hold margin at FF and SS in both modes (section Hold margin); the ECO stage repairs to 11 ps at
+  both grades.
+- The ``clk`` tree's own targets at SS: an insertion delay of 300 ps or less and a skew of 40 ps or less,
+  the same in ps as at 1,000 MHz. Neither is loosened: at 909 ps the skew target is 4.4% of the period,
+  against 4.0% at 1,000 MHz.
+
+Clock tree at SS and FF
+-----------------------
+
+The tree's delay scales by about 1.7 from FF to SS. In the ECO stage's report of the release layout (the
+release run's build, with the OCV derates), the ``clk`` tree's sinks see 234.6 to 295.5 ps at SS and 133.2 to
+172.8 ps at FF, midpoints of 265.0 and 153.0 ps, a ratio of 1.73. Moving a clock earlier or later by x at FF therefore moves it by about
+1.7x at SS, so a clock that is scheduled to mend hold at FF costs about 1.7 times that in setup at SS, and a
+hold buffer placed at FF costs three to four times its hold gain in setup at SS. Each such change is judged
+by timing it at both corners. OCV is taken on the part of the tree that launch and capture do not share.
+
 RTL freeze
 ==========
 
 The RTL is frozen at commit d284d09. The outline is frozen with it (section
 Sizes). The release run's timing of its routed layout is given in the README. After the freeze, an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message.
+from a report, a review or a failing test, named in its commit message. The 1,100 MHz grade changed no RTL:
+its timing closed by implementation, and the testbench run that fails at 909 ps comes from the test's
+reading of the memo, not from a path (run record The 1,100 MHz speed grade).

@@ -115,6 +115,42 @@ adjusted capacity in the routing stage's report, 0 gcells over 95% and a peak of
 in the measurement of the final layout. The routing stage now stops on any overflow, so the layout would not
 be routed otherwise.
 
+The band figure and its layers
+------------------------------
+
+The band figure is the own layout measurement's (``scripts/measure_layout.tcl``, ``make measure``). It routes
+the final layout globally in the router with the routing stage's layers and its 25% capacity reserve, read
+from ``flow/route.tcl``, the one setting of both grades. For each gcell of the band (x 22.16 to 203.78 um, y
+49.34 to 67.36 um, which leaves out the 20 um at each edge where the stage registers stand) it adds up the
+router's usage and its capacity after the reserve over the layers of each direction (M2, M4 and M6
+horizontal; M3, M5 and M7 vertical), and takes the busier direction. A gcell is over 95% when that share
+is. The figure is therefore a share over all of a gcell's layers, and single layers run fuller:
+
+========== ================================ ================================
+layer      1,000 MHz grade (release 1.0)    1,100 MHz grade
+========== ================================ ================================
+M2         peak 93.3%, 0 gcells over 95%    peak 93.3%, 0 gcells over 95%
+M3         peak 87.5%, 0                    peak 87.5%, 0
+M4         peak 100%, 3                     peak 100%, 2
+M5         peak 91.7%, 0                    peak 91.7%, 0
+M6         peak 100%, 322                   peak 100%, 320
+M7         peak 100%, 231                   peak 100%, 231
+all layers peak 91.7%, 0                    peak 88.9%, 0
+========== ================================ ================================
+
+The 1,000 MHz column is the measurement of the rebuild of release 1.0 on a clean checkout of commit
+0a6947c (``runs/release.rst``), the 1,100 MHz column that of ``make signoff GRADE=1100`` at commit d517475
+(``runs/grade_1100.rst``). Both measure 10,560 gcells in the band.
+
+M6 is full in about 320 gcells by design, since the band takes every free M6 track for the pass-through.
+M7, the vertical layer above it, is over 95% in 231 gcells. Every wire between the units above the band and
+those below it must cross the band, and M7 is the free vertical layer above the M6 pass-through; the nets
+on M7 there were not listed, so which of them fill it was not read. For later routing
+changes in the band this means: a net that must cross the band north to south finds no M7 track in those
+gcells and has to take M5 or M3, up to 91.7% and 87.5% full, or detour; a net along the band finds no M6
+track and has to take M4 or M2. An ECO that adds or moves such nets is to be judged at global routing with
+these per-layer figures, not by the band figure alone, which can stay under 95% while a layer is full.
+
 Not checked
 -----------
 

@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 0a6947c, tagged ``v1.0``, with the RTL of commit d284d09. A fresh checkout of it,
+Release 1.0 is commit 0a6947c, with the RTL of commit d284d09. The repository has no tag for it; the
+commit alone names the release. A fresh checkout of it,
 with ``build`` linked to an empty scratch folder, ran the whole rebuild and sign-off, and then the release
 bars and the views' load check on its result::
 

@@ -4,7 +4,8 @@ Mattock-CVD is the compressed-cluster vertex decoder of the GPU's ray-tracing un
 hit (cluster slot, triangle index, 16-bit ray tag), and the block returns the triangle's three vertices as
 nine FP32 values, decoded from the compressed clusters that L1 fills into its SRAMs. It is a flat ASAP7
 hard macro of 225.9 x 155.5 um with two decode lanes, nine SRAM macros (four stream banks, four memo banks
-and the directory), full scan on nine chains and two clocks, `clk` at 1.0 GHz and `cfg_clk` at 250 MHz. The
+and the directory), full scan on nine chains and two clocks, `clk` at 1.0 GHz (1.1 GHz in the faster grade) and `cfg_clk` at
+250 MHz. The
 258-bit ray-state bus from traversal to the any-hit stage passes through it, west to east, in two register
 stages.
 
@@ -16,48 +17,77 @@ takes every free M6 track from y 49.3 to 67.4 um and holds only the pass-through
 flattens the design, so a cell without a register name takes the unit of the nearest registers in the
 netlist, and the stream and directory units, which have few registers, are drawn smaller than they are.
 
-**The design is signed off.** Release 1.0 is commit 0a6947c (tag `v1.0`). From a fresh checkout of it,
-`make signoff` and `signoff run signoff/mattock_cvd.toml --release` on its result both end in SIGNOFF PASS
-(29 checks passed, 5 with nothing to judge), and the project's own checks pass. The figures below come from
-that run. The commits after 0a6947c change only documents, run records and checks outside the build.
+**Release 1.1 holds two speed grades of the block.** The 1,000 MHz grade, `mattock_cvd`, is signed off;
+the 1,100 MHz grade, `mattock_cvd_1100`, meets its timing, layout and own checks but is not signed off,
+because one testbench run fails at its period (see Status). Release 1.0 is commit 0a6947c; the repository
+has no tag for it. Release 1.1 is the commit named in `runs/release_1_1.rst`; it has no tag either. The
+figures below name the runs that made them.
+
+![Routed layout of the 1,100 MHz grade by unit](doc/images/routed_1100.png)
+
+The final layout of the 1,100 MHz grade (`make signoff GRADE=1100`, commit d517475), drawn the same way. Its
+pins, band and macros stand where release 1.0 has them.
 
 ## Targets and results
 
-Every figure comes from the release run (`runs/release.rst`): a clean `make signoff` from a fresh checkout
-of commit 0a6947c (RTL of commit d284d09), and `signoff run signoff/mattock_cvd.toml --release` on its
-result. In the run column, `signoff` is the sign-off report of `make signoff`, `release` that of the release
-run, `drc seeds` six more runs of its DRC check with other draws of windows on the same layout, `measure`,
-`scan-sim` and `xsim` are the project's own checks (`make own-checks`), and `lanes` is the testbench at
-three and four lanes (`runs/second_full_pass.rst`, same RTL).
+The 1,000 MHz column comes from the release run of release 1.0 (`runs/release.rst`: a clean `make signoff`
+from a fresh checkout of commit 0a6947c and `signoff run signoff/mattock_cvd.toml --release`), whose
+layout the current scripts rebuild byte for byte. The 1,100 MHz column comes from `make signoff GRADE=1100`
+at commit d517475 (`runs/grade_1100.rst`). Both have the RTL of commit d284d09. In the run column,
+`signoff` is the sign-off report of `make signoff` of each grade, `release` the release run, `drc seeds`
+six more runs of the DRC check on release 1.0's layout, `measure`, `scan-sim` and `xsim` the project's own
+checks (`make own-checks`), and `lanes` the testbench at three and four lanes (`runs/second_full_pass.rst`).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock `clk`, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz, slack at least 0 | +26.4 ps | signoff |
-| Hold at FF and SS, both modes (8 ps uncertainty) | slack at least 0, and 10 ps kept for flat timing at the level above | +10.2 ps at FF, +30.9 ps at SS | signoff |
-| Configuration clock `cfg_clk`, and the scan shift at 100 MHz | slack at least 0 | met; shift setup +179.5 ps at SS | signoff |
-| Port budgets (hits 400 ps, fill 500, pass-through 550 in and 500 out, triangles 450, register port 40%) | met | met | signoff |
-| Registers on port paths, spread of clock arrival | at most 50 ps | 12.3 ps | signoff |
-| Hit to triangle on a conflict-free memo hit | at most 8 cycles | 8 | signoff (workload) |
-| Conflict-free memo hits | at least 500 triangles per 1,000 cycles at two lanes | 667 | signoff (workload) |
-| Random memo hits | reported | 667 at two lanes, 988 at three and four | signoff, lanes |
-| Cells | about 50,000 placed, at most 100,000 | 58,582 synthesized, 73,235 routed with tree, hold buffers and taps | signoff |
-| Outline and utilization | die at most 35,138 um2; 46% at the start, near 3:2 | 35,137.6 um2 (225.936 x 155.52 um, 1.45:1); 45.9% at the floorplan, 52.8% routed | signoff, flow |
-| SLVT share | at most 32% of cells | 4.5% | measure |
-| Static IR drop (3 mW per 256x64 macro, 5 mW for the 256x128) | at most 3% per rail | 1.40% (9.8 mV) | signoff |
-| Signals on M1 to M7 | no signal above M7 | none above M7 | signoff |
-| Global-routing overflow, in the router's own report at the flow's 25% reserve | none | 0 gcell edges | flow, measure |
-| Gcell use where the pass-through crosses the crossbars | none over 95% | none; peak 91.7% | measure |
-| Clock tree at SS | own targets: insertion at most 300 ps, skew at most 40 ps | 246.8 to 281.5 ps, 34.6 ps | measure |
-| Testbench, coverage and mutants | bench passes; 90% of lines and branches; 85% and 70% of mutants | bench 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants, at the release run too | signoff, release |
-| Scan | full scan, every chain shifts | 12,442 scan flip-flops on 9 chains, all shift | scan-sim |
-| Four-state run after both resets | no unknown control output | none on the RTL and the synthesized netlist | xsim |
-| Equivalence, crossings, gate-level runs | pass | pass | signoff |
-| LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 40,126 markers in 13 rules that stock blocks break too, on 74 of the die's 368 windows; six more draws of 74 found none | signoff, drc seeds |
-| Power on the workload at TT | reported | 68.9 mW, of which 54.5 mW in the SRAMs (an estimate: the SRAM views are typical only) | signoff |
+| Target | Limit (both grades unless given) | 1,000 MHz | 1,100 MHz | Run |
+|---|---|---|---|---|
+| Core clock `clk`, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz and 1.1 GHz (909 ps), slack at least 0 | +26.4 ps | +31.2 ps | signoff |
+| Hold at FF and SS, both modes (8 ps uncertainty) | slack at least 0, and 10 ps kept for flat timing at the level above | +10.2 ps at FF, +30.9 ps at SS | +10.8 ps at FF, +29.5 ps at SS | signoff |
+| Configuration clock `cfg_clk` at 250 MHz, and the scan shift at 100 MHz | slack at least 0 | met; shift setup +179.5 ps | met; shift setup +123.0 ps | signoff |
+| Port budgets outside the block (hits 400 ps, fill 500, pass-through 550 in and 500 out, triangles 450, register port 40%) | met, the same ps in both grades | met | met | signoff |
+| Registers on port paths, spread of clock arrival | 5% of the period: 50 ps and 45.5 ps | 12.3 ps | 8.0 ps | signoff |
+| Hit to triangle on a conflict-free memo hit | at most 8 cycles | 8 | 8 | signoff (workload) |
+| Conflict-free memo hits | at least 500 triangles per 1,000 cycles at two lanes | 667 | 667 | signoff (workload) |
+| Random memo hits | reported | 667 at two lanes, 988 at three and four | 666 | signoff, lanes |
+| Testbench, coverage and mutants | bench passes; 90% of lines and branches; 85% and 70% of mutants | 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants | 15 of 16 items; coverage and mutants not run (see Status) | signoff, release |
+| Cells | about 50,000 placed, at most 100,000 | 58,582 synthesized, 73,235 routed with tree, hold buffers and taps | 57,611 synthesized, 73,367 routed | signoff |
+| Outline and utilization | die at most 35,138 um2, the same outline and pins in both grades | 35,137.6 um2 (225.936 x 155.52 um); 45.9% at the floorplan, 52.8% routed | the same outline and pins; 53.0% routed | signoff, flow |
+| SLVT share | at most 32% of cells | 4.5% | 13.0% | measure |
+| Static IR drop (3 and 5 mW per macro at 1,000 MHz, 3.3 and 5.5 mW at 1,100 MHz) | at most 3% per rail | 1.40% (9.8 mV) | 1.62% (11.3 mV) | signoff |
+| Signals on M1 to M7 | no signal above M7 | none above M7 | none above M7 | signoff |
+| Global-routing overflow, in the router's own report at the flow's 25% reserve | none | 0 gcell edges | 0 gcell edges | flow, measure |
+| Gcell use in the pass-through band (defined below) | none over 95% | none; peak 91.7% | none; peak 88.9% | measure |
+| Clock tree at SS | own targets: insertion at most 300 ps, skew at most 40 ps | 246.8 to 281.5 ps, 34.6 ps | 250.7 to 284.1 ps, 33.4 ps | measure |
+| Scan | full scan, every chain shifts | 12,442 scan flip-flops on 9 chains, all shift | the same, all shift | scan-sim |
+| Four-state run after both resets | no unknown control output | none on the RTL and the synthesized netlist | none | xsim |
+| Equivalence, crossings | pass | pass | pass | signoff |
+| Gate-level runs | pass | pass | 22 of 24 items (the miss run, see Status) | signoff |
+| LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 40,126 markers in 13 rules that stock blocks break too, on 74 of the die's 368 windows; six more draws of 74 found none | LVS passes; DRC has no violation, 38,892 stock markers on 74 windows | signoff, drc seeds |
+| Power on the workload at TT | reported | 68.9 mW, of which 54.5 mW in the SRAMs (an estimate: the SRAM views are typical only) | 76.1 mW, of which 59.8 mW in the SRAMs | signoff |
+
+## Pass-through band
+
+The band figure is the own layout measurement's (`make measure`, `scripts/measure_layout.tcl`). It routes
+the final layout globally in the router with the routing stage's layers and its 25% capacity reserve, the
+one setting of both grades, and for each gcell of the band (x 22.16 to 203.78 um, y 49.34 to 67.36 um) adds
+up usage and capacity after the reserve over all layers of each direction (M2, M4 and M6 horizontal; M3, M5
+and M7 vertical), taking the busier direction. Single layers run fuller than that share. In release 1.0's
+layout, beside the 91.7% peak, M6 is at 100% in 322 gcells of the band, by design, since the band takes
+every free M6 track; M7 is over 95% in 231 gcells and M4 in 3 (layer peaks M2 93.3%, M3 87.5%, M4 100%, M5
+91.7%, M6 100%, M7 100%). In the 1,100 MHz grade's layout, beside the 88.9% peak, M6 is over 95% in 320
+gcells, M7 in 231 and M4 in 2, with the same layer peaks. A later routing change that crosses the band
+north to south finds no M7 track in those gcells and must take M5 or M3 or detour; one along the band finds
+no M6 track. Such a change is judged at global routing with the per-layer figures, not by the band figure
+alone (`runs/crossing_band.rst`, section The band figure and its layers).
+
+![Horizontal gcell use in the band, 1,100 MHz grade](doc/images/band_congestion_1100.png)
+
+The band's horizontal use in the 1,100 MHz grade's final layout (`make band-picture GRADE=1100`, drawn by
+`scripts/band_picture.py` from the measurement of `make signoff GRADE=1100` at commit d517475), with the
+cells in and beside the band by unit below it.
 
 ## Status
 
-Closed:
+Closed, at 1,000 MHz (release 1.0's layout, rebuilt unchanged by the current scripts):
 
 - Timing in both modes (`func` and `shift`) at the slow and fast corners with extracted parasitics, port
   budgets, skew at the port registers, slew, load and fanout, and a buffer at every port. The ECO stage
@@ -67,40 +97,64 @@ Closed:
   crossbar cells, and the stage registers stand beside their tracks. No gcell over 95% and no
   global-routing overflow in the router's own report; the routing stage stops on any overflow
   (`runs/crossing_band.rst`).
-- The outline is frozen in the floorplan and in the locked limits, and the throughput goal is locked at the
-  two-lane rate. The pending list is empty.
+- The outline and the pins are frozen: the outline in the floorplan and the locked limits, the pins in a
+  table of release 1.0's (`flow/pins.tcl`).
 - The testbench, coverage, mutants, gate-level runs, equivalence, clock-domain crossings, placement, macros,
-  routing layers, the power grid, static IR drop, LVS and DRC. Directed tests cover the memo banks' read
-  order (F4), which `doc/interface.rst` now states, and a triangle at the port in a core reset (F6). They
-  run inside the twelve runs of `design.json`, so they count at a release.
+  routing layers, the power grid, static IR drop, LVS and DRC.
 - The hand-off views (`make views`) and their load check (`make views-check`), and the integration notes
   (`doc/integration.rst`).
 
+Closed, at 1,100 MHz (`runs/grade_1100.rst`):
+
+- The re-timing of release 1.0's layout at 909 ps before any change: 576 failing endpoints at SS, worst
+  -64.7 ps, 92% of the negative slack in the dequantizers.
+- Timing closed in two attempts, each judged at placement and after the tree: synthesis with SLVT offered,
+  and a clock tree skew bound of 20 ps. Sign-off's slack, clocks, electrical, sdc, constrained and
+  exceptions checks pass in both modes at SS and FF, and so do the layout, power, IR, LVS, DRC, equivalence
+  and crossing checks, and every own check. The RTL did not change.
+- The grade's views (`make views GRADE=1100`), their load check, and the comparison of both grades' LEFs:
+  the same outline and pins (`make views-compare`).
+
 Open:
 
+- The 1,100 MHz grade is not signed off. The locked testbench's run `+test=miss,walk_engines` fails at
+  909 ps: a hit that the test takes for a conflict-free memo hit takes 36 cycles. The design drops one of two
+  memo writes that reach one bank in the same cycle, as its plan says, and the test's warm-up left vertex 39
+  of slot 0 invalid that way, so the hit is a memo miss. At 1,000 ps the warm-up drops another vertex, and the
+  run passes. The gate-level runs of that test fail in the same way, and sign-off runs coverage and
+  mutants only when every run passes, so neither is judged at the grade. All five items are listed in
+  `signoff/pending`. No layout change can move them; the testbench is locked and the RTL frozen. The same
+  weakness of the test stands at 1,000 MHz, where it passes by the phase of the lanes' write order
+  (`runs/grade_1100.rst`, section Testbench at 909 ps).
 - One mutant survives, a fill generation bit that guards memo writes a second time
   (`doc/design_review.rst`, section Surviving mutants). `make formal` proves the property that makes it
   redundant only under an assumption about the miss queue, whose own proof did not converge in an hour, so
   `make formal` fails and no proof stands (`runs/fill_generation_proof.rst`).
 - Figures through the SRAMs are estimates: their timing views are typical only, their power comes from
   those views, and they have no layout, so LVS and DRC take them as their LEF pins. Sign-off's DRC judges 74
-  of the die's 368 windows a run. Six more draws on the release's layout (`--seed 2` to `7`) also found no
-  violation, but the draws overlap, and the rest of the die was not checked (`runs/release.rst`).
+  of the die's 368 windows a run. Six more draws on release 1.0's layout (`--seed 2` to `7`) also found no
+  violation, but the draws overlap, and the rest of the die was not checked (`runs/release.rst`); the
+  1,100 MHz layout had one draw.
 - The hold margin's 6 ps for flat timing comes from the sign-off tool's notes, not from a GPU netlist.
-  Without any input driver the inputs keep 3.5 ps of hold at FF (`scan_in[8]`).
+  Without any input driver the inputs keep 3.5 ps of hold at FF at 1,000 MHz (`scan_in[8]`) and 4.0 ps at
+  1,100 MHz.
 - The pass-through's wires between its stages are not held to M6 by the router.
 
 ## RTL freeze
 
 The RTL is frozen at commit d284d09, and the outline with it. From then on an RTL change needs a reason from
-a report, a review or a failing test, and its commit message names it. Release 1.0 changed no RTL.
+a report, a review or a failing test, and its commit message names it. Neither release 1.0 nor the
+1,100 MHz grade changed the RTL.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, testbench, mutants and coverage checks, synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, and the floorplan and scan check |
+| `make ci` | The test command, which `.ci/run` calls: at 1,000 MHz, sign-off's lock, design, testbench, mutants and coverage checks, synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, and the floorplan and scan check; at 1,100 MHz, the configuration's validation, the lock, and sign-off's early check on the grade's placed layout |
 | `make signoff` | A clean rebuild to GDS and the hand-off views, the whole sign-off run and the own checks |
+| `make TARGET GRADE=1100` | Any target for the 1,100 MHz grade, in `build/1100`; `grades.mk` holds what differs by grade, and `constraints/grade_*.sdc` each grade's core period |
+| `make retime GRADE=1100` | Failing endpoints of a routed layout under the grade's constraints, grouped by path class, and the SRAM input paths at SS and FF |
+| `make views-compare` | Compares both grades' LEFs: the same outline and pins |
 | `make backend` | Scan stitching, clock trees, routing, the ECO stage, the GDS, the layout picture and the hand-off views |
 | `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty and constraints at SS and FF, netlist and SPEF |
 | `make views-check` | Loads each view as an integrator would, without rebuilding it (`runs/views_load.rst`) |
@@ -123,8 +177,8 @@ The project needs these installed tools:
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the pipeline, the floorplan, the power grid, the clocking and the
-  timing budget
+- `doc/plan.rst`: the specification, with the pipeline, the floorplan, the power grid, the clocking, the
+  timing budget and the 1,100 MHz grade
 - `doc/interface.rst`: ports, registers and what is seen at them
 - `doc/integration.rst`: notes for the GPU's integration engineer
 - `doc/design_review.rst`: the review tables and the testbench runs that cover them
