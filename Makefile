@@ -41,10 +41,11 @@ ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1100 ci-config ci-early
 
-# The grade's configuration, read without running anything, and its lock
+# The grade's configuration, read without running anything, then its lock and design description, which
+# sign-off checks together because a checkout without the shared lock has nothing for the lock to judge
 ci-config:
 	signoff validate $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) --only lock -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-lock
+	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-config
 
 # Lock, design description, testbench, mutants and coverage, as sign-off runs them
 ci-function:
