@@ -402,7 +402,7 @@ limits carry every fix.
      - No change. A failing item of either grade would be listed in ``signoff/pending``, the project's one
        list; the release run of each configuration admits no open item.
      - ``signoff run --only lock`` of both configurations in CI, and the release run of both
-       configurations (``runs/release.rst``)
+       configurations (``runs/release_1_1.rst``)
    * - G3
      - The overflow and band checks divide by the router's capacity after its reserve, so a grade that set a
        10% reserve in place of 25% would read the release's 91.7% band peak as about 76% and pass up to about

@@ -12,10 +12,14 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-This is release 1.0, commit 0a6947c. It is signed off: a clean ``make
-signoff`` from a fresh checkout and the release run of the sign-off command on
-its result both ended in SIGNOFF PASS, and the project's own checks passed
-(run record Release 1.0).
+This is release 1.1, commit 66fe75f, which holds two speed grades (section
+Speed grades); the repository has no tag for it. The 1,000 MHz grade is signed
+off: a clean ``make signoff`` from a fresh checkout and the release run of the
+sign-off command on its result both ended in SIGNOFF PASS, and the project's
+own checks passed (run record Release 1.1). Its layout is release 1.0's
+(commit 0a6947c), byte for byte, and every figure of these notes that is not
+marked for the 1,100 MHz grade is the 1,000 MHz grade's. The 1,100 MHz grade
+is not signed off.
 
 Figures
 =======
@@ -28,7 +32,9 @@ run                  what it is
 ==================== ==========================================================
 sign-off             the release run of commit 0a6947c (RTL of commit
                      d284d09), whose figures equal those of the recorded
-                     sign-off run of commit c3df12e, and its sign-off report
+                     sign-off run of commit c3df12e and of release 1.1's
+                     runs of commit 66fe75f, and its sign-off report; for the
+                     1,100 MHz grade, the release 1.1 run of that grade
 own checks           the project's own checks on the same layout (the layout
                      measurement and the scan shift simulation) and the flow's
                      chain report

@@ -35,6 +35,8 @@ release 1.0               d284d09 0a6947c GDS, views   +19.5 ps  0      +31.1, +
 1100: pins of release 1.0 d284d09 2d4f483 ECO          +19.7 ps  0      +30.5, +12.0 0         0     not read
 1100: 2, skew bound 20 ps d284d09 2d4f483 ECO          +24.5 ps  0      +30.1, +11.5 0         0     not read
 1100: make signoff        d284d09 d517475 GDS, views   +24.5 ps  0      +30.1, +11.5 0         0     10,609 um2
+release 1.1, 1,000 MHz    d284d09 66fe75f GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
+release 1.1, 1,100 MHz    d284d09 66fe75f GDS, views   +24.5 ps  0      +30.1, +11.5 0         0     10,609 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
@@ -84,3 +86,8 @@ Records
 ``release.rst``
     Release 1.0: ``make signoff`` and the release run from a clean checkout of commit 0a6947c, both SIGNOFF
     PASS, the load check of its views, the earlier candidate 7f9bcc6 and the rebuild of 7ccc0db.
+
+``release_1_1.rst``
+    Release 1.1, commit 66fe75f: both grades rebuilt from a clean checkout, ``make signoff`` and the release
+    run of each, the views' load checks and the comparison of both grades' LEFs. The 1,000 MHz grade passes
+    both runs; the 1,100 MHz grade's runs end OPEN and FAIL on its testbench items.

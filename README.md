@@ -19,23 +19,25 @@ netlist, and the stream and directory units, which have few registers, are drawn
 
 **Release 1.1 holds two speed grades of the block.** The 1,000 MHz grade, `mattock_cvd`, is signed off;
 the 1,100 MHz grade, `mattock_cvd_1100`, meets its timing, layout and own checks but is not signed off,
-because one testbench run fails at its period (see Status). Release 1.0 is commit 0a6947c; the repository
-has no tag for it. Release 1.1 is the commit named in `runs/release_1_1.rst`; it has no tag either. The
-figures below name the runs that made them.
+because one testbench run fails at its period (see Status). Release 1.0 is commit 0a6947c and release 1.1
+is commit 66fe75f; the repository has no tag for either. The figures below come from release 1.1's runs on
+a clean checkout of commit 66fe75f (`runs/release_1_1.rst`); later commits change only documents.
 
 ![Routed layout of the 1,100 MHz grade by unit](doc/images/routed_1100.png)
 
-The final layout of the 1,100 MHz grade (`make signoff GRADE=1100`, commit d517475), drawn the same way. Its
+The final layout of the 1,100 MHz grade (`make signoff GRADE=1100`, commit d517475, and the same layout
+again in release 1.1), drawn the same way. Its
 pins, band and macros stand where release 1.0 has them.
 
 ## Targets and results
 
-The 1,000 MHz column comes from the release run of release 1.0 (`runs/release.rst`: a clean `make signoff`
-from a fresh checkout of commit 0a6947c and `signoff run signoff/mattock_cvd.toml --release`), whose
-layout the current scripts rebuild byte for byte. The 1,100 MHz column comes from `make signoff GRADE=1100`
-at commit d517475 (`runs/grade_1100.rst`). Both have the RTL of commit d284d09. In the run column,
-`signoff` is the sign-off report of `make signoff` of each grade, `release` the release run, `drc seeds`
-six more runs of the DRC check on release 1.0's layout, `measure`, `scan-sim` and `xsim` the project's own
+Every figure comes from release 1.1 (`runs/release_1_1.rst`): a clean `make signoff` and `make signoff
+GRADE=1100` from a fresh checkout of commit 66fe75f (RTL of commit d284d09), and `signoff run --release` of
+each configuration on their results. The 1,000 MHz grade's layout and figures are release 1.0's, byte for
+byte; the 1,100 MHz grade's equal those of its first sign-off run at commit d517475 (`runs/grade_1100.rst`).
+In the run column, `signoff` is the sign-off report of `make signoff` of each grade, `release` the release
+run (PASS at 1,000 MHz, FAIL at 1,100 MHz on the items under Status), `drc seeds` six more runs of the DRC
+check on release 1.0's layout, `measure`, `scan-sim` and `xsim` the project's own
 checks (`make own-checks`), and `lanes` the testbench at three and four lanes (`runs/second_full_pass.rst`).
 
 | Target | Limit (both grades unless given) | 1,000 MHz | 1,100 MHz | Run |
@@ -87,7 +89,8 @@ cells in and beside the band by unit below it.
 
 ## Status
 
-Closed, at 1,000 MHz (release 1.0's layout, rebuilt unchanged by the current scripts):
+Closed, at 1,000 MHz (release 1.0's layout, rebuilt unchanged by release 1.1; `make signoff` and the release
+run both SIGNOFF PASS):
 
 - Timing in both modes (`func` and `shift`) at the slow and fast corners with extracted parasitics, port
   budgets, skew at the port registers, slew, load and fanout, and a buffer at every port. The ECO stage
@@ -117,7 +120,8 @@ Closed, at 1,100 MHz (`runs/grade_1100.rst`):
 
 Open:
 
-- The 1,100 MHz grade is not signed off. The locked testbench's run `+test=miss,walk_engines` fails at
+- The 1,100 MHz grade is not signed off: `make signoff GRADE=1100` ends in SIGNOFF OPEN and its release run
+  in SIGNOFF FAIL, on the items below and no others. The locked testbench's run `+test=miss,walk_engines` fails at
   909 ps: a hit that the test takes for a conflict-free memo hit takes 36 cycles. The design drops one of two
   memo writes that reach one bank in the same cycle, as its plan says, and the test's warm-up left vertex 39
   of slot 0 invalid that way, so the hit is a memo miss. At 1,000 ps the warm-up drops another vertex, and the
