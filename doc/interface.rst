@@ -176,6 +176,14 @@ of vertex requests that carry no error, and at least the number of distinct
 (slot, group) pairs that were requested and had not been requested since the
 slot's last fill.
 
+Walk writes of two lanes that reach one memo bank in the same cycle keep one
+and drop the other, even when one hit started both walks. Which of the two is
+kept is not specified, and it can differ between runs of the same traffic. A
+dropped write leaves its vertex out of the memo until a later request walks it
+again. A vertex stays in the memo until a header for its slot takes effect or
+the core is reset, so once a series of hits has started no walk, a later hit on
+any of their triangles is a memo hit until then.
+
 ``FILL_COUNT`` and ``FILL_ERROR_COUNT`` count a packet when it has taken effect
 after its ``fill_tlast``. A counter changes two core edges after its event (the
 triangle's transfer edge, the edge at which a walk starts, or the edge at which

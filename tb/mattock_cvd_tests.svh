@@ -45,13 +45,23 @@
   // Repeat passes until one starts no walk, so that every listed vertex is valid in the memo
   task automatic settle_memo(input int entries [$], input string what);
     int walks;
+    int passes;
+    string counts;
     walks = 1;
+    passes = 0;
+    counts = "";
     for (int round = 0; round < 4 + unroll_guard && walks != 0; round++) begin
       pass_walks(entries, -1, walks);
       note($sformatf("%s: pass %0d started %0d walks", what, round, walks));
+      counts = (round > 0) ? {counts, $sformatf(", %0d", walks)} : $sformatf("%0d", walks);
+      passes++;
     end
     if (walks != 0) begin
       fail($sformatf("%s: four passes over warm triangles still started walks", what));
+    end
+    else begin
+      note($sformatf("%s: settled after %0d passes over %0d triangles, walks per pass %s", what, passes,
+                     entries.size(), counts));
     end
   endtask
 
@@ -75,15 +85,11 @@
       return;
     end
 
-    // Warm the memo, then see that a second pass needs no walk
+    // Warm the memo, then repeat passes until one needs no walk, because warm() can lose a walk write that
+    // meets another on a memo bank
     warm(0);
-    read_counter(WALK_COUNT, walks_before);
-    foreach (conflict_free[index]) begin
-      hit(0, conflict_free[index] % 64, 0, -1, 0);
-    end
-    drain("second pass over slot 0");
+    settle_memo(conflict_free, "slot 0 before phase 1");
     read_counter(WALK_COUNT, walks_after);
-    note($sformatf("second pass over slot 0 started %0d walks", walks_after - walks_before));
 
     // Measure conflict-free memo hits
     note("phase 1: 1200 conflict-free memo hits, tri_ready high");
@@ -123,10 +129,7 @@
       warm(slot);
       good_triangles(slot, 1'b0, mixed);
     end
-    foreach (mixed[index]) begin
-      hit(mixed[index] / 64, mixed[index] % 64, 0, -1, 0);
-    end
-    drain("second pass over the random set");
+    settle_memo(mixed, "random set before phase 3");
     read_counter(WALK_COUNT, walks_before);
     note($sformatf("phase 3: 1200 memo hits on random triangles of %0d in the random set", mixed.size()));
     for (int number = 0; number < 1200; number++) begin
@@ -438,6 +441,10 @@
     load_set(BASE);
     good_triangles(0, 1'b1, conflict_free);
     warm(0);
+
+    // Settle slot 0 before the timed hits, because warm() can lose a walk write that meets another on a memo
+    // bank. No header for slot 0 follows, so every timed hit below stays a memo hit.
+    settle_memo(conflict_free, "conflict-free triangles of slot 0");
 
     // Send a miss, then conflict-free memo hits behind it
     note("six misses, each followed by 24 conflict-free memo hits");
@@ -1094,6 +1101,7 @@
     scripts[1] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
     good_triangles(0, 1'b1, conflict_free);
     warm(0);
+    settle_memo(conflict_free, "conflict-free triangles of slot 0");
     invalid_slot = 13;
     cold_slot = 9;
     fill(retarget(first_with_cause(1), invalid_slot));
@@ -1805,6 +1813,7 @@
     load_set(BASE);
     good_triangles(0, 1'b1, conflict_free);
     warm(0);
+    settle_memo(conflict_free, "conflict-free triangles of slot 0");
 
     note("a miss and a memo hit with the same tag to different slots");
     for (int index = 0; index < $size(cold_slots) + unroll_guard; index++) begin
