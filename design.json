@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=miss,walk_engines",
+      "+test=miss,walk_engines,memo_drop",
       "+test=refill",
       "+test=core_reset,reset_port",
       "+test=cfg_reset",

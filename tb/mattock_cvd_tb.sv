@@ -1406,6 +1406,7 @@ module mattock_cvd_tb;
   endtask
 
   `include "mattock_cvd_tests.svh"
+  `include "memo_drop_test.svh"
 
   // ---------------------------------------------------------------------------
   // Run selection and watchdog
@@ -1429,6 +1430,7 @@ module mattock_cvd_tb;
       "bank_order": test_bank_order();
       "reset_port": test_reset_port();
       "walk_engines": test_walk_engines();
+      "memo_drop": test_memo_drop();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
