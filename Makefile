@@ -14,13 +14,14 @@ include scripts/own_checks.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help signoff retime views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config bench lanes cases model-test formal
+.PHONY: help signoff retime views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config bench lanes cases model-test formal memo-probe
 
 help:
 	@echo "make ci          the checks that run on every landing"
-	@echo "make bench       the testbench in Verilator, all twelve runs"
+	@echo "make bench       the testbench in Verilator, all twelve runs at the grade's clock period"
 	@echo "make lanes       the testbench at the other lane counts"
 	@echo "make model-test  the reference model's own tests"
+	@echo "make memo-probe  memo walk writes and drops beside the testbench, at both clock periods"
 	@echo "make formal      the proof that fill generations never refuse a memo write (open, see doc/design_review.rst)"
 	@echo "make cases       regenerate tests/cases from the model"
 	@echo "make synth       synthesis; make trial-synth for every lane count"
@@ -66,9 +67,9 @@ ci-early: ci-flow
 # Floorplan and scan targets
 ci-floorplan: flow-check
 
-# Own runs of the testbench
+# Own runs of the testbench, at the grade's clock period
 bench:
-	tests/run_bench.sh
+	BENCH_PERIOD_NS=$(CLK_PERIOD_NS) tests/run_bench.sh rtl $(BUILD)/bench
 
 lanes:
 	tests/run_lanes.sh
@@ -79,6 +80,13 @@ model-test:
 
 cases:
 	python3 model/gen_cases.py
+
+# Memo walk writes and drops beside the testbench, at both clock periods (runs/memo_write_probe.rst)
+memo-probe:
+	for period in 1 0.909; do \
+	    tests/probe/run_memo_probe.sh $$period +test=workload || exit 1; \
+	    tests/probe/run_memo_probe.sh $$period +test=random +seed=7 || exit 1; \
+	done
 
 # Fill generation proof, outside CI because its request token task runs for up to an hour
 formal:

@@ -41,3 +41,4 @@ CLK_PERIOD_PS := $(shell sed -n 's/^set clk_period \([0-9][0-9]*\)$$/\1/p' $(GRA
 ifeq ($(CLK_PERIOD_PS),)
 $(error no 'set clk_period' line in $(GRADE_SDC))
 endif
+CLK_PERIOD_NS := $(shell python3 -c 'print($(CLK_PERIOD_PS) / 1000)')

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 rtl_folder=${1:-rtl}
 out=${2:-build/bench}
 threads=${BENCH_THREADS:-4}
+period_ns=${BENCH_PERIOD_NS:-1}
 mkdir -p "$out"
 
 # Take the runs from design.json, which sign-off runs too
@@ -54,11 +55,12 @@ echo "built in $(( $(date +%s) - start )) s"
 
 failed=0
 total=0
+echo "running at a clk period of $period_ns ns"
 for args in "${runs[@]}"; do
   name=$(echo "$args" | sed 's/+//g; s/ /,/g')
   log="$out/run.$name.log"
   # shellcheck disable=SC2086
-  "$out/obj/bench" $args +period_ns=1 > "$log" 2>&1 || true
+  "$out/obj/bench" $args +period_ns="$period_ns" > "$log" 2>&1 || true
   verdict=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -1)
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   total=$(python3 -c "print(round(${total} + ${seconds:-0}, 3))")
