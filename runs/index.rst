@@ -91,3 +91,12 @@ Records
     Release 1.1, commit 66fe75f: both grades rebuilt from a clean checkout, ``make signoff`` and the release
     run of each, the views' load checks and the comparison of both grades' LEFs. The 1,000 MHz grade passes
     both runs; the 1,100 MHz grade's runs end OPEN and FAIL on its testbench items.
+
+``miss_precondition.rst``
+    The miss test's memo-hit precondition corrected from the interface, the audit of every warm-up, the
+    directed case ``memo_drop``, each new check on a bad input, and the runs before and after at both
+    periods.
+
+``memo_write_probe.rst``
+    Dropped memo walk writes and walks per (slot, group) on the workload and random runs, measured by a
+    probe beside the testbench (``make memo-probe``).
