@@ -18,7 +18,7 @@
 
   int drop_offset [2] = '{0, 223};
   int drop_width [2][3] = '{'{6, 5, 5}, '{8, 8, 8}};
-  int drop_corner [DROP_TRIANGLES][3] = '{'{7, 11, 1}, '{7, 1, 2}, '{11, 9, 10}, '{4, 5, 6}, '{8, 9, 10}};
+  int drop_corner [DROP_TRIANGLES][3] = '{'{7, 11, 1}, '{7, 1, 2}, '{11, 9, 10}, '{4, 5, 6}, '{4, 10, 5}};
   logic [15:0] drop_value [DROP_VERTICES][3];
   int drop_content = -1;
 
@@ -200,14 +200,26 @@
       fill(drop_packet(slot, 50 * shift));
       drain("memo drop cluster");
 
-      // Walk group 0 up to vertex 6 and group 1 up to vertex 10, one walk at a time
+      // Walk group 0 up to vertex 6 in lane 0's engine and group 1 up to vertex 10 in lane 1's, one walk at a
+      // time. A lone walk on an idle block meets no other write and no read on its banks, so it keeps every
+      // vertex, and the same hit again must start no walk.
       drop_hit(slot, DROP_WARM_A, 0, tag, -1, walks);
       if (walks != 1) begin
         fail($sformatf("round %0d: warming vertices 0 to 6 started %0d walks, not 1", shift, walks));
       end
+      drop_hit(slot, DROP_WARM_A, 0, tag + 11, -1, walks);
+      if (walks != 0) begin
+        fail($sformatf("round %0d: a lone walk of vertices 0 to 6 lost a memo write, the same hit started %0d walks",
+                       shift, walks));
+      end
       drop_hit(slot, DROP_WARM_B, 0, tag + 1, -1, walks);
       if (walks != 1) begin
         fail($sformatf("round %0d: warming vertices 8 to 10 started %0d walks, not 1", shift, walks));
+      end
+      drop_hit(slot, DROP_WARM_B, 0, tag + 12, -1, walks);
+      if (walks != 0) begin
+        fail($sformatf("round %0d: a lone walk of vertices 8 to 10 lost a memo write, the same hit started %0d walks",
+                       shift, walks));
       end
 
       // Start both walks from one hit, one edge later in every round
