@@ -42,10 +42,13 @@ ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1100 ci-config ci-early
 
-# The grade's configuration, read without running anything, then its lock and design description, which
+# The grade's configuration, read without running anything, its design description against the base one
+# (the same runs, files and macros, only the core clock and the grade's constraints differ), then its lock
+# and design description, which
 # sign-off checks together because a checkout without the shared lock has nothing for the lock to judge
 ci-config:
 	signoff validate $(SIGNOFF_CONFIG)
+	python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN) $(CLK_PERIOD_NS) $(GRADE_SDC)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-config
 
 # Lock, design description, testbench, mutants and coverage, as sign-off runs them

@@ -42,3 +42,4 @@ ifeq ($(CLK_PERIOD_PS),)
 $(error no 'set clk_period' line in $(GRADE_SDC))
 endif
 CLK_PERIOD_NS := $(shell python3 -c 'print($(CLK_PERIOD_PS) / 1000)')
+GRADE_DESIGN := $(if $(filter 1000,$(GRADE)),design.json,design_$(GRADE).json)
