@@ -396,11 +396,12 @@ limits carry every fix.
      - The sign-off run of ``mattock_cvd_1100``: its slack items and port budget checks
        (``runs/grade_1100.rst``)
    * - G2
-     - The locked testbench's pending list has one row, ``*``, without a level name, and could be read as
-       covering no sign-off item, or as opening the released grade too.
+     - The testbench's pending list, then part of the locked copy, had one row, ``*``, without a level
+       name, and could be read as covering no sign-off item, or as opening the released grade too.
      - not changed
      - No change. A failing item of either grade would be listed in ``signoff/pending``, the project's one
-       list; the release run of each configuration admits no open item.
+       list; the release run of each configuration admits no open item. Since release 1.2 the testbench
+       is the project's own, and the lock holds only the limits.
      - ``signoff run --only lock`` of both configurations in CI, and the release run of both
        configurations (``runs/release_1_1.rst``)
    * - G3
@@ -427,6 +428,36 @@ limits carry every fix.
      - ``make retime GRADE=1100`` on the release layout (``runs/grade_1100.rst``, section Re-timing of
        release 1.0 at 909 ps): 576 endpoints, worst -64.7 ps
 
+Review of the testbench
+=======================
+
+The testbench's own precondition was read against the interface once the 1,100 MHz grade's sign-off run
+failed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - T1
+     - ``miss`` warmed slot 0 one triangle at a time and took every later hit on its conflict-free
+       triangles for a memo hit. A hit whose vertices lie in two groups starts two walks, and when their
+       writes reach one memo bank in one cycle the memo keeps one. At 909 ps the warm-up left vertex 39
+       out of the memo, so the timed hit on triangle 2 was a memo miss of 36 cycles (22 of 24 seeds
+       failed). At 1,000 ps the dropped vertex was one that no timed hit reads. ``tags``, the workload and
+       ``error_behind_held_port`` rested on the same warm-up.
+     - serious
+     - The testbench, with no RTL change. Each of those tests now repeats passes over its timed triangles
+       until one starts no walk. The interface states that which colliding write is kept is not
+       specified, and that a settled vertex stays in the memo until its slot's next header or a core
+       reset. The new case ``memo_drop`` keeps the collision.
+     - ``+test=miss,walk_engines,memo_drop``, 24 seeds at 1,000 and 909 ps; the release runs of both
+       grades (``runs/miss_precondition.rst``, ``runs/release_1_2.rst``)
+
 Testbench runs
 ==============
 
@@ -444,9 +475,9 @@ and never rises without a request. A run may name several tests, separated by
 commas. Each later test starts from both resets at the clock phase of time
 zero, with the random sequence and the packet list set up again, and its log
 equals that of the test run alone, apart from times. The twelve runs of
-``design.json`` hold the fifteen tests below, with ``walk_engines``,
-``reset_port`` and ``bank_order`` run after ``miss``, ``core_reset`` and
-``arbitration``. Sign-off's bench, gate-level, coverage and mutation checks
+``design.json`` hold the sixteen tests below, with ``walk_engines`` and
+``memo_drop`` run after ``miss``, and ``reset_port`` and ``bank_order`` after
+``core_reset`` and ``arbitration``. Sign-off's bench, gate-level, coverage and mutation checks
 all run them, at a release too. ``tests/run_bench.sh`` runs the same twelve,
 and ``tests/run_lanes.sh`` runs them on copies of the RTL with ``LANES`` set
 to 3 and 4. The testbench reads the lane count from ``ID`` and holds the throughput
@@ -496,6 +527,9 @@ test                contents
                     after the fourth, and a transfer at edge 4 alone (F6)
 ``walk_engines``    the same two-walk hit after one to eight earlier misses in
                     lane 1's engine, which must leave at the same edge
+``memo_drop``       two walks of one hit whose writes reach one memo bank in
+                    one cycle: exactly one vertex walks again, and after a
+                    settling pass its hit is a memo hit within 8 cycles (T1)
 =================== ===========================================================
 
 The testbench sees only the ports. It checks the stream arbiter's bound as the
