@@ -37,6 +37,8 @@ release 1.0               d284d09 0a6947c GDS, views   +19.5 ps  0      +31.1, +
 1100: make signoff        d284d09 d517475 GDS, views   +24.5 ps  0      +30.1, +11.5 0         0     10,609 um2
 release 1.1, 1,000 MHz    d284d09 66fe75f GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
 release 1.1, 1,100 MHz    d284d09 66fe75f GDS, views   +24.5 ps  0      +30.1, +11.5 0         0     10,609 um2
+release 1.2, 1,000 MHz    d284d09 a31fa20 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
+release 1.2, 1,100 MHz    d284d09 a31fa20 GDS, views   +24.5 ps  0      +30.1, +11.5 0         0     10,609 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
@@ -91,6 +93,11 @@ Records
     Release 1.1, commit 66fe75f: both grades rebuilt from a clean checkout, ``make signoff`` and the release
     run of each, the views' load checks and the comparison of both grades' LEFs. The 1,000 MHz grade passes
     both runs; the 1,100 MHz grade's runs end OPEN and FAIL on its testbench items.
+
+``release_1_2.rst``
+    Release 1.2, commit a31fa20: the corrected testbench, both grades rebuilt from a clean checkout and
+    compared with release 1.1's layouts, ``make signoff`` and the release run of each, the views' load
+    checks and the comparison of both grades' LEFs.
 
 ``miss_precondition.rst``
     The miss test's memo-hit precondition corrected from the interface, the audit of every warm-up, the
