@@ -547,8 +547,10 @@ control logic. The runs below were made on the RTL of commit d284d09. The
 first two ran with the tests ``bank_order``, ``reset_port`` and
 ``walk_engines`` as sign-off's extra bench, which a release run does not
 count. Since commit 0a6947c these tests stand in the twelve runs of
-``design.json``, and the last two rows are ``make signoff`` and the release
-run from a clean checkout of that commit.
+``design.json``, and the rows of 0a6947c and a31fa20 are ``make signoff`` and
+the release run from a clean checkout of those commits. The 1,100 MHz grade's
+first run, at commit e3c844a, ran without ``memo_drop``, which its design
+description did not yet name (``runs/miss_precondition.rst``).
 
 =========================================== ============ ============ =========
 bench                                       all modules  control      survivors
@@ -557,6 +559,11 @@ twelve runs, commit e7e79d8                 29 of 30     19 of 20     2
 twelve runs and the extra bench, e7e79d8    30 of 30     19 of 20     1
 twelve runs, ``make signoff`` of 0a6947c    30 of 30     19 of 20     1
 twelve runs, release run of 0a6947c         30 of 30     19 of 20     1
+1,100 MHz, commit e3c844a                   30 of 30     18 of 20     2
+``make signoff`` of a31fa20, 1,000 MHz      30 of 30     19 of 20     1
+release run of a31fa20, 1,000 MHz           30 of 30     19 of 20     1
+``make signoff`` of a31fa20, 1,100 MHz      30 of 30     19 of 20     1
+release run of a31fa20, 1,100 MHz           30 of 30     19 of 20     1
 =========================================== ============ ============ =========
 
 Every run set aside 9 drawn mutants by the command's rule, as changing only a
@@ -622,5 +629,9 @@ RAM's idle pins, unused reads or scan mode, and drew others in their place.
   to equal ports is argued above and was not run as a miter. The
   equivalence checker's sequential mode, run on the RTL against a netlist
   of the mutant, gave no answer, as it did against the netlist of the RTL
-  itself (``tools/README.rst``). The mutant stays listed as a survivor
-  (``runs/fill_generation_proof.rst``).
+  itself (``tools/README.rst``). A third attempt checked one watched
+  request token in place of all 36 and split the invariants into seven
+  groups. Three groups passed by k-induction, and the groups that tie
+  the memo's order masks and the entry count to their queues gave no
+  answer in 30 minutes, so the head assumption is still unproven. The
+  mutant stays listed as a survivor (``runs/fill_generation_proof.rst``).

@@ -12,14 +12,14 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-This is release 1.1, commit 66fe75f, which holds two speed grades (section
-Speed grades); the repository has no tag for it. The 1,000 MHz grade is signed
-off: a clean ``make signoff`` from a fresh checkout and the release run of the
-sign-off command on its result both ended in SIGNOFF PASS, and the project's
-own checks passed (run record Release 1.1). Its layout is release 1.0's
-(commit 0a6947c), byte for byte, and every figure of these notes that is not
-marked for the 1,100 MHz grade is the 1,000 MHz grade's. The 1,100 MHz grade
-is not signed off.
+This is release 1.2, commit a31fa20, which holds two speed grades (section
+Speed grades); the repository has no tag for it. Both grades are signed off:
+for each, a clean ``make signoff`` from a fresh checkout and the release run of
+the sign-off command on its result ended in SIGNOFF PASS, and the project's own
+checks passed (run record Release 1.2). Release 1.2 changed only the testbench,
+so both layouts are release 1.1's: the 1,000 MHz grade's is release 1.0's
+(commit 0a6947c), and every figure of these notes that is not marked for the
+1,100 MHz grade is the 1,000 MHz grade's.
 
 Figures
 =======
@@ -32,9 +32,9 @@ run                  what it is
 ==================== ==========================================================
 sign-off             the release run of commit 0a6947c (RTL of commit
                      d284d09), whose figures equal those of the recorded
-                     sign-off run of commit c3df12e and of release 1.1's
-                     runs of commit 66fe75f, and its sign-off report; for the
-                     1,100 MHz grade, the release 1.1 run of that grade
+                     sign-off run of commit c3df12e and of the runs of
+                     releases 1.1 and 1.2, and its sign-off report; for the
+                     1,100 MHz grade, the release 1.2 run of that grade
 own checks           the project's own checks on the same layout (the layout
                      measurement and the scan shift simulation) and the flow's
                      chain report
@@ -520,13 +520,14 @@ What differs:
   (364 ps). Time your top with the models and constraints of the grade that you place.
 - The netlist, parasitics and GDS, and the LEF's obstructions, which are the routed shapes of each layout.
   They lie on the layers that you block over the outline anyway (section Routing over the block).
-- Power: the grade draws 76.1 mW on the sign-off workload at TT, against 68.9 mW.
+- Power: the grade draws 76.0 mW on the sign-off workload at TT, against 69.0 mW (release 1.2's
+  workload; release 1.1's gave 76.1 and 68.9 mW on the same layouts).
 
-The 1,100 MHz grade is not signed off. Its timing, layout and own checks pass (setup at SS +31.2 ps, hold
-at FF +10.8 ps), but the testbench's miss run fails at 909 ps, and with it the gate-level runs of that test,
-coverage and mutants (run record The 1,100 MHz speed grade, section Testbench at 909 ps). The failure is a
-memo hit that the test expects and the design, as specified, does not give after a dropped memo write; it
-does not show at your ports as wrong data, only as a longer latency for that triangle.
+Release 1.1 left the 1,100 MHz grade open on the testbench's miss run, which took a hit for a memo hit
+after the memo had dropped one of two walk writes that met on one bank. That was a fault of the test, and
+release 1.2 corrected it with no RTL change (run record Memo-hit precondition of the miss test). For your
+traffic it means that a warm-up of one hit per triangle does not promise memo hits after it: repeat the
+hits until ``WALK_COUNT`` stops moving, as Mattock-CVD interface, section Registers, says.
 
 Hand-off views
 ==============

@@ -58,8 +58,8 @@ LANES   synthesis cells  placed cells
 Two lanes take fewer hits per cycle than three. On conflict-free memo hits
 they take two hits in every three cycles and return as many triangles, above
 the rate of one triangle per two cycles that the requirements accept for two
-lanes. The locked throughput goal was written for three lanes and is open at
-two (section Measured rates). The rates and latencies that you see at the
+lanes, which is the locked throughput goal of 500 triangles per 1,000 cycles
+(section Measured rates). The rates and latencies that you see at the
 ports are given in Mattock-CVD interface, section Triangle data.
 
 ==================== ===========================================================
@@ -515,9 +515,9 @@ LANES   conflict-free memo hits,     largest latency,     random memo hits,
 
 At two lanes the lanes, not the memo banks, set the rate of random memo hits.
 The two-lane figure of 667 is above the one triangle per two cycles (500 per
-1,000 cycles) that the requirements accept for two lanes. It misses the locked
-goal of 1,000 triangles per 1,000 cycles, which was written for three lanes,
-and the goal stays open until it is locked again at the two-lane rate
+1,000 cycles) that the requirements accept for two lanes, and which the locked
+goal now asks for. The goal was first written for three lanes, at 1,000
+triangles per 1,000 cycles, and was locked again at the two-lane rate
 (Mattock-CVD design review, finding R14).
 
 Memo miss and group walk
@@ -1255,5 +1255,6 @@ RTL freeze
 The RTL is frozen at commit d284d09. The outline is frozen with it (section
 Sizes). The release run's timing of its routed layout is given in the README. After the freeze, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message. The 1,100 MHz grade changed no RTL:
-its timing closed by implementation, and the testbench run that fails at 909 ps comes from the test's
-reading of the memo, not from a path (run record The 1,100 MHz speed grade).
+its timing closed by implementation, and the testbench run that failed at 909 ps in release 1.1 came
+from the test's reading of the memo, not from a path. Release 1.2 corrected the test (run record Memo-hit
+precondition of the miss test).

@@ -133,7 +133,7 @@ built the same tree. The grade takes 20 ps (``tools/pnr_options_1100.tcl``, name
 Testbench at 909 ps
 -------------------
 
-Sign-off runs the locked testbench at the grade's period, 0.909 ns (0.91 ns as the simulator's 1 ps step
+Sign-off runs the testbench, then held in the locked copy of the project, at the grade's period, 0.909 ns (0.91 ns as the simulator's 1 ps step
 rounds the half period), with ``cfg_clk`` at 4 ns as before. Eleven of its twelve runs pass, with the same
 figures as at 1,000 ps in cycles: 667 triangles per 1,000 cycles, a latency of 8 cycles, and 666 on random
 memo hits. The run ``+test=miss,walk_engines`` fails, on the RTL and on both netlists::
@@ -162,11 +162,15 @@ write order each cycle; not committed) showed the cause:
 
 The design does what its plan says, and the requirement of 8 cycles holds for memo hits; the test counts a
 hit on a vertex whose write was dropped as a memo hit. No layout or constraint change can move the failure,
-since it comes from the order of events in cycles, and the RTL is frozen and the testbench locked. The run
+since it comes from the order of events in cycles, and the RTL was frozen and the testbench locked then. The run
 stays in and is listed in ``signoff/pending``, with the two gate-level runs of the same test. Because
 sign-off measures coverage and runs mutants only when every run passes, coverage and mutants are not
 judged at the grade, and are listed too. The same weakness of the test stands at 1,000 ps, where it passes
 only because the dropped vertex is not one that a timed hit reads.
+
+Release 1.2 corrected the test at both periods, once the testbench had become the project's own: every
+test that times memo hits now settles the memo first, and the new case ``memo_drop`` keeps the collision
+(``runs/miss_precondition.rst``). The run passes at 909 ps with every seed from 1 to 24.
 
 Sign-off run of the grade
 -------------------------

@@ -17,28 +17,31 @@ takes every free M6 track from y 49.3 to 67.4 um and holds only the pass-through
 flattens the design, so a cell without a register name takes the unit of the nearest registers in the
 netlist, and the stream and directory units, which have few registers, are drawn smaller than they are.
 
-**Release 1.1 holds two speed grades of the block.** The 1,000 MHz grade, `mattock_cvd`, is signed off;
-the 1,100 MHz grade, `mattock_cvd_1100`, meets its timing, layout and own checks but is not signed off,
-because one testbench run fails at its period (see Status). Release 1.0 is commit 0a6947c and release 1.1
-is commit 66fe75f; the repository has no tag for either. The figures below come from release 1.1's runs on
-a clean checkout of commit 66fe75f (`runs/release_1_1.rst`); later commits change only documents.
+**Release 1.2 holds two speed grades of the block, and both are signed off.** The 1,000 MHz grade is
+`mattock_cvd` and the 1,100 MHz grade `mattock_cvd_1100`. Release 1.0 is commit 0a6947c, release 1.1 is
+commit 66fe75f and release 1.2 is commit a31fa20; the repository has no tag for any of them. The figures
+below come from release 1.2's runs on a clean checkout of commit a31fa20 (`runs/release_1_2.rst`). Later
+commits change only documents, the record scripts and the formal job, none of which the flow or sign-off
+reads.
 
 ![Routed layout of the 1,100 MHz grade by unit](doc/images/routed_1100.png)
 
 The final layout of the 1,100 MHz grade (`make signoff GRADE=1100`, commit d517475, and the same layout
-again in release 1.1), drawn the same way. Its
+again in releases 1.1 and 1.2), drawn the same way. Its
 pins, band and macros stand where release 1.0 has them.
 
 ## Targets and results
 
-Every figure comes from release 1.1 (`runs/release_1_1.rst`): a clean `make signoff` and `make signoff
-GRADE=1100` from a fresh checkout of commit 66fe75f (RTL of commit d284d09), and `signoff run --release` of
-each configuration on their results. The 1,000 MHz grade's layout and figures are release 1.0's, byte for
-byte; the 1,100 MHz grade's equal those of its first sign-off run at commit d517475 (`runs/grade_1100.rst`).
+Every figure comes from release 1.2 (`runs/release_1_2.rst`): a clean `make signoff` and `make signoff
+GRADE=1100` from a fresh checkout of commit a31fa20 (RTL of commit d284d09), and `signoff run --release` of
+each configuration on their results. Both grades' layouts equal release 1.1's (the same DEF, netlists and
+views byte for byte, and the same GDS apart from its time stamps), so the layout figures are release 1.1's;
+the testbench changed, which moved the workload power by less than 0.1%.
 In the run column, `signoff` is the sign-off report of `make signoff` of each grade, `release` the release
-run (PASS at 1,000 MHz, FAIL at 1,100 MHz on the items under Status), `drc seeds` six more runs of the DRC
+run (SIGNOFF PASS for both grades), `drc seeds` six more runs of the DRC
 check on release 1.0's layout, `measure`, `scan-sim` and `xsim` the project's own
-checks (`make own-checks`), and `lanes` the testbench at three and four lanes (`runs/second_full_pass.rst`).
+checks (`make own-checks`), and `lanes` the testbench at three and four lanes (`make lanes` on the
+testbench of the release commit).
 
 | Target | Limit (both grades unless given) | 1,000 MHz | 1,100 MHz | Run |
 |---|---|---|---|---|
@@ -49,8 +52,8 @@ checks (`make own-checks`), and `lanes` the testbench at three and four lanes (`
 | Registers on port paths, spread of clock arrival | 5% of the period: 50 ps and 45.5 ps | 12.3 ps | 8.0 ps | signoff |
 | Hit to triangle on a conflict-free memo hit | at most 8 cycles | 8 | 8 | signoff (workload) |
 | Conflict-free memo hits | at least 500 triangles per 1,000 cycles at two lanes | 667 | 667 | signoff (workload) |
-| Random memo hits | reported | 667 at two lanes, 988 at three and four | 666 | signoff, lanes |
-| Testbench, coverage and mutants | bench passes; 90% of lines and branches; 85% and 70% of mutants | 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants | 15 of 16 items; coverage and mutants not run (see Status) | signoff, release |
+| Random memo hits | reported | 667 at two lanes, 986 at three and four | 667 | signoff, lanes |
+| Testbench, coverage and mutants | bench passes; 90% of lines and branches; 85% and 70% of mutants | 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants | 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants | signoff, release |
 | Cells | about 50,000 placed, at most 100,000 | 58,582 synthesized, 73,235 routed with tree, hold buffers and taps | 57,611 synthesized, 73,367 routed | signoff |
 | Outline and utilization | die at most 35,138 um2, the same outline and pins in both grades | 35,137.6 um2 (225.936 x 155.52 um); 45.9% at the floorplan, 52.8% routed | the same outline and pins; 53.0% routed | signoff, flow |
 | SLVT share | at most 32% of cells | 4.5% | 13.0% | measure |
@@ -62,9 +65,9 @@ checks (`make own-checks`), and `lanes` the testbench at three and four lanes (`
 | Scan | full scan, every chain shifts | 12,442 scan flip-flops on 9 chains, all shift | the same, all shift | scan-sim |
 | Four-state run after both resets | no unknown control output | none on the RTL and the synthesized netlist | none | xsim |
 | Equivalence, crossings | pass | pass | pass | signoff |
-| Gate-level runs | pass | pass | 22 of 24 items (the miss run, see Status) | signoff |
+| Gate-level runs | pass | pass | pass | signoff |
 | LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 40,126 markers in 13 rules that stock blocks break too, on 74 of the die's 368 windows; six more draws of 74 found none | LVS passes; DRC has no violation, 38,892 stock markers on 74 windows | signoff, drc seeds |
-| Power on the workload at TT | reported | 68.9 mW, of which 54.5 mW in the SRAMs (an estimate: the SRAM views are typical only) | 76.1 mW, of which 59.8 mW in the SRAMs | signoff |
+| Power on the workload at TT | reported | 69.0 mW, of which 54.5 mW in the SRAMs (an estimate: the SRAM views are typical only) | 76.0 mW, of which 59.8 mW in the SRAMs | signoff |
 
 ## Pass-through band
 
@@ -89,8 +92,8 @@ cells in and beside the band by unit below it.
 
 ## Status
 
-Closed, at 1,000 MHz (release 1.0's layout, rebuilt unchanged by release 1.1; `make signoff` and the release
-run both SIGNOFF PASS):
+Closed, at both grades (release 1.2; `make signoff`, `make signoff GRADE=1100` and both release runs
+SIGNOFF PASS):
 
 - Timing in both modes (`func` and `shift`) at the slow and fast corners with extracted parasitics, port
   budgets, skew at the port registers, slew, load and fanout, and a buffer at every port. The ECO stage
@@ -101,39 +104,34 @@ run both SIGNOFF PASS):
   global-routing overflow in the router's own report; the routing stage stops on any overflow
   (`runs/crossing_band.rst`).
 - The outline and the pins are frozen: the outline in the floorplan and the locked limits, the pins in a
-  table of release 1.0's (`flow/pins.tcl`).
+  table of release 1.0's (`flow/pins.tcl`). Both grades have the same outline and pins (`make
+  views-compare`).
 - The testbench, coverage, mutants, gate-level runs, equivalence, clock-domain crossings, placement, macros,
   routing layers, the power grid, static IR drop, LVS and DRC.
-- The hand-off views (`make views`) and their load check (`make views-check`), and the integration notes
-  (`doc/integration.rst`).
-
-Closed, at 1,100 MHz (`runs/grade_1100.rst`):
-
-- The re-timing of release 1.0's layout at 909 ps before any change: 576 failing endpoints at SS, worst
-  -64.7 ps, 92% of the negative slack in the dequantizers.
-- Timing closed in two attempts, each judged at placement and after the tree: synthesis with SLVT offered,
-  and a clock tree skew bound of 20 ps. Sign-off's slack, clocks, electrical, sdc, constrained and
-  exceptions checks pass in both modes at SS and FF, and so do the layout, power, IR, LVS, DRC, equivalence
-  and crossing checks, and every own check. The RTL did not change.
-- The grade's views (`make views GRADE=1100`), their load check, and the comparison of both grades' LEFs:
-  the same outline and pins (`make views-compare`).
+- The hand-off views of each grade (`make views`) and their load check (`make views-check`), and the
+  integration notes (`doc/integration.rst`).
+- The 1,100 MHz grade's timing, closed in two attempts from the re-timing of release 1.0's layout at 909 ps
+  (576 failing endpoints, worst -64.7 ps): synthesis with SLVT offered, and a clock tree skew bound of
+  20 ps (`runs/grade_1100.rst`).
+- The miss test's memo-hit precondition (review finding T1). Release 1.1 left the 1,100 MHz grade open
+  because `+test=miss,walk_engines` failed at 909 ps: its warm-up had lost a walk write that met another on
+  one memo bank, as the plan allows, and the test took the next hit on that vertex for a memo hit. The test
+  now settles the memo before its timed hits, and so do `tags`, the workload and the held-port case of
+  `backpressure`. The new case `memo_drop` keeps the collision and checks the outcome that the interface
+  gives, and a lone walk's writes. The RTL did not change (`runs/miss_precondition.rst`).
 
 Open:
 
-- The 1,100 MHz grade is not signed off: `make signoff GRADE=1100` ends in SIGNOFF OPEN and its release run
-  in SIGNOFF FAIL, on the items below and no others. The locked testbench's run `+test=miss,walk_engines` fails at
-  909 ps: a hit that the test takes for a conflict-free memo hit takes 36 cycles. The design drops one of two
-  memo writes that reach one bank in the same cycle, as its plan says, and the test's warm-up left vertex 39
-  of slot 0 invalid that way, so the hit is a memo miss. At 1,000 ps the warm-up drops another vertex, and the
-  run passes. The gate-level runs of that test fail in the same way, and sign-off runs coverage and
-  mutants only when every run passes, so neither is judged at the grade. All five items are listed in
-  `signoff/pending`. No layout change can move them; the testbench is locked and the RTL frozen. The same
-  weakness of the test stands at 1,000 MHz, where it passes by the phase of the lanes' write order
-  (`runs/grade_1100.rst`, section Testbench at 909 ps).
-- One mutant survives, a fill generation bit that guards memo writes a second time
+- One mutant survives at both grades, a fill generation bit that guards memo writes a second time
   (`doc/design_review.rst`, section Surviving mutants). `make formal` proves the property that makes it
-  redundant only under an assumption about the miss queue, whose own proof did not converge in an hour, so
-  `make formal` fails and no proof stands (`runs/fill_generation_proof.rst`).
+  redundant only under an assumption about the miss queue. Three attempts to prove that assumption gave no
+  answer, so `make formal` fails and no proof stands (`runs/fill_generation_proof.rst`).
+- Weaknesses of the testbench (`runs/miss_precondition.rst`, section Weaknesses): `settle_memo` gives up
+  after four passes, which the interface does not bound; several timed hits follow a miss or another hit
+  without the bank guard, which rests on a reading of the latency promise; `error_behind_held_port` did not
+  fail on a copy with one more edge at the triangle port; `memo_drop` assumes the plan's stream order at
+  two lanes; and no run notices a `WALK_COUNT` that also counts misses that join a running walk, which only
+  the memo write probe's cross-check does (`runs/memo_write_probe.rst`).
 - Figures through the SRAMs are estimates: their timing views are typical only, their power comes from
   those views, and they have no layout, so LVS and DRC take them as their LEF pins. Sign-off's DRC judges 74
   of the die's 368 windows a run. Six more draws on release 1.0's layout (`--seed 2` to `7`) also found no
@@ -147,14 +145,14 @@ Open:
 ## RTL freeze
 
 The RTL is frozen at commit d284d09, and the outline with it. From then on an RTL change needs a reason from
-a report, a review or a failing test, and its commit message names it. Neither release 1.0 nor the
-1,100 MHz grade changed the RTL.
+a report, a review or a failing test, and its commit message names it. No release and neither grade
+changed the RTL.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: at 1,000 MHz, sign-off's lock, design, testbench, mutants and coverage checks, synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, and the floorplan and scan check; at 1,100 MHz, the configuration's validation, the lock, and sign-off's early check on the grade's placed layout |
+| `make ci` | The test command, which `.ci/run` calls: at 1,000 MHz, sign-off's lock, design, testbench, mutants and coverage checks, synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, and the floorplan and scan check; at 1,100 MHz, the configuration's validation, its design description against `design.json` (`scripts/check_grade_design.py`), the lock, and sign-off's early check on the grade's placed layout |
 | `make signoff` | A clean rebuild to GDS and the hand-off views, the whole sign-off run and the own checks |
 | `make TARGET GRADE=1100` | Any target for the 1,100 MHz grade, in `build/1100`; `grades.mk` holds what differs by grade, and `constraints/grade_*.sdc` each grade's core period |
 | `make retime GRADE=1100` | Failing endpoints of a routed layout under the grade's constraints, grouped by path class, and the SRAM input paths at SS and FF |
@@ -164,7 +162,8 @@ a report, a review or a failing test, and its commit message names it. Neither r
 | `make views-check` | Loads each view as an integrator would, without rebuilding it (`runs/views_load.rst`) |
 | `make own-checks` | Scan shift through every chain, the four-state run after both resets, and the layout measurements |
 | `make band-picture` | The congestion map of the pass-through band, from the layout measurement |
-| `make bench`, `make lanes` | The testbench (the twelve runs of `design.json`, fifteen tests) at two lanes, and at three and four lanes on copies of the RTL |
+| `make bench`, `make lanes` | The testbench (the twelve runs of `design.json`, sixteen tests) at two lanes, at the grade's clock period, and at three and four lanes on copies of the RTL |
+| `make memo-probe` | Dropped memo walk writes and walks per (slot, group) on the workload and random runs at both clock periods, measured beside the testbench (`runs/memo_write_probe.rst`) |
 | `make formal` | The fill generation proof, outside CI; it fails while one of its tasks stays undecided (`runs/fill_generation_proof.rst`) |
 
 `build/` may be a link to a scratch folder. Each Liberty model and its constraints file are written in a
