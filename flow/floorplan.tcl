@@ -276,33 +276,151 @@ foreach side {in out} x0 [list [$core xMin] [expr {[$core xMax] - $reach}]] {
     $width $side $slices [expr {$slice_height / double($dbu)}] [expr {($reach + [$core xMin]) / double($dbu)}]]
 }
 
-# Place the other ports where release 1.0 placed them
-# Release 1.0 placed them with the pin placer, each interface in a region of the top or bottom edge: the
-# register port, scan ports and configuration clock and reset over the west pair of stream banks, the fill
-# port east of them, clk and rst_n in the middle, the hit port east of the middle up to the directory, and
-# the triangle port on the bottom edge between the memo pairs. The placer orders pins within a region by the
-# netlist, so another grade's netlist moved them; the table freezes them, so both grades share every pin.
-source [file join [file dirname [info script]] pins.tcl]
-set placed [dict create]
-foreach row $pin_table {
-  lassign $row name layer x y width height
-  if {[get_ports $name] eq ""} {
-    error "floorplan: the pin table names $name, which is no port"
-  }
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-  # Placed, not fixed, as the pin placer left them, so that the floorplan is the one of release 1.0
-  foreach bpin [[$block findBTerm $name] getBPins] {
-    $bpin setPlacementStatus PLACED
-  }
-  dict set placed $name 1
+# Place the other pins by the pin plan (specification, Floorplan, pin plan)
+# Every bus stands in one run on its edge, bit 0 at the west end, one pin on every second M5 track
+# (0.096 um), and each interface's handshake pins stand together beside its bus. A run is a start
+# and the ports in order from west to east, each named by its port or bus, whose bits the query
+# finds and orders. The runs keep the interfaces where release 1.0 had them along the edges: scan,
+# register port, configuration clock and reset over the north-west stream pair (4 ns and 10 ns
+# clocks), the fill port over the rows between the stream pairs, clk and rst_n in the channel of the
+# middle pair, the hits east of clk in that channel, and the triangle port on the south edge over
+# the rows east of the south-west memo pair.
+set pin_layer M5
+set pin_tracks 2
+set pin_width 0.024
+set pin_depth 0.084
+
+# The rows between two memories' halos along an edge
+proc rows_between {west_bank east_bank} {
+  global halo dbu
+  return [list [expr {[[$west_bank getBBox] xMax] / double($dbu) + $halo}] \
+    [expr {[[$east_bank getBBox] xMin] / double($dbu) - $halo}]]
 }
+set fill_rows [rows_between [lindex $stream 1] [lindex $stream 2]]
+set south_rows [rows_between [lindex $memo 1] [lindex $memo 2]]
+
+# Each run: edge, where it stands (start X: its west pin at X um; centre A B: centred between A and
+# B um; after PORT N: its west pin N pin steps east of that port's pin) and its ports. The starts
+# and spans are release 1.0's: its scan, register and configuration pins began at 4.044, 41.868 and
+# 46.092 um, rst_n and clk stood at 108.972 and 116.076 um, the triangle data ended at 105.036 um and
+# the side fields spanned 120.876 to 125.676 um. The triangle run stands over the rows of that span,
+# east of the south-west memo pair's halo, and the fill run over the rows between the stream pairs.
+set pin_runs [list \
+  [list north {start 4.044} {scan_in}] \
+  [list north {start 41.868} {scan_out}] \
+  [list north {start 46.092} {scan_mode scan_en reg_req reg_write reg_ack reg_addr reg_wdata reg_rdata cfg_rst_n cfg_clk}] \
+  [list north [concat centre $fill_rows] {fill_tdata fill_tvalid fill_tready fill_tlast}] \
+  [list north {start 108.972} {rst_n}] \
+  [list north {start 116.076} {clk}] \
+  [list north {after clk 2} {hit_valid hit_ready hit_slot hit_triangle hit_tag}] \
+  [list south [list centre [lindex $south_rows 0] 105.036] {tri_data tri_valid tri_ready tri_error}] \
+  [list south {centre 120.876 125.676} {tri_tag tri_triangle tri_slot}]]
+
+# The pin tracks: every second track of the layer's grid, from its first
+set layer [[ord::get_db_tech] findLayer $pin_layer]
+set grid_x [[$block findTrackGrid $layer] getGridX]
+set pin_x {}
+for {set index 0} {$index < [llength $grid_x]} {incr index $pin_tracks} {
+  lappend pin_x [lindex $grid_x $index]
+}
+set pin_step [expr {[lindex $pin_x 1] - [lindex $pin_x 0]}]
+
+# The index of the pin track nearest to X um
+proc pin_track {x} {
+  global pin_x dbu
+  set first [lindex $pin_x 0]
+  set step [expr {[lindex $pin_x 1] - $first}]
+  set index [expr {int(round(($x * $dbu - $first) / double($step)))}]
+  if {$index < 0 || $index >= [llength $pin_x]} {
+    error [format "floorplan: no pin track near x %.3f um" $x]
+  }
+  return $index
+}
+
+# The ports of a name: the port itself, or the bus's bits in order from bit 0
+proc ports_of {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1 && [get_full_name $port] eq $name} {
+    return [list $name]
+  }
+  set bits {}
+  foreach port [get_ports -quiet "$name\[*\]"] {
+    if {![regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\\d+)\\\]\$" [get_full_name $port] -> bit]} {
+      error "floorplan: [get_full_name $port] is no bit of $name"
+    }
+    lappend bits [list $bit [get_full_name $port]]
+  }
+  if {![llength $bits]} {
+    error "floorplan: the pin plan names $name, which is no port or bus"
+  }
+  set bits [lsort -integer -index 0 $bits]
+  for {set i 0} {$i < [llength $bits]} {incr i} {
+    if {[lindex $bits $i 0] != $i} {
+      error "floorplan: bus $name has no bit $i"
+    }
+  }
+  return [lmap entry $bits {lindex $entry 1}]
+}
+
+# Set the runs
+set placed [dict create]
+set taken [dict create]
+foreach run $pin_runs {
+  lassign $run edge where names
+  set ports [concat {*}[lmap name $names {ports_of $name}]]
+  set count [llength $ports]
+  switch [lindex $where 0] {
+    start {
+      set first [pin_track [lindex $where 1]]
+    }
+    centre {
+      lassign [lrange $where 1 2] low high
+      set first [pin_track [expr {($low + $high) / 2 - ($count - 1) * $pin_step / (2.0 * $dbu)}]]
+    }
+    after {
+      lassign [lrange $where 1 2] port steps
+      if {![dict exists $placed $port]} {
+        error "floorplan: the run of [lindex $names 0] follows $port, which no earlier run places"
+      }
+      set first [expr {[dict get $placed $port] + $steps}]
+    }
+    default {
+      error "floorplan: the run of [lindex $names 0] stands at '$where'"
+    }
+  }
+  if {$first + $count > [llength $pin_x]} {
+    error "floorplan: the run of [lindex $names 0] runs off the edge"
+  }
+  set y [expr {$edge eq "north" ? $die_height - $pin_depth / 2 : $pin_depth / 2}]
+  for {set i 0} {$i < $count} {incr i} {
+    set name [lindex $ports $i]
+    set track [expr {$first + $i}]
+    if {[dict exists $placed $name]} {
+      error "floorplan: two runs take $name"
+    }
+    if {[dict exists $taken $edge,$track]} {
+      error "floorplan: $name and [dict get $taken $edge,$track] take one pin track"
+    }
+    set x [expr {[lindex $pin_x $track] / double($dbu)}]
+    place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size [list $pin_width $pin_depth]
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
+    dict set placed $name $track
+    dict set taken $edge,$track $name
+  }
+  puts [format "floorplan: %-5s %7.3f to %7.3f um, %3d pins: %s" $edge [expr {[lindex $pin_x $first] / double($dbu)}] \
+    [expr {[lindex $pin_x [expr {$first + $count - 1}]] / double($dbu)}] $count $names]
+}
+
+# Stop on a port that no run takes
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {![string match ray_state_* $name] && ![dict exists $placed $name]} {
-    error "floorplan: port $name has no row in the pin table"
+    error "floorplan: no run of the pin plan takes port $name"
   }
 }
-puts "floorplan: [dict size $placed] pins from the table of release 1.0"
+puts "floorplan: [dict size $placed] pins by the pin plan"
 
 # Save the checkpoint
 write_db $results/1_floorplan.odb
