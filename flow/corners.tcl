@@ -87,3 +87,72 @@ proc read_modes {func_sdc shift_sdc} {
     }
   }
 }
+
+# Port paths by interface: the worst setup and hold slack of the paths from its inputs and to its
+# outputs, and the clock arrival at the registers on those paths, from which the port budgets count.
+# Arrivals are the latest at the slow corner and the earliest at the fast one; before the tree they
+# are ideal and not reported. Functional scenes only, or the one corner that kit.tcl reads when none is given.
+set ::port_interfaces {hit hit_* fill fill_* register reg_* triangle tri_* pass-through ray_state_*}
+proc report_ports {stage {scenes {}}} {
+  set block [ord::get_db_block]
+  foreach scene [expr {[llength $scenes] ? $scenes : {slow}}] {
+    set option [expr {[llength $scenes] ? [list -scenes $scene] : {}}]
+    set arrival [expr {$scene eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+    set by_clock [dict create]
+    foreach {interface pattern} $::port_interfaces {
+      set slack [dict create max {} min {}]
+      set registers [dict create]
+      foreach {direction ports} [list from [get_ports $pattern -filter "direction == input"] \
+          to [get_ports $pattern -filter "direction == output"]] {
+        if {![llength $ports]} {
+          continue
+        }
+        foreach delay {max min} {
+          set paths [find_timing_paths -$direction $ports -path_delay $delay {*}$option \
+            -group_path_count 100000 -endpoint_path_count 1]
+          foreach path $paths {
+            dict lappend slack $delay [get_property $path slack]
+            if {$direction eq "from"} {
+              set clock_pin [get_property $path endpoint_clock_pin]
+            } else {
+              set start [get_property $path startpoint]
+              set clock_pin [get_pins -quiet -of_objects [get_property $start instance] -filter "is_register_clock == 1"]
+            }
+            if {[llength $clock_pin] == 1 && [get_property $clock_pin is_register_clock]} {
+              dict set registers [get_full_name $clock_pin] [get_full_name [get_property $path [expr {$direction eq "from" ? "endpoint_clock" : "startpoint_clock"}]]]
+            }
+          }
+        }
+      }
+      set times {}
+      dict for {pin clock} $registers {
+        set time [get_property [get_pins $pin] $arrival]
+        lappend times $time
+        dict lappend by_clock $clock $time
+      }
+      set worst_setup [expr {[llength [dict get $slack max]] ? [tcl::mathfunc::min {*}[dict get $slack max]] : "none"}]
+      set worst_hold [expr {[llength [dict get $slack min]] ? [tcl::mathfunc::min {*}[dict get $slack min]] : "none"}]
+      if {[llength $times] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+        puts [format "%s: %s ports %-12s setup %7.1f ps, hold %6.1f ps, %4d registers, ideal clocks" \
+          $stage $scene $interface $worst_setup $worst_hold [llength $times]]
+        continue
+      } elseif {[llength $times]} {
+        puts [format "%s: %s ports %-12s setup %7.1f ps, hold %6.1f ps, %4d registers clocked at %.1f to %.1f ps" \
+          $stage $scene $interface $worst_setup $worst_hold [llength $times] \
+          [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      } else {
+        puts "$stage: $scene ports $interface setup $worst_setup, hold $worst_hold, no registers found"
+      }
+    }
+    if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+      continue
+    }
+    dict for {clock times} $by_clock {
+      set mean [expr {[::tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts [format "%s: %s port registers of %s: spread %.1f ps, %.1f ps from the mean at most" $stage $scene $clock \
+        [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
+    }
+  }
+}

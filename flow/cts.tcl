@@ -128,6 +128,7 @@ check_supply_pins
 # Report timing and the trees
 estimate_parasitics -placement
 report_corners "cts"
+report_ports "cts" {slow fast}
 foreach scene {slow fast} {
   report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/cts_setup_$scene.rpt
   report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/cts_hold_$scene.rpt

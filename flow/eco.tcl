@@ -132,6 +132,7 @@ write_verilog $results/10_eco.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/10_eco.spef
 report_corners "eco"
+report_ports "eco" {slow fast}
 puts "eco: [limit_violations] slew, load and fanout violations"
 foreach scene {slow fast} {
   report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack > $reports/eco_setup_$scene.rpt

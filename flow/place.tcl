@@ -2,6 +2,7 @@
 
 set checkpoint $::env(RESULTS_DIR)/4_scan_swap.odb
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -56,6 +57,7 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack > $reports/pla
 report_design_area
 puts [format "place: worst setup slack %.1f ps, total negative slack %.1f ps at SS" \
   [worst_slack -max] [total_negative_slack -max]]
+report_ports "place"
 
 # Check the grid against the placed cells
 foreach net {VDD VSS} {

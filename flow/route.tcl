@@ -70,6 +70,7 @@ if {$overflow ne "" && $overflow > 0} {
 check_placement
 estimate_parasitics -global_routing
 report_corners "route: repaired"
+report_ports "route: global" {slow fast}
 
 # Check antennas on the global routes
 set antennas [check_antennas -report_file $reports/antenna_global.rpt]
@@ -156,6 +157,7 @@ write_verilog $results/8_route.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/8_route.spef
 report_corners "route"
+report_ports "route" {slow fast}
 foreach scene {slow fast} {
   report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack > $reports/route_setup_$scene.rpt
   report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack > $reports/route_hold_$scene.rpt
