@@ -14,7 +14,7 @@ include scripts/own_checks.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help signoff retime views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config bench lanes cases model-test formal memo-probe
+.PHONY: help signoff retime port-report views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config bench lanes cases model-test formal memo-probe
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -31,6 +31,7 @@ help:
 	@echo "make own-checks  scan shift, four-state reset run and layout measurements"
 	@echo "make signoff     clean rebuild to GDS and views, the whole sign-off run and the own checks"
 	@echo "make views-compare  the two grades' abstracts: same outline and pins"
+	@echo "make port-report port paths by interface and clock arrival at the port registers (PORT_STAGE)"
 	@echo "make retime      failing endpoints of a routed layout under the grade's constraints, by class"
 	@echo "GRADE=1100       any of these targets for the 1,100 MHz grade, in build/1100 (grades.mk)"
 
@@ -116,9 +117,11 @@ retime: $(FLOW_SDC)
 	python3 scripts/retime_classes.py $(RETIME_DIR)/failing_ss.tsv $(RETIME_DIR)/failing_ff.tsv
 
 # The abstracts of both grades, which must have the same outline and pins so that one can stand in for the
-# other, and the comparison on a copy with one pin moved, which must fail
+# other, and every bus in order by the pin plan; and both checks on a copy with one pin moved or two bits
+# swapped, which must fail
 views-compare:
 	python3 scripts/compare_lef.py build/views/$(TOP).lef build/1100/views/$(TOP).lef
+	python3 scripts/check_pin_order.py build/views/$(TOP).lef build/1100/views/$(TOP).lef
 
 views-compare-bad:
 	@mkdir -p build/bad
@@ -126,6 +129,20 @@ views-compare-bad:
 	@if python3 scripts/compare_lef.py build/views/$(TOP).lef build/bad/moved_pin.lef; then \
 	    echo "views-compare-bad: a moved pin was not found"; exit 1; \
 	else echo "views-compare-bad: rejected as it must be"; fi
+	python3 scripts/swap_pins.py build/1100/views/$(TOP).lef 'fill_tdata[6]' 'fill_tdata[7]' > build/bad/swapped_bits.lef
+	@if python3 scripts/check_pin_order.py build/bad/swapped_bits.lef; then \
+	    echo "views-compare-bad: two swapped bits were not found"; exit 1; \
+	else echo "views-compare-bad: swapped bits rejected as they must be"; fi
+
+# Port paths by interface on a saved checkpoint of the layout (PORT_STAGE, default 10_eco, in PORT_FLOW_DIR),
+# at SS and FF: worst setup and hold slack, and the clock arrival at the port registers once the tree is built
+PORT_STAGE ?= 10_eco
+PORT_FLOW_DIR ?= $(FLOW_DIR)
+port-report: $(BACKEND_SDC) $(SHIFT_SDC)
+	@$(backend_environment) PORT_CHECKPOINT=$(abspath $(PORT_FLOW_DIR))/$(PORT_STAGE).odb \
+	    PORT_SPEF=$(abspath $(wildcard $(PORT_FLOW_DIR)/$(PORT_STAGE).spef)) \
+	    PORT_TREE_BUILT=$(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(PORT_STAGE)),0,1) \
+	    $(PNR) $(PNR_FLAGS) scripts/port_report.tcl 2>&1 | grep '^ports: '
 
 # Clean rebuild from the RTL to GDS and the hand-off views, then the whole sign-off run and the own
 # checks. Both run even when the first fails, and the target fails when either does.
