@@ -1,4 +1,4 @@
 # Router options beyond OpenROAD's
 
 # Bound the skew, which the router's tree builder otherwise spends on data paths
-set clock_tree_options {-max_skew 25}
+set clock_tree_options {-max_skew 20}
