@@ -25,15 +25,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build both trees from strong LVT buffers
+# Build both trees from strong SLVT buffers
+# With LVT buffers, release 1.3's pin plan left the clk tree at 244.8 to 286.3 ps (41.5 ps of skew) at
+# 1,000 MHz and 272.6 to 311.0 ps at 1,100 MHz after routing, over the tree's targets of 40 and 300 ps.
+# SLVT buffers take about 13% off each stage's delay, and the skew with it.
 # The router's own options, such as a bound on skew for the port budgets, come from the
 # file that its make include names.
+set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_tree_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
   source $::env(PNR_OPTIONS)
 }
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf $clock_buffer -tree_buf $clock_buffer \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_size 24 {*}$clock_tree_options
 
 # Follow a clock net back through buffers and inverters to its port, or to nothing at a clock gate
@@ -95,18 +99,78 @@ foreach inst $memories {
     }
   }
   [$inst findITerm clk] connect [[$best findITerm A] getNet]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/clk"] \
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name memory_clock_$index -net_name memory_clock_$index
   puts [format "cts: %s beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$distance / double($dbu)}]]
   incr index
 }
-set_dont_touch [get_nets memory_clock_*]
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_modes $::env(SDC_FILE) $::env(SHIFT_SDC)
 estimate_parasitics -placement
+
+# Clock a memory from one level further up the tree, through two buffers in a row, where that
+# brings its clock nearer the registers' median arrival at SS. The nearest ungated leaf of the
+# north-west stream banks stands 30 to 49 um away, because the registers beside them are behind
+# clock gates, and there the banks came out 19 ps after the median and 3.5 ps after the latest
+# register, which took the tree's skew to 40.6 ps at 1,000 MHz. A level up alone is about 45 ps
+# earlier, too early for any bank.
+proc register_median_arrival {} {
+  set times {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set times [lsort -real $times]
+  return [lindex $times [expr {[llength $times] / 2}]]
+}
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set median [register_median_arrival]
+for {set index 0} {$index < [llength $memories]} {incr index} {
+  set inst [lindex $memories $index]
+  set pin [get_pins "[$inst getName]/clk"]
+  set buffer [clock_driver [[$inst findITerm clk] getNet]]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set before [get_property $pin arrival_max_rise]
+  set driver [clock_driver $feed]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    puts [format "cts: %s at %.1f ps, median %.1f ps, no buffer above its feed" [$inst getName] $before $median]
+    continue
+  }
+  set box [[$inst findITerm clk] getBBox]
+  $input disconnect
+  $input connect [[$driver findITerm A] getNet]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name memory_delay_$index -net_name memory_delay_$index
+  estimate_parasitics -placement
+  set after [get_property $pin arrival_max_rise]
+  if {abs($after - $median) < abs($before - $median)} {
+    puts [format "cts: %s clocked from above %s through two buffers, %.1f to %.1f ps, median %.1f ps" \
+      [$inst getName] [$driver getName] $before $after $median]
+  } else {
+    set delay [clock_driver [[$inst findITerm clk] getNet]]
+    remove_buffers [list [$delay getName]]
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    puts [format "cts: %s stays at %.1f ps (%.1f ps from above %s), median %.1f ps" [$inst getName] \
+      [get_property $pin arrival_max_rise] $after [$driver getName] $median]
+  }
+}
+set_dont_touch [get_nets memory_clock_*]
+set_dont_touch [get_nets -quiet memory_delay_*]
 report_corners "cts: before repair"
 
 # Repair slew and load, then setup and hold at both corners
