@@ -145,7 +145,7 @@ def check(path):
         direction = "west to east" if edge in ("north", "south") else "south to north"
         problems = []
         if back:
-            problems.append(f"turns back {back} times in {steps} steps")
+            problems.append(f"turns back {back} time{'' if back == 1 else 's'} in {steps} steps")
         if foreign:
             problems.append(f"{len(foreign)} other pins among its bits, such as {foreign[0]}")
         pitches = sorted({round(b - a, 4) for a, b in zip(places, places[1:])})

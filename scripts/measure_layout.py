@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="the grade's functional constraints, with its core period")
     parser.add_argument("--router", required=True, help="command that runs a Tcl script in the router, less the script")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the router's run")
+    parser.add_argument("--pin-depth", type=float, default=10.0,
+                        help="um from the north and south edges in which the gcells in front of the pins are read")
     args = parser.parse_args()
 
     # Pick the layout, and read the checkpoint's DEF
@@ -54,7 +56,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     log = os.path.join(args.out, "measure.log")
     environment = dict(os.environ, MEASURE_DEF=layout, MEASURE_OUT=args.out, MEASURE_EDGE_UM=str(STAGE_EDGE_UM),
-                       MEASURE_ROUTE_SCRIPT=args.route_script, MEASURE_SDC=args.sdc)
+                       MEASURE_ROUTE_SCRIPT=args.route_script, MEASURE_SDC=args.sdc,
+                       MEASURE_PIN_DEPTH_UM=str(args.pin_depth))
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "measure_layout.tcl")
     command = args.router.split() + [script]
     print(f"measure: running the router, log in {log}", flush=True)
@@ -128,6 +131,14 @@ def main():
         judge("crossing gcell use", number("crossing_over_95_gcells") == 0 and gcells > 0,
               f"{number('crossing_over_95_gcells'):.0f} gcells over {GCELL_USE_PCT:.0f}% in the congestion map, "
               f"peak {number('crossing_peak_use_pct'):.1f}% {peak}")
+
+        # In front of the north and south pins (report only: the specification sets no limit there)
+        for edge in ("north", "south"):
+            key = f"edge_use_{edge}"
+            judge(f"{edge} pin edge", number(key, 2) > 0,
+                  f"peak {number(key):.1f}% {' '.join(figures[key][8:])}, {number(key, 1):.0f} of "
+                  f"{number(key, 2):.0f} gcells over {GCELL_USE_PCT:.0f}% within {args.pin_depth:g} um of the edge "
+                  f"over the pins at x {figures[key][4]} to {figures[key][6]} um, memories left out (report only)")
     except (KeyError, IndexError, ValueError, ZeroDivisionError) as error:
         print(f"FAIL measure: unreadable figure in {log}: {error!r}")
         return 1

@@ -263,6 +263,91 @@ foreach layer $layers {
   set name [$layer getName]
   puts [format "measure: layer_use %s peak %.1f%%, %d gcells over 95%%" $name $layer_peak($name) $layer_over($name)]
 }
+
+# The gcells in front of the north and south pins: rows within the given depth of the die edge, columns
+# within the span of that edge's signal pins, with their use as in the band. Gcells over a memory are
+# left out, because the memory takes M2 to M4 there and leaves the lower layers no capacity.
+set die [$block getDieArea]
+set depth [expr {round($::env(MEASURE_PIN_DEPTH_UM) * $dbu)}]
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach edge {north south} {
+  set low 1e12
+  set high -1e12
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [string match ray_state_* [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {($edge eq "north") != ([$box yMax] > ([$die yMin] + [$die yMax]) / 2)} {
+      continue
+    }
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  if {$high < $low} {
+    error "measure: no signal pins on the $edge edge"
+  }
+  set rows_low [expr {$edge eq "north" ? [$die yMax] - $depth : [$die yMin]}]
+  set rows_high [expr {$edge eq "north" ? [$die yMax] : [$die yMin] + $depth}]
+  set gcells 0
+  set over 0
+  set peak 0.0
+  set peak_at none
+  for {set column 0} {$column < [llength $grid_x] - 1} {incr column} {
+    set left [lindex $grid_x $column]
+    set right [lindex $grid_x [expr {$column + 1}]]
+    if {$right <= $low || $left >= $high} {
+      continue
+    }
+    for {set row 0} {$row < [llength $grid_y] - 1} {incr row} {
+      set bottom [lindex $grid_y $row]
+      set top [lindex $grid_y [expr {$row + 1}]]
+      if {$top <= $rows_low || $bottom >= $rows_high} {
+        continue
+      }
+      set over_memory 0
+      foreach box $memory_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
+          set over_memory 1
+        }
+      }
+      if {$over_memory} {
+        continue
+      }
+      array set sum {HORIZONTAL,capacity 0 HORIZONTAL,usage 0 VERTICAL,capacity 0 VERTICAL,usage 0}
+      foreach layer $layers {
+        set direction [$layer getDirection]
+        set sum($direction,capacity) [expr {$sum($direction,capacity) + [$grid getCapacity $layer $column $row]}]
+        set sum($direction,usage) [expr {$sum($direction,usage) + [$grid getUsage $layer $column $row]}]
+      }
+      set use 0.0
+      foreach direction {HORIZONTAL VERTICAL} {
+        if {$sum($direction,capacity) > 0} {
+          set use [expr {max($use, 100.0 * $sum($direction,usage) / $sum($direction,capacity))}]
+        } elseif {$sum($direction,usage) > 0} {
+          set use 1e9
+        }
+      }
+      incr gcells
+      if {$use > 95.0} {
+        incr over
+      }
+      if {$use > $peak} {
+        set peak $use
+        set peak_at [format "at %.2f %.2f um" [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+      }
+    }
+  }
+  puts [format "measure: edge_use_%s %.1f %d %d x %.2f to %.2f um %s" $edge $peak $over $gcells \
+    [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] $peak_at]
+}
 puts "measure: crossing_gcells $region_gcells"
 puts "measure: crossing_overflow_gcells $region_overflow"
 puts "measure: crossing_over_95_gcells $region_over_limit"
