@@ -2,32 +2,32 @@ name,figure,value
 mattock_cvd,bench_hit_latency_cycles,8
 mattock_cvd,bench_random_triangles_per_kilocycle,667
 mattock_cvd,bench_triangles_per_kilocycle,667
-mattock_cvd,cell_area_um2,10556.8
+mattock_cvd,cell_area_um2,10512.0
 mattock_cvd,core_area_um2,33508.3
 mattock_cvd,die_area_um2,35137.6
 mattock_cvd,excepted_endpoints,5314
 mattock_cvd,exceptions,14
-mattock_cvd,hold_slack_ns,0.010243
+mattock_cvd,hold_slack_ns,0.011599
 mattock_cvd,max_delays_ns,1
 mattock_cvd,period_ns,1
-mattock_cvd,power_mw,68.9488
-mattock_cvd,setup_slack_ns,0.026372
+mattock_cvd,power_mw,69.2544
+mattock_cvd,setup_slack_ns,0.052491
 mattock_cvd,synth_cells,58582
 mattock_cvd,timed_endpoints,52558
-mattock_cvd,wire_length_um,555564
+mattock_cvd,wire_length_um,554748
 mattock_cvd_1100,bench_hit_latency_cycles,8
-mattock_cvd_1100,bench_random_triangles_per_kilocycle,666
+mattock_cvd_1100,bench_random_triangles_per_kilocycle,667
 mattock_cvd_1100,bench_triangles_per_kilocycle,667
-mattock_cvd_1100,cell_area_um2,10609.5
+mattock_cvd_1100,cell_area_um2,10516.7
 mattock_cvd_1100,core_area_um2,33508.3
 mattock_cvd_1100,die_area_um2,35137.6
 mattock_cvd_1100,excepted_endpoints,5316
 mattock_cvd_1100,exceptions,14
-mattock_cvd_1100,hold_slack_ns,0.010846
+mattock_cvd_1100,hold_slack_ns,0.011036
 mattock_cvd_1100,max_delays_ns,0.909
 mattock_cvd_1100,period_ns,0.909
-mattock_cvd_1100,power_mw,76.0641
-mattock_cvd_1100,setup_slack_ns,0.031204
+mattock_cvd_1100,power_mw,76.0166
+mattock_cvd_1100,setup_slack_ns,0.021742
 mattock_cvd_1100,synth_cells,57611
 mattock_cvd_1100,timed_endpoints,52559
-mattock_cvd_1100,wire_length_um,551649
+mattock_cvd_1100,wire_length_um,551515
