@@ -458,6 +458,62 @@ failed on it.
      - ``+test=miss,walk_engines,memo_drop``, 24 seeds at 1,000 and 909 ps; the release runs of both
        grades (``runs/miss_precondition.rst``, ``runs/release_1_2.rst``)
 
+Review of the pin plan (release 1.3)
+====================================
+
+The signal pins of releases 1.0 to 1.2 stood where the pin placer had left them in release 1.0, kept as a
+table of coordinates. The finding below led to the pin plan (specification, section Pin plan). The plan
+was then reviewed once, with the requirements, the plan and the released project, against the port
+budgets, the clock spread at the port registers, hold, congestion at the pin edges and in the band, pin
+access and the integration notes; both of its faults below are fixed in the plan. Spans, bit order against
+the logic behind each bus and port timing showed no fault: at the pin pitch of 0.096 um every run fits over
+rows, ``fill_tdata[63:0]`` and ``[127:64]`` reach the west and east bank of both stream pairs alike, and
+each dequantizer takes its input from all four memo banks, so a monotone order forces no crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - P0
+     - Every bus was out of order along its edge. In release 1.2's LEF ``fill_tdata`` turns back 74 times
+       in 127 steps, ``tri_data`` 129 times in 287, ``hit_tag`` 8 in 15, ``hit_triangle`` 3 in 5 and
+       ``tri_tag`` 8 in 15; ``fill_tvalid``, ``fill_tready``, ``fill_tlast``, ``tri_valid``, ``tri_ready`` and
+       ``tri_error`` stand among the data bits, the hit fields are interleaved, and the register buses and
+       ``scan_in`` start from their top bit at the west. The neighbours drive and take their buses in bit
+       order, so each turn is a crossing in the channel beside the block, 144 on the GPU's side.
+     - serious
+     - The pin plan: every bus in one run in bit order, the handshake pins together at one end of their
+       bus, the hit fields and the triangle's side fields in one run each, set by the floorplan stage
+       from the ports found by query. The coordinate table is gone. A new release, 1.3.
+     - the pin-order check (``make ci`` on the floorplan, ``make views-compare`` on both LEFs), which
+       fails on release 1.2's LEF with the turn counts above (run record of the pin plan)
+   * - P1
+     - The first plan held the pass-through's wires to M6. Its 258 bits sit on all 258 free M6 tracks of
+       the band, and the router keeps 25% of each layer's capacity, so about 65 bits find no M6 capacity
+       along the 180 um band, and the routing stage, which stops on any overflow, closes neither grade.
+       Cells off their track (port, hold and repeater buffers) need M6 jogs that a full layer can't give.
+     - serious
+     - Dropped from this job. The wires stay free to leave M6, as in release 1.2, and the weakness stays
+       listed. Holding them would need the bus routed beforehand as fixed wires.
+     - the own layout measurement (overflow, band figure and layer table) of both grades in the release
+       runs (``runs/release_1_3.rst``)
+   * - P2
+     - The first plan kept every port register in the rows by its pin. The register port, configuration
+       and scan pins stand over the north-west stream pair, 42 um of macro with no rows, and about 210
+       registers (the destinations of ``tri_ready``, and the ``hit_ready`` register, which also takes
+       ``fill_tlast``) serve more than one pin, so the rule either stops placement or moves the
+       memo-to-assembly pick logic.
+     - serious
+     - Port registers and pin buffers stay with the placer. The order is taken up between pin and logic
+       inside a cycle. The fill, hit and triangle runs stand over rows where their span allows.
+     - port path slack at SS and FF and the spread of clock arrival at the port registers in both grades
+       (the layout stages' port report, ``make port-report``); sign-off's port skew; the pin-order check
+
 Testbench runs
 ==============
 

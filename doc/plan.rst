@@ -108,14 +108,24 @@ The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
 
 Both clock trees are built from the clock ports after the scan chains are
-stitched, with BUFx12 cells at the root and in the trunk. The ``clk`` tree must
+stitched, with SLVT BUFx12 cells at the root and in the trunk and SLVT buffers
+throughout. Up to release 1.2 they were LVT; with release 1.3's pins an LVT
+tree routed at 311 ps of insertion at 1,100 MHz and 41.5 ps of skew at
+1,000 MHz, and SLVT cells take about 13% off each stage (run record of the pin
+plan). The ``clk`` tree must
 reach every sink, registers and macros alike, with an insertion delay of 300 ps
 or less and a skew of 40 ps or less at SS. The nine macros are taken off the
 clock while the tree is built, because a tree of their own would clock them
 well before the registers that they talk to and cost hold buffers on every
 macro input. Each macro then gets a BUFx12 of its own beside its clock pin,
 driven from the net that feeds the nearest ungated leaf buffer of ``clk``, so
-that it is clocked like the registers around it.
+that it is clocked like the registers around it. Where that leaf stands far
+off, as for the north-west stream banks, whose neighbouring registers are all
+behind clock gates, the macro came out about 20 ps after the registers' median
+arrival. The clock tree stage therefore times each macro, and where it brings
+the macro nearer the median at SS it feeds the macro's buffer from one level
+further up the tree and puts a second buffer in front of the pin; a level up
+alone is about 45 ps earlier, too early for any macro.
 
 Each clock domain has its own active-low reset, ``rst_n`` for the core and
 ``cfg_rst_n`` for the configuration domain. Each reset port passes a
@@ -939,15 +949,63 @@ memo banks 2, 3     facing pair in the south-east corner
 
 A facing pair of 256x64 macros is 2 x 16.72 + 18.058 = 51.5 um wide and 42 um
 tall. The fill and intake logic sit between and beside the stream pairs. The
-north pins run from west to east in this order: the register port, the scan
-ports, ``cfg_clk`` and ``cfg_rst_n`` above the north-west stream pair, the fill
-port up to 4 um short of the middle, ``clk`` and ``rst_n`` within 4 um of the
-middle, and the hit port from there to the directory's halo. The triangle pins
-are on the south edge between the two memo pairs. The north and south pins are
-on M5. The directory is near the intake
-but out of the middle. The assembly buffer and dequantizers sit between the
-memo pairs, at the triangle pins on the south edge. The lanes fill the middle
-band, lane 0 west and the last lane east.
+directory is near the intake but out of the middle. The assembly buffer and
+dequantizers sit between the memo pairs, at the triangle pins on the south
+edge. The lanes fill the middle band, lane 0 west and the last lane east.
+
+Pin plan
+--------
+
+Release 1.3 places the signal pins by this plan; releases 1.0 to 1.2 kept
+them where the pin placer had left them in release 1.0, with every bus out of
+order along its edge. The neighbours drive and take their buses in bit order,
+so each turn of a bus along the edge would cost a crossing in the channel
+beside the block.
+
+- Every bus stands in one run on its edge, with no other pin between its bits
+  and its bits in order: bit 0 at the west end on the north and south edges,
+  and at the south end on the west and east edges, as the pass-through has it.
+- Each interface's handshake pins stand together at one end of its bus:
+  ``fill_tvalid``, ``fill_tready`` and ``fill_tlast`` at the east end of
+  ``fill_tdata``, and ``tri_valid``, ``tri_ready`` and ``tri_error`` at the east
+  end of ``tri_data``. The hit run is ``hit_valid`` and ``hit_ready``, then
+  ``hit_slot``, ``hit_triangle`` and ``hit_tag``. The triangle's side fields
+  follow each other as ``tri_tag``, ``tri_triangle`` and ``tri_slot``. The east
+  ends face the hit port and the triangle's side fields, where ``fill_tlast``
+  and ``tri_ready`` have most of their loads.
+- The north and south pins are 0.024 x 0.084 um on M5, one on every second M5
+  track (x = 0.012 + 0.096 n um), so that a free M5 track stands between any
+  two pins. The pass-through pins are on M6, one on each free M6 track
+  (section Pass-through), and do not move.
+- The interfaces keep their places along the edges, because the macros and
+  the units below them were placed for them. From west to east on the north
+  edge: ``scan_in`` from x 4.044 um and ``scan_out`` from 41.868 um, over the
+  north-west stream pair; from 46.092 to 53.580 um, also over that pair,
+  ``scan_mode``, ``scan_en``, the register port (``reg_req``, ``reg_write``,
+  ``reg_ack``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``), ``cfg_rst_n`` and
+  ``cfg_clk``, which may stand over a macro because their clocks run at 4 ns
+  and 10 ns; the fill run of 131 pins, centred over the rows between the
+  north-west stream pair's halo and the middle pair's (64.236 to 76.716 um);
+  ``rst_n`` at 108.972 and ``clk`` at 116.076 um, where they stood; and the hit
+  run of 28 pins from 116.268 to 118.860 um, over the rows of the middle pair's
+  channel, where release 1.2's hit registers stood. On the south edge: the
+  triangle run of 291 pins, centred over the rows of release 1.2's triangle
+  span, from the south-west memo pair's halo to 105.036 um (66.444 to
+  94.284 um), and the side fields' 26 pins from 122.124 to 124.524 um, centred
+  on their release 1.2 span.
+- The port registers and the pin buffers stay with the placer. The order of a
+  bus is taken up between each pin and the logic behind it, inside a cycle: no
+  stage is added, and the RTL, the testbench and the constraints are those of
+  release 1.2.
+
+The floorplan stage (``flow/floorplan.tcl``) holds the plan as a list of runs,
+each an edge, a start (a coordinate, a span to centre on, or a number of pin
+steps after a placed port) and the ports in order. It finds each bus by query
+and orders it by bit, sets every run on the M5 track grid, and stops on a port
+that no run takes, on one that two runs take and on a track that two pins
+take. A check of the result, ``scripts/check_pin_order.py``, runs in ``make
+ci`` on the floorplan and in ``make views-compare`` on both grades' LEFs
+(the run record of the pin plan).
 
 Pass-through
 ------------
@@ -1163,8 +1221,11 @@ constraints: stepping the transition at ``clk`` and ``cfg_clk`` from 5 to
 Inputs are timed with a BUFx4 in front of each port and a minimum input delay
 of 0 from the mean clock arrival at the port registers. The BUFx4 takes about
 12 ps at FF. Without any driver (the hand-off constraints at FF), the worst
-input path of the release layout, ``scan_in[8]`` into the register bridge's
-scan chain, keeps +3.5 ps, and the pass-through's first stage +7.7 ps. A path
+input path of release 1.0's layout, ``scan_in[8]`` into the register bridge's
+scan chain, kept +3.5 ps, and the pass-through's first stage +7.7 ps; in
+release 1.3 the same input keeps +3.7 ps at 1,000 MHz and +0.2 ps at
+1,100 MHz (the views stage's FF session), where the pin plan moved
+``scan_in[8]`` to the east end of its run. A path
 at the GPU level starts at a register, whose clock-to-output at FF (29 ps for
 the block's own SDFHx1) is longer than the BUFx4's delay, so these figures
 bound what flat timing can show at the inputs rather than predict it.
@@ -1242,7 +1303,7 @@ Every own limit of the 1,000 MHz grade holds at 1,100 MHz too, measured by the s
 Clock tree at SS and FF
 -----------------------
 
-The tree's delay scales by about 1.7 from FF to SS. In the ECO stage's report of the release layout (the
+The tree's delay scales by about 1.7 from FF to SS. In the ECO stage's report of release 1.0's layout (the
 release run's build, with the OCV derates), the ``clk`` tree's sinks see 234.6 to 295.5 ps at SS and 133.2 to
 172.8 ps at FF, midpoints of 265.0 and 153.0 ps, a ratio of 1.73. Moving a clock earlier or later by x at FF therefore moves it by about
 1.7x at SS, so a clock that is scheduled to mend hold at FF costs about 1.7 times that in setup at SS, and a
