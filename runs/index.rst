@@ -39,6 +39,17 @@ release 1.1, 1,000 MHz    d284d09 66fe75f GDS, views   +19.5 ps  0      +31.1, +
 release 1.1, 1,100 MHz    d284d09 66fe75f GDS, views   +24.5 ps  0      +30.1, +11.5 0         0     10,609 um2
 release 1.2, 1,000 MHz    d284d09 a31fa20 GDS, views   +19.5 ps  0      +31.1, +11.4 0         0     10,557 um2
 release 1.2, 1,100 MHz    d284d09 a31fa20 GDS, views   +24.5 ps  0      +30.1, +11.5 0         0     10,609 um2
+1.3: 1, LVT tree, 1000    d284d09 79a7863 GDS, views   +22.3 ps  0      +34.0, +11.9 0 (1)     0     not read
+1.3: 1, LVT tree, 1100    d284d09 79a7863 GDS, views   +21.3 ps  0      +29.1, +11.8 0 (1)     0     not read
+1.3: 2, SLVT tree, 1000   d284d09 var.    ECO          +16.9 ps  0      +34.9, +11.9 0 (0)     0     not read
+1.3: 2, SLVT tree, 1100   d284d09 var.    ECO          +14.6 ps  0      +27.6, +11.7 0 (0)     0     not read
+1.3: 3, bound 20 ps, 1000 d284d09 var.    ECO          +42.2 ps  0      +35.8, +11.3 0 (0)     0     not read
+1.3: 4, by the leaf, 1000 d284d09 var.    ECO          +40.7 ps  0      +36.0, +11.1 0 (0)     0     not read
+1.3: 4, by the leaf, 1100 d284d09 var.    ECO          +25.8 ps  0      +27.8, +11.1 0 (1)     0     not read
+1.3: 7, level up, 1000    d284d09 a55cf86 GDS, views   +45.5 ps  0      +36.0, +12.3 0 (0)     0     10,512 um2
+1.3: 7, level up, 1100    d284d09 a55cf86 GDS, views   +14.6 ps  0      +27.6, +11.7 0 (0)     0     10,517 um2
+release 1.3, 1,000 MHz    d284d09 5f7df16 GDS, views   +45.5 ps  0      +36.0, +12.3 0 (0)     0     10,512 um2
+release 1.3, 1,100 MHz    d284d09 5f7df16 GDS, views   +14.6 ps  0      +27.6, +11.7 0 (0)     0     10,517 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
@@ -48,6 +59,13 @@ The rows marked 1100 are runs of the 1,100 MHz grade (``runs/grade_1100.rst``); 
 release 1.0's final layout with the grade's constraints and sign-off's parasitics, and the run 2 row is
 the pin-table run with the options of ``tools/pnr_options_1100.tcl``. The area of attempt 1 with SLVT is
 sign-off's figure of that run.
+
+The rows marked 1.3 are the runs of the pin plan (``runs/pin_plan.rst``). Their overflow is the routing
+stage's, with the own layout measurement's of the final layout in brackets. Runs 2 to 4 (flow ``var.``)
+were uncommitted variants of the clock tree stage on run 1's placement, made between 79a7863 and a55cf86;
+the record gives each change. Run 7 is the flow of a55cf86 with the tools of 6f1acc9. Run 7's rows and the
+release rows are the same layouts (the work tree's whole sign-off run and the clean checkout's), and their
+area is sign-off's.
 
 Records
 -------
@@ -98,6 +116,15 @@ Records
     Release 1.2, commit a31fa20: the corrected testbench, both grades rebuilt from a clean checkout and
     compared with release 1.1's layouts, ``make signoff`` and the release run of each, the views' load
     checks and the comparison of both grades' LEFs.
+
+``pin_plan.rst``
+    The pin plan of release 1.3: the pin-order check on release 1.2's LEF, the plan judged at placement and
+    global routing in both grades, the clock tree runs that the new placement needed, and port slack,
+    clock spread and congestion at the pin edges before and after.
+
+``release_1_3.rst``
+    Release 1.3, commit 5f7df16: both grades rebuilt from a clean checkout, ``make signoff`` and the release
+    run of each, the views' load checks and the pin-order and LEF comparison of both grades.
 
 ``miss_precondition.rst``
     The miss test's memo-hit precondition corrected from the interface, the audit of every warm-up, the
