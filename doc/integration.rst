@@ -12,14 +12,14 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-This is release 1.2, commit a31fa20, which holds two speed grades (section
+This is release 1.3, commit 5f7df16, which holds two speed grades (section
 Speed grades); the repository has no tag for it. Both grades are signed off:
 for each, a clean ``make signoff`` from a fresh checkout and the release run of
 the sign-off command on its result ended in SIGNOFF PASS, and the project's own
-checks passed (run record Release 1.2). Release 1.2 changed only the testbench,
-so both layouts are release 1.1's: the 1,000 MHz grade's is release 1.0's
-(commit 0a6947c), and every figure of these notes that is not marked for the
-1,100 MHz grade is the 1,000 MHz grade's.
+checks passed (run record Release 1.3). Release 1.3 places the pins by a pin
+plan, every bus in bit order (section Pins), and so has new layouts and a new
+LEF, which replaces release 1.2's. Every figure of these notes that is not
+marked for the 1,100 MHz grade is the 1,000 MHz grade's.
 
 Figures
 =======
@@ -30,11 +30,8 @@ below its table. The sources are:
 ==================== ==========================================================
 run                  what it is
 ==================== ==========================================================
-sign-off             the release run of commit 0a6947c (RTL of commit
-                     d284d09), whose figures equal those of the recorded
-                     sign-off run of commit c3df12e and of the runs of
-                     releases 1.1 and 1.2, and its sign-off report; for the
-                     1,100 MHz grade, the release 1.2 run of that grade
+sign-off             the release run of commit 5f7df16 (RTL of commit
+                     d284d09) for each grade, and its sign-off report
 own checks           the project's own checks on the same layout (the layout
                      measurement and the scan shift simulation) and the flow's
                      chain report
@@ -84,62 +81,71 @@ Pins
 ====
 
 Signal pins stand on the die edge, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um
-on M6. The spans below are the pin centres, read from the LEF of the views.
-Take the position of each bit from ``mattock_cvd.lef``.
+on M6. Release 1.3's LEF replaces release 1.2's: the block keeps its outline,
+pin names, layers and edges, but most north and south pins moved (table
+below), so a top level built on release 1.2's abstract must be routed to
+them again. Every bus now stands in one run in bit order: on the north and
+south edges bit 0 is the westmost pin and the bits rise eastwards, one pin on
+every second M5 track (0.096 um apart, x = 0.012 + 0.096 n um); on the west
+and east edges bit 0 is the southmost pin. Each interface's handshake pins
+stand together at one end of its bus. The spans below are the pin centres,
+read from the LEF of the views (release 1.3, both grades alike); take the
+position of each bit from ``mattock_cvd.lef``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 14 50
+   :widths: 30 8 12 50
 
-   * - pins
+   * - pins, west to east (south to north)
      - count
      - edge, layer
-     - span along the edge (um)
+     - span along the edge (um), bit order
    * - ``scan_in[8:0]``
      - 9
      - north, M5
-     - x 4.044 to 4.812
+     - x 4.044 (bit 0) to 4.812 (bit 8)
    * - ``scan_out[8:0]``
      - 9
      - north, M5
-     - x 41.868 to 44.748
-   * - ``scan_mode``, ``scan_en``
-     - 2
+     - x 41.868 (bit 0) to 42.636 (bit 8)
+   * - ``scan_mode``, ``scan_en``, ``reg_req``, ``reg_write``, ``reg_ack``
+     - 5
      - north, M5
-     - x 46.092, 46.188
-   * - register port (``reg_write``, ``reg_wdata``, ``reg_req``,
-       ``reg_rdata``, ``reg_addr``, ``reg_ack``)
-     - 75
+     - x 46.092, 46.188, 46.284, 46.380, 46.476
+   * - ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - 72
      - north, M5
-     - x 46.284 to 53.388, in that order
+     - x 46.572 to 47.244, 47.340 to 50.316, 50.412 to 53.388, each from bit 0
    * - ``cfg_rst_n``, ``cfg_clk``
      - 2
      - north, M5
      - x 53.484, 53.580
-   * - fill (``fill_tdata``, with ``fill_tvalid``, ``fill_tready`` and
-       ``fill_tlast`` among its bits)
+   * - ``fill_tdata[127:0]``, then ``fill_tvalid``, ``fill_tready``,
+       ``fill_tlast``
      - 131
      - north, M5
-     - x 68.268 to 108.876 (the three controls at 104.844, 104.940, 105.036)
+     - x 64.236 (bit 0) to 76.428 (bit 127); the three controls at 76.524,
+       76.620, 76.716
    * - ``rst_n``, ``clk``
      - 2
      - north, M5
      - x 108.972, 116.076
-   * - hit (``hit_tag``, ``hit_triangle``, ``hit_ready``, ``hit_valid``,
-       ``hit_slot``)
+   * - ``hit_valid``, ``hit_ready``, then ``hit_slot[3:0]``,
+       ``hit_triangle[5:0]``, ``hit_tag[15:0]``
      - 28
      - north, M5
-     - x 119.052 to 148.908 (``hit_ready`` at 125.292, ``hit_valid`` at
-       144.300)
-   * - triangle (``tri_data``, with ``tri_error``, ``tri_valid`` and
-       ``tri_ready`` among its bits)
+     - x 116.268, 116.364; 116.460 to 116.748, 116.844 to 117.324, 117.420
+       to 118.860, each from bit 0
+   * - ``tri_data[287:0]``, then ``tri_valid``, ``tri_ready``, ``tri_error``
      - 291
      - south, M5
-     - x 53.676 to 105.036 (the three controls at 82.284, 89.484, 89.676)
-   * - ``tri_tag``, ``tri_triangle``, ``tri_slot``
+     - x 66.444 (bit 0) to 93.996 (bit 287); the three controls at 94.092,
+       94.188, 94.284
+   * - ``tri_tag[15:0]``, ``tri_triangle[5:0]``, ``tri_slot[3:0]``
      - 26
      - south, M5
-     - x 120.876 to 125.676
+     - x 122.124 to 123.564, 123.660 to 124.140, 124.236 to 124.524, each
+       from bit 0
    * - ``ray_state_in[257:0]``
      - 258
      - west, M6
@@ -148,6 +154,28 @@ Take the position of each bit from ``mattock_cvd.lef``.
      - 258
      - east, M6
      - y 49.360 (bit 0) to 67.344 (bit 257)
+
+What moved from release 1.2 (same edges and layers; x in um):
+
+==================================== ============================== ===========================
+pins                                 release 1.2                    release 1.3
+==================================== ============================== ===========================
+``scan_in``                          4.044 to 4.812, bit 8 west     same span, bit 0 west
+``scan_out``                         41.868 to 44.748, spaced       41.868 to 42.636
+register port                        46.284 to 53.388, buses from   same span, buses from
+                                     bit 31 (bit 7) at the west     bit 0, controls first
+``fill_tdata`` and controls          68.268 to 108.876, controls    64.236 to 76.716, controls
+                                     among the bits                 at the east end
+hit port                             119.052 to 148.908, fields     116.268 to 118.860
+                                     interleaved
+``tri_data`` and controls            53.676 to 105.036, controls    66.444 to 94.284, controls
+                                     among the bits                 at the east end
+``tri_tag``, ``tri_triangle``,       120.876 to 125.676,            122.124 to 124.524
+``tri_slot``                         interleaved
+``clk``, ``rst_n``, ``cfg_clk``,     --                             unmoved
+``cfg_rst_n``, ``scan_mode``,
+``scan_en``, pass-through
+==================================== ============================== ===========================
 
 The north edge carries 258 pins, the south edge 317, the west and east edges
 258 each (views).
@@ -218,20 +246,21 @@ sides of each port path see the same edge.
 clock    corner  mean arrival at the port     skew at the port  port registers   run
                  registers from the pin       registers (limit)
 ======== ======= ============================ ================= ================ =========
-clk      SS      266.6 ps                     12.3 ps (50 ps)   1,217            sign-off
-clk      TT      193.8 ps                     11.8 ps (50 ps)   1,217            sign-off
-clk      FF      152.8 ps                     11.5 ps (50 ps)   1,217            sign-off
-cfg_clk  SS      81.9 ps                      0.66 ps (200 ps)  77               sign-off
-cfg_clk  TT      57.7 ps                      0.66 ps (200 ps)  77               sign-off
-cfg_clk  FF      44.3 ps                      0.74 ps (200 ps)  77               sign-off
+clk      SS      225.3 ps                     12.7 ps (50 ps)   1,213            sign-off
+clk      TT      168.4 ps                     9.3 ps (50 ps)    1,213            sign-off
+clk      FF      137.4 ps                     7.3 ps (50 ps)    1,213            sign-off
+cfg_clk  SS      73.3 ps                      0.67 ps (200 ps)  77               sign-off
+cfg_clk  TT      53.0 ps                      0.63 ps (200 ps)  77               sign-off
+cfg_clk  FF      42.0 ps                      0.64 ps (200 ps)  77               sign-off
 ======== ======= ============================ ================= ================ =========
 
 Skew here is the largest offset of a port register's arrival from the mean. At
-every corner the latest port register of ``clk`` is ``u_pass.stage_1[134]``,
-in the pass-through's first stage. These arrivals include the
-``BUFx4_ASAP7_75t_L`` that the sign-off constraints put in front of every
-input, the clocks included. The whole ``clk`` tree reaches its 12,365 sinks at
-SS in 246.8 to 281.5 ps, with 34.6 ps of skew (own checks).
+every corner the port register of ``clk`` farthest from the mean is
+``u_pass.stage_2[172]``, in the pass-through's second stage, which is early.
+These arrivals include the ``BUFx4_ASAP7_75t_L`` that the sign-off
+constraints put in front of every input, the clocks included. The whole
+``clk`` tree, of SLVT buffers since release 1.3, reaches its 12,365 sinks at SS
+in 206.6 to 241.6 ps, with 35.0 ps of skew (own checks).
 
 The Liberty models carry the same insertion as clock tree path arcs on each
 clock pin, which a tree builder that reads them takes as the pin's latency.
@@ -240,31 +269,37 @@ clock pin, which a tree builder that reads them takes as the pin's latency.
 clock    corner  clock tree path, min  clock tree path, max  pin load    run
                  (rise, 20 ps slew)    (rise, 20 ps slew)
 ======== ======= ===================== ==================== ============ =========
-clk      SS      209.8 ps              244.0 ps              9.59 fF     views
-clk      FF      125.9 ps              150.1 ps              9.82 fF     views
-cfg_clk  SS      54.7 ps               59.3 ps               2.60 fF     views
-cfg_clk  FF      33.8 ps               36.6 ps               2.83 fF     views
+clk      SS      171.2 ps              205.8 ps              10.16 fF    views
+clk      FF      112.1 ps              131.5 ps              10.41 fF    views
+cfg_clk  SS      46.7 ps               50.8 ps               3.42 fF     views
+cfg_clk  FF      31.0 ps               33.5 ps               3.67 fF     views
 ======== ======= ===================== ==================== ============ =========
 
 If your tree does not allow for this insertion, the block's input registers
-are clocked late and hold fails at its inputs. With a register of your own on
-``hit_valid``, clocked at the same time as ``clk`` reaches the block and with
-no wire between, the hold check at ``hit_valid`` misses by 62.4 ps at SS and
-66.4 ps at FF. With ideal clocks, which stand for a balanced tree, the same
-path meets hold by 175.6 ps at SS and 79.8 ps at FF (load check).
+are clocked late and hold fails at its inputs. On release 1.2's views, with
+a register of your own on ``hit_valid``, clocked at the same time as ``clk``
+reaches the block and with no wire between, the hold check at ``hit_valid``
+missed by 62.4 ps at SS and 66.4 ps at FF, and with ideal clocks, which stand
+for a balanced tree, the same path met hold by 175.6 ps at SS and 79.8 ps at
+FF (load check of release 1.2). These sessions were not repeated on release
+1.3's views, whose insertion is about 40 ps shorter at SS. ``make
+views-check`` on release 1.3's models reads hold at ``hit_valid`` of 145.7 ps
+at SS and 68.2 ps at FF in its own small top (load check).
 
 Hold at the inputs is budgeted with a minimum input delay of 0, so new data
 from your side must not reach a pin before the clock edge at the block's port
 registers (the mean arrival). The block keeps 10 ps of hold slack at FF and SS
 in both modes for flat timing at your level, as derived in Mattock-CVD
 specification, section Hold margin. With the sign-off's input drivers, the
-whole block meets hold by 10.2 ps at FF and 30.9 ps at SS (sign-off).
+whole block meets hold by 11.6 ps at FF and 34.4 ps at SS (sign-off).
 
 The netlist timed at FF with the FF constraints view, which drives the inputs
-with ideal edges, keeps less at the inputs: 3.5 ps on ``scan_in[8]`` into the
-register bridge's scan chain, 4.3 ps on ``scan_in[0]`` and 7.7 ps on the
-pass-through's inputs (load check). The BUFx4 of the sign-off constraints
-takes about 12 ps at FF. A path at your level starts at a register, whose
+with ideal edges, keeps less at the inputs: 3.7 ps on ``scan_in[8]`` into the
+register bridge's scan chain (``u_reg_bridge.wdata_held[30]``) and 6.8 ps on
+the worst ``clk`` input path, into the fill port's registers (views; the
+views stage's FF session). At 1,100 MHz the same session reads 0.2 ps on
+``scan_in[8]`` (``u_reg_bridge.addr_held[0]``). The BUFx4 of the sign-off
+constraints takes about 12 ps at FF. A path at your level starts at a register, whose
 clock-to-output at FF (29 ps for the block's own SDFHx1) is longer than that,
 so these figures bound what your flat run can show at the inputs.
 
@@ -345,13 +380,13 @@ each pin.
 =============================================== =============== =========
 result                                          figure          run
 =============================================== =============== =========
-setup at SS, whole block, ``func``              +26.4 ps        sign-off
-setup at SS, worst output (``tri_data[84]``)    +216.9 ps       sign-off
-hold at FF, whole block, ``func``               +10.2 ps        sign-off
-hold at SS, whole block, ``func``               +30.9 ps        sign-off
-hold at FF, worst output (``tri_data[128]``)    +53.4 ps        sign-off
-setup at SS, ``shift``                          +179.5 ps       sign-off
-hold at FF, ``shift``                           +10.2 ps        sign-off
+setup at SS, whole block, ``func``              +52.5 ps        sign-off
+setup at SS, worst output (``hit_ready``)       +192.1 ps       sign-off
+hold at FF, whole block, ``func``               +11.6 ps        sign-off
+hold at SS, whole block, ``func``               +34.4 ps        sign-off
+hold at FF, worst output (``tri_data[33]``)     +53.7 ps        sign-off
+setup at SS, ``shift``                          +158.9 ps       sign-off
+hold at FF, ``shift``                           +11.6 ps        sign-off
 =============================================== =============== =========
 
 Timing models
@@ -373,8 +408,8 @@ inputs with a setup arc only        2 (``rst_n``,           2                   
 inputs without arcs                 2 (``scan_en``,         2                       views
                                     ``scan_mode``)
 outputs with clock-to-output arcs   618 (min and max)       618                     views
-``clk`` minimum period              981.0 ps                650.1 ps                views
-``cfg_clk`` minimum period          598.8 ps                345.9 ps                views
+``clk`` minimum period              954.6 ps                632.2 ps                views
+``cfg_clk`` minimum period          573.4 ps                334.4 ps                views
 =================================== ======================= ======================= =======
 
 Note the following about the models:
@@ -417,18 +452,19 @@ which leaves you the other half.
 ====== =============== ================= ========================= ================ =========
 rail   limit in all    block, designed   block, measured           left to you      run
 ====== =============== ================= ========================= ================ =========
-VDD    3% (21 mV)      1.5% (10.5 mV)    1.40% (9.80 mV), above    1.5% (10.5 mV)   sign-off
-                                         memo bank 3 at the east
-                                         edge
-VSS    3% (21 mV)      1.5% (10.5 mV)    1.33% (9.34 mV), above    1.5% (10.5 mV)   sign-off
+VDD    3% (21 mV)      1.5% (10.5 mV)    1.37% (9.60 mV), at       1.5% (10.5 mV)   sign-off
+                                         stream bank 2
+VSS    3% (21 mV)      1.5% (10.5 mV)    1.29% (9.02 mV), above    1.5% (10.5 mV)   sign-off
                                          memo bank 3 at the east
                                          edge
 ====== =============== ================= ========================= ================ =========
 
-Both worst points lie at (223.4, 46.4 to 46.7) um, between the top of memo
-bank 3 and the pass-through band. Hold your grid's drop to the block's M8 pins
-within 1.5%, although the measured figures would leave 1.60% on VDD and 1.67%
-on VSS, because the SRAM power behind them is an estimate. The grid was
+The worst VDD point lies on stream bank 2 at (95.6, 132.5) um and the worst
+VSS point at (223.4, 47.0) um, between the top of memo bank 3 and the
+pass-through band. At 1,100 MHz they read 1.61% (11.3 mV) at (218.7, 48.3) um
+and 1.48% (10.4 mV) at (223.4, 46.4) um. Hold your grid's drop to the block's
+M8 pins within 1.5%, although the measured figures would leave 1.63% on VDD
+and 1.71% on VSS, because the SRAM power behind them is an estimate. The grid was
 designed for the assumed SRAM power of 3 mW per 256x64 macro and 5 mW for the
 256x128 (29 mW in all), while the drop was measured with the power of the
 SRAMs' typical views on the workload run (54.5 mW in all).
@@ -436,11 +472,11 @@ SRAMs' typical views on the workload run (54.5 mW in all).
 ================================================ ===================== =========
 power at TT on the testbench's workload run      figure                run
 ================================================ ===================== =========
-one copy                                         68.9 mW (estimate)    sign-off
+one copy                                         69.3 mW (estimate)    sign-off
 of which the nine SRAMs                          54.5 mW (estimate)    sign-off
-of which leakage                                 1.25 mW               sign-off
-supply current of one copy at 0.7 V              98.5 mA (estimate)    sign-off
-144 copies                                       9.93 W (estimate)     sign-off
+of which leakage                                 1.28 mW               sign-off
+supply current of one copy at 0.7 V              98.9 mA (estimate)    sign-off
+144 copies                                       9.97 W (estimate)     sign-off
 ================================================ ===================== =========
 
 The power is an estimate, because the SRAMs have typical-only views. The
@@ -505,8 +541,8 @@ the 1,000 MHz views into ``build/views`` and ``make views GRADE=1100`` the grade
 The same in both, so that one can stand in for the other without a change to your floorplan:
 
 - The outline, 225.936 x 155.52 um, and every one of the 1,093 pins, with its name, direction, use, layer
-  and shape, and the supply pins on M8. ``make views-compare`` compares the two LEFs and passes
-  (run record The 1,100 MHz speed grade, section Views of the grade).
+  and shape, and the supply pins on M8. ``make views-compare`` compares the two LEFs, and holds both to
+  the pin plan's bit order, and passes (run record Release 1.3).
 - The layers that the block takes (M1 to M8) and what you may route over it, the power grid and its supply
   pins, the clock and reset ports, and the scan ports with the nine chains' lengths (the order of the
   flip-flops on a chain follows each layout).
@@ -520,8 +556,7 @@ What differs:
   (364 ps). Time your top with the models and constraints of the grade that you place.
 - The netlist, parasitics and GDS, and the LEF's obstructions, which are the routed shapes of each layout.
   They lie on the layers that you block over the outline anyway (section Routing over the block).
-- Power: the grade draws 76.0 mW on the sign-off workload at TT, against 69.0 mW (release 1.2's
-  workload; release 1.1's gave 76.1 and 68.9 mW on the same layouts).
+- Power: the grade draws 76.0 mW on the sign-off workload at TT, against 69.3 mW (release 1.3).
 
 Release 1.1 left the 1,100 MHz grade open on the testbench's miss run, which took a hit for a memo hit
 after the memo had dropped one of two walk writes that met on one bank. That was a fault of the test, and
@@ -574,13 +609,12 @@ LEF, the netlist, the parasitics and the constraints too. ``make backend`` and
      - the checkpoint, in the slow corner's session
      - nothing. It has the supply ports ``VDD`` and ``VSS`` and the supply
        connections of every instance, and holds every placed instance, fill
-       and tap cells included (574,533).
+       and tap cells included (575,254 in the load check's count).
    * - parasitics
      - ``mattock_cvd.spef``
      - a copy of the ECO stage's extraction ``build/flow/10_eco.spef``
-     - a separate extraction per corner. The 101 drivers without parasitics
-       drive nothing (the two supply ports, 89 unused outputs of the SRAMs and
-       10 of full adders).
+     - a separate extraction per corner. The 98 drivers without parasitics
+       drive nothing (load check).
    * - constraints
      - ``mattock_cvd_ss.sdc``, ``mattock_cvd_ff.sdc``
      - the functional constraints without the input driver, each as its
@@ -592,17 +626,22 @@ LEF, the netlist, the parasitics and the constraints too. ``make backend`` and
 ``make views-check`` loads each view as you would, without rebuilding it. It
 times each Liberty model with the LEF in a small top netlist, the netlist with
 its parasitics and constraints at SS and at FF, and reads the GDS back. On the
-release's views every view loaded in full and the check passed (run record
-Release 1.0). The check prints the slack of the port paths and does not
+release's views every view loaded in full and the check passed at both
+grades (run record Release 1.3). The check prints the slack of the port paths and does not
 judge it.
 
 Open points
 ===========
 
-- Hold at FF is met by 10.2 ps in sign-off, which keeps the 10 ps margin for
-  flat timing at your level. With ideal input edges the inputs keep 3.5 ps
-  (``scan_in[8]``) and more, so a launch at your level that reaches a pin
-  faster than a BUFx4 would can show a miss there.
+- Hold at FF is met by 11.6 ps in sign-off (11.0 ps at 1,100 MHz), which
+  keeps the 10 ps margin for flat timing at your level. With ideal input
+  edges the inputs keep 3.7 ps (``scan_in[8]``) and more, and 0.2 ps at
+  1,100 MHz, so a launch at your level that reaches a pin faster than a BUFx4
+  would can show a miss there.
+- Release 1.3 moved most north and south pins (section Pins): a top built on
+  release 1.2's LEF must take release 1.3's.
 - Figures through the SRAMs are estimates, and the SRAMs have no layout.
 - The drop was measured with the SRAMs' typical power of 54.5 mW, itself an
   estimate, while the grid was designed for the requirement's 29 mW.
+- The hold sessions with a register of your own on ``hit_valid`` (section
+  Clocks) were made on release 1.2's views and not repeated on release 1.3's.

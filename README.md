@@ -11,63 +11,68 @@ stages.
 
 ![Routed layout by unit](doc/images/routed.png)
 
-The final layout of release 1.0 (commit 0a6947c), drawn by `scripts/routed_picture.py`. The SRAMs are
-labelled, the standard cells are coloured by unit, and the black outline is the pass-through band, which
-takes every free M6 track from y 49.3 to 67.4 um and holds only the pass-through's own repeaters. Synthesis
-flattens the design, so a cell without a register name takes the unit of the nearest registers in the
-netlist, and the stream and directory units, which have few registers, are drawn smaller than they are.
+The final layout of release 1.3 at 1,000 MHz (commit 5f7df16), drawn by `scripts/routed_picture.py`. The
+SRAMs are labelled, the standard cells are coloured by unit, and the black outline is the pass-through band,
+which takes every free M6 track from y 49.3 to 67.4 um and holds only the pass-through's own repeaters.
+Synthesis flattens the design, so a cell without a register name takes the unit of the nearest registers in
+the netlist, and the stream and directory units, which have few registers, are drawn smaller than they are.
 
-**Release 1.2 holds two speed grades of the block, and both are signed off.** The 1,000 MHz grade is
-`mattock_cvd` and the 1,100 MHz grade `mattock_cvd_1100`. Release 1.0 is commit 0a6947c, release 1.1 is
-commit 66fe75f and release 1.2 is commit a31fa20; the repository has no tag for any of them. The figures
-below come from release 1.2's runs on a clean checkout of commit a31fa20 (`runs/release_1_2.rst`). Later
-commits change only documents, the record scripts and the formal job, none of which the flow or sign-off
-reads.
+**Release 1.3 holds two speed grades of the block, and both are signed off.** The 1,000 MHz grade is
+`mattock_cvd` and the 1,100 MHz grade `mattock_cvd_1100`. Release 1.3 places the signal pins by a pin plan,
+every bus in one run in bit order on its edge with its handshake pins beside it (`doc/plan.rst`, section
+Pin plan), in place of release 1.0's pin table; its LEF replaces release 1.2's (`doc/integration.rst`,
+section Pins). Release 1.0 is commit 0a6947c, release 1.1 commit 66fe75f, release 1.2 commit a31fa20 and
+release 1.3 commit 5f7df16; the repository has no tag for any of them, and each stays buildable from its
+own commit. The figures below come from release 1.3's runs on a clean checkout of commit 5f7df16
+(`runs/release_1_3.rst`). Later commits change only documents, none of which the flow or sign-off reads.
 
 ![Routed layout of the 1,100 MHz grade by unit](doc/images/routed_1100.png)
 
-The final layout of the 1,100 MHz grade (`make signoff GRADE=1100`, commit d517475, and the same layout
-again in releases 1.1 and 1.2), drawn the same way. Its
-pins, band and macros stand where release 1.0 has them.
+The final layout of the 1,100 MHz grade in release 1.3 (commit 5f7df16), drawn the same way. Its pins,
+band and macros stand where the 1,000 MHz grade has them.
 
 ## Targets and results
 
-Every figure comes from release 1.2 (`runs/release_1_2.rst`): a clean `make signoff` and `make signoff
-GRADE=1100` from a fresh checkout of commit a31fa20 (RTL of commit d284d09), and `signoff run --release` of
-each configuration on their results. Both grades' layouts equal release 1.1's (the same DEF, netlists and
-views byte for byte, and the same GDS apart from its time stamps), so the layout figures are release 1.1's;
-the testbench changed, which moved the workload power by less than 0.1%.
-In the run column, `signoff` is the sign-off report of `make signoff` of each grade, `release` the release
-run (SIGNOFF PASS for both grades), `drc seeds` six more runs of the DRC
-check on release 1.0's layout, `measure`, `scan-sim` and `xsim` the project's own
-checks (`make own-checks`), and `lanes` the testbench at three and four lanes (`make lanes` on the
-testbench of the release commit).
+Every figure comes from release 1.3 (`runs/release_1_3.rst`): a clean `make signoff` and `make signoff
+GRADE=1100` from a fresh checkout of commit 5f7df16 (RTL of commit d284d09), and `signoff run --release` of
+each configuration on their results. In the run column, `signoff` is the sign-off report of `make signoff`
+of each grade, `release` the release run (SIGNOFF PASS for both grades), `drc seeds` six more runs of the
+DRC check on release 1.0's layout, `measure`, `scan-sim` and `xsim` the project's own checks (`make
+own-checks`), `pins` the pin-order check (`make views-compare` on both grades' LEFs), and `lanes` the
+testbench at three and four lanes (`make lanes`, on the RTL that every release shares).
 
 | Target | Limit (both grades unless given) | 1,000 MHz | 1,100 MHz | Run |
 |---|---|---|---|---|
-| Core clock `clk`, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz and 1.1 GHz (909 ps), slack at least 0 | +26.4 ps | +31.2 ps | signoff |
-| Hold at FF and SS, both modes (8 ps uncertainty) | slack at least 0, and 10 ps kept for flat timing at the level above | +10.2 ps at FF, +30.9 ps at SS | +10.8 ps at FF, +29.5 ps at SS | signoff |
-| Configuration clock `cfg_clk` at 250 MHz, and the scan shift at 100 MHz | slack at least 0 | met; shift setup +179.5 ps | met; shift setup +123.0 ps | signoff |
+| Core clock `clk`, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz and 1.1 GHz (909 ps), slack at least 0 | +52.5 ps | +21.7 ps | signoff |
+| Hold at FF and SS, both modes (8 ps uncertainty) | slack at least 0, and 10 ps kept for flat timing at the level above | +11.6 ps at FF, +34.4 ps at SS | +11.0 ps at FF, +26.1 ps at SS | signoff |
+| Configuration clock `cfg_clk` at 250 MHz, and the scan shift at 100 MHz | slack at least 0 | met; shift setup +158.9 ps | met; shift setup +171.4 ps | signoff |
 | Port budgets outside the block (hits 400 ps, fill 500, pass-through 550 in and 500 out, triangles 450, register port 40%) | met, the same ps in both grades | met | met | signoff |
-| Registers on port paths, spread of clock arrival | 5% of the period: 50 ps and 45.5 ps | 12.3 ps | 8.0 ps | signoff |
+| Registers on port paths, spread of clock arrival | 5% of the period: 50 ps and 45.5 ps | 12.7 ps | 11.2 ps | signoff |
+| Pins | every bus in bit order on its edge, handshake pins beside it, the same pins in both grades | every bus contiguous and in order; both LEFs equal | the same | pins |
 | Hit to triangle on a conflict-free memo hit | at most 8 cycles | 8 | 8 | signoff (workload) |
 | Conflict-free memo hits | at least 500 triangles per 1,000 cycles at two lanes | 667 | 667 | signoff (workload) |
 | Random memo hits | reported | 667 at two lanes, 986 at three and four | 667 | signoff, lanes |
 | Testbench, coverage and mutants | bench passes; 90% of lines and branches; 85% and 70% of mutants | 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants | 16 of 16 items; 100% of lines, 98.8% of branches; 30 of 30 and 19 of 20 mutants | signoff, release |
-| Cells | about 50,000 placed, at most 100,000 | 58,582 synthesized, 73,235 routed with tree, hold buffers and taps | 57,611 synthesized, 73,367 routed | signoff |
-| Outline and utilization | die at most 35,138 um2, the same outline and pins in both grades | 35,137.6 um2 (225.936 x 155.52 um); 45.9% at the floorplan, 52.8% routed | the same outline and pins; 53.0% routed | signoff, flow |
-| SLVT share | at most 32% of cells | 4.5% | 13.0% | measure |
-| Static IR drop (3 and 5 mW per macro at 1,000 MHz, 3.3 and 5.5 mW at 1,100 MHz) | at most 3% per rail | 1.40% (9.8 mV) | 1.62% (11.3 mV) | signoff |
+| Cells | about 50,000 placed, at most 100,000 | 58,582 synthesized, 72,444 routed with tree, hold buffers and taps | 57,611 synthesized, 73,390 routed | signoff |
+| Outline and utilization | die at most 35,138 um2, the same outline and pins in both grades | 35,137.6 um2 (225.936 x 155.52 um); 45.9% at the floorplan, 52.7% routed | the same outline and pins; 52.7% routed | signoff, flow |
+| SLVT share | at most 32% of cells | 5.3% | 14.0% | measure |
+| Static IR drop (3 and 5 mW per macro at 1,000 MHz, 3.3 and 5.5 mW at 1,100 MHz) | at most 3% per rail | 1.37% (9.6 mV) | 1.61% (11.3 mV) | signoff |
 | Signals on M1 to M7 | no signal above M7 | none above M7 | none above M7 | signoff |
 | Global-routing overflow, in the router's own report at the flow's 25% reserve | none | 0 gcell edges | 0 gcell edges | flow, measure |
-| Gcell use in the pass-through band (defined below) | none over 95% | none; peak 91.7% | none; peak 88.9% | measure |
-| Clock tree at SS | own targets: insertion at most 300 ps, skew at most 40 ps | 246.8 to 281.5 ps, 34.6 ps | 250.7 to 284.1 ps, 33.4 ps | measure |
+| Gcell use in the pass-through band (defined below) | none over 95% | none; peak 88.9% | none; peak 88.9% | measure |
+| Clock tree at SS | own targets: insertion at most 300 ps, skew at most 40 ps | 206.6 to 241.6 ps, 35.0 ps | 219.1 to 250.1 ps, 31.0 ps | measure |
 | Scan | full scan, every chain shifts | 12,442 scan flip-flops on 9 chains, all shift | the same, all shift | scan-sim |
 | Four-state run after both resets | no unknown control output | none on the RTL and the synthesized netlist | none | xsim |
 | Equivalence, crossings | pass | pass | pass | signoff |
 | Gate-level runs | pass | pass | pass | signoff |
-| LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 40,126 markers in 13 rules that stock blocks break too, on 74 of the die's 368 windows; six more draws of 74 found none | LVS passes; DRC has no violation, 38,892 stock markers on 74 windows | signoff, drc seeds |
-| Power on the workload at TT | reported | 69.0 mW, of which 54.5 mW in the SRAMs (an estimate: the SRAM views are typical only) | 76.0 mW, of which 59.8 mW in the SRAMs | signoff |
+| LVS and DRC | no error beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, as ASAP7 has no LVS deck); DRC has no violation, with 38,593 markers in rules that stock blocks break too, on 74 of the die's 368 windows; six more draws of 74 on release 1.0's layout found none | LVS passes; DRC has no violation, 38,441 stock markers on 74 windows | signoff, drc seeds |
+| Power on the workload at TT | reported | 69.3 mW, of which 54.5 mW in the SRAMs (an estimate: the SRAM views are typical only) | 76.0 mW, of which 59.8 mW in the SRAMs | signoff |
+
+Against release 1.2, the pin plan and the clock trees it needed (SLVT buffers, a skew bound of 20 ps at
+both grades, and memories clocked from a level up where their leaf is far) moved setup at SS from +26.4 to
++52.5 ps at 1,000 MHz and from +31.2 to +21.7 ps at 1,100 MHz, and the trees' insertion down by about
+40 ps; port path slack by interface, the spread at the port registers and the congestion in front of the
+pins are compared in `runs/pin_plan.rst`.
 
 ## Pass-through band
 
@@ -75,24 +80,25 @@ The band figure is the own layout measurement's (`make measure`, `scripts/measur
 the final layout globally in the router with the routing stage's layers and its 25% capacity reserve, the
 one setting of both grades, and for each gcell of the band (x 22.16 to 203.78 um, y 49.34 to 67.36 um) adds
 up usage and capacity after the reserve over all layers of each direction (M2, M4 and M6 horizontal; M3, M5
-and M7 vertical), taking the busier direction. Single layers run fuller than that share. In release 1.0's
-layout, beside the 91.7% peak, M6 is at 100% in 322 gcells of the band, by design, since the band takes
-every free M6 track; M7 is over 95% in 231 gcells and M4 in 3 (layer peaks M2 93.3%, M3 87.5%, M4 100%, M5
-91.7%, M6 100%, M7 100%). In the 1,100 MHz grade's layout, beside the 88.9% peak, M6 is over 95% in 320
-gcells, M7 in 231 and M4 in 2, with the same layer peaks. A later routing change that crosses the band
-north to south finds no M7 track in those gcells and must take M5 or M3 or detour; one along the band finds
-no M6 track. Such a change is judged at global routing with the per-layer figures, not by the band figure
-alone (`runs/crossing_band.rst`, section The band figure and its layers).
+and M7 vertical), taking the busier direction. Single layers run fuller than that share. In release 1.3's
+1,000 MHz layout, beside the 88.9% peak, M6 is at 100% in 322 gcells of the band, by design, since the band
+takes every free M6 track; M7 is over 95% in 231 gcells, M4 in 3 and M2 in 1 (layer peaks M2 100%, M3 87.5%,
+M4 100%, M5 91.7%, M6 100%, M7 100%). In the 1,100 MHz grade's layout, beside the 88.9% peak, M6 is over 95%
+in 320 gcells, M7 in 231 and M4 in 9 (layer peaks M2 93.3%, M3 81.2%, M4, M6 and M7 100%, M5 91.7%). A later
+routing change that crosses the band north to south finds no M7 track in those gcells and must take M5 or
+M3 or detour; one along the band finds no M6 track. Such a change is judged at global routing with the
+per-layer figures, not by the band figure alone (`runs/crossing_band.rst`, section The band figure and its
+layers).
 
 ![Horizontal gcell use in the band, 1,100 MHz grade](doc/images/band_congestion_1100.png)
 
-The band's horizontal use in the 1,100 MHz grade's final layout (`make band-picture GRADE=1100`, drawn by
-`scripts/band_picture.py` from the measurement of `make signoff GRADE=1100` at commit d517475), with the
-cells in and beside the band by unit below it.
+The band's horizontal use in the 1,100 MHz grade's final layout of release 1.3 (`make band-picture
+GRADE=1100`, drawn by `scripts/band_picture.py` from the layout measurement of that layout), with the cells
+in and beside the band by unit below it.
 
 ## Status
 
-Closed, at both grades (release 1.2; `make signoff`, `make signoff GRADE=1100` and both release runs
+Closed, at both grades (release 1.3; `make signoff`, `make signoff GRADE=1100` and both release runs
 SIGNOFF PASS):
 
 - Timing in both modes (`func` and `shift`) at the slow and fast corners with extracted parasitics, port
@@ -103,9 +109,16 @@ SIGNOFF PASS):
   crossbar cells, and the stage registers stand beside their tracks. No gcell over 95% and no
   global-routing overflow in the router's own report; the routing stage stops on any overflow
   (`runs/crossing_band.rst`).
-- The outline and the pins are frozen: the outline in the floorplan and the locked limits, the pins in a
-  table of release 1.0's (`flow/pins.tcl`). Both grades have the same outline and pins (`make
-  views-compare`).
+- The pin plan (review finding P0): every bus in one run in bit order on its edge, the handshake pins
+  together at one end of their bus, the hit fields and the triangle's side fields each in one run, set by
+  the floorplan stage from the ports found by query; the coordinate table is gone. The pin-order check
+  runs in `make ci` on the floorplan and in `make views-compare` on both LEFs, and fails on release 1.2's
+  LEF with the turn counts of the plan (`runs/pin_plan.rst`). The outline is frozen in the floorplan and
+  the locked limits; both grades have the same outline and pins.
+- The clock trees after the pin plan: with release 1.2's LVT tree the new placement routed at 41.5 ps of
+  skew (1,000 MHz) and 311 ps of insertion (1,100 MHz), over the tree's own targets. SLVT clock buffers,
+  a skew bound of 20 ps at both grades and memories clocked from a level up where their nearest ungated
+  leaf is far closed both (`runs/pin_plan.rst`, section Clock tree runs).
 - The testbench, coverage, mutants, gate-level runs, equivalence, clock-domain crossings, placement, macros,
   routing layers, the power grid, static IR drop, LVS and DRC.
 - The hand-off views of each grade (`make views`) and their load check (`make views-check`), and the
@@ -138,9 +151,18 @@ Open:
   violation, but the draws overlap, and the rest of the die was not checked (`runs/release.rst`); the
   1,100 MHz layout had one draw.
 - The hold margin's 6 ps for flat timing comes from the sign-off tool's notes, not from a GPU netlist.
-  Without any input driver the inputs keep 3.5 ps of hold at FF at 1,000 MHz (`scan_in[8]`) and 4.0 ps at
-  1,100 MHz.
-- The pass-through's wires between its stages are not held to M6 by the router.
+  Without any input driver the inputs keep 3.7 ps of hold at FF at 1,000 MHz and 0.2 ps at 1,100 MHz, both
+  on `scan_in[8]` (the views stage's FF session of release 1.3).
+- The pass-through's wires between its stages are not held to M6 by the router. Holding them would
+  overflow global routing (258 bits on the band's 258 free M6 tracks against the router's 25% reserve),
+  so the pin plan left them free (review finding P1).
+- Port registers and pin buffers stay with the placer (review finding P2): the register port,
+  configuration and scan pins stand over the north-west stream pair, with no rows within 42 um.
+- In front of the north edge 16 gcells stand over 95% (peak 100%) in the 2.16 um margin above the
+  north-west stream pair, where the register port's 79 pins, unmoved, leave the edge; release 1.2 had 25
+  and 28. The specification sets no limit there, and the layout routed with no violation.
+- The integration notes' hold sessions with a register of the integrator's own on `hit_valid` were made
+  on release 1.2's views and not repeated on release 1.3's.
 
 ## RTL freeze
 
@@ -156,7 +178,8 @@ changed the RTL.
 | `make signoff` | A clean rebuild to GDS and the hand-off views, the whole sign-off run and the own checks |
 | `make TARGET GRADE=1100` | Any target for the 1,100 MHz grade, in `build/1100`; `grades.mk` holds what differs by grade, and `constraints/grade_*.sdc` each grade's core period |
 | `make retime GRADE=1100` | Failing endpoints of a routed layout under the grade's constraints, grouped by path class, and the SRAM input paths at SS and FF |
-| `make views-compare` | Compares both grades' LEFs: the same outline and pins |
+| `make views-compare` | Compares both grades' LEFs: the same outline and pins, and every bus in the pin plan's bit order (`scripts/check_pin_order.py`) |
+| `make port-report` | Port path slack by interface at SS and FF and the clock spread at the port registers, on a saved layout stage (`PORT_STAGE`) |
 | `make backend` | Scan stitching, clock trees, routing, the ECO stage, the GDS, the layout picture and the hand-off views |
 | `make views` | The hand-off views in `build/views`: GDS, LEF, Liberty and constraints at SS and FF, netlist and SPEF |
 | `make views-check` | Loads each view as an integrator would, without rebuilding it (`runs/views_load.rst`) |
