@@ -514,6 +514,73 @@ each dequantizer takes its input from all four memo banks, so a monotone order f
      - port path slack at SS and FF and the spread of clock arrival at the port registers in both grades
        (the layout stages' port report, ``make port-report``); sign-off's port skew; the pin-order check
 
+Review of the spare cells and metal revision (release 1.4)
+==========================================================
+
+Releases 1.0 to 1.3 had no spare cells and no revision that a metal change could set. The finding S0 below
+led to the spare groups and ``METAL_REV`` (specification, section Spare cells and metal ECOs). The plan
+for them was reviewed once, with the requirements, the specification and the released project, against the
+read path of the register file, scan stitching and the clock trees, hold, the placement stage and the
+sign-off configuration. The ids S0 to S5 in this section are its own; the second review's S1 to S5 are other
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - S0
+     - A fault found after the base layers are made needs every mask again, because the block has no spare
+       cell to rewire, and software cannot tell a fixed part from the base, because no register holds a
+       revision that a metal change can set.
+     - serious
+     - Spare groups in every unit's region, fixed before detailed placement, and ``METAL_REV`` at 0x28
+       from tie pairs. A new release, 1.4.
+     - the spare measurement (``make ci`` on the placed layout, ``make own-checks`` on the final one), and
+       the trial metal ECO with its own sign-off run (run record of release 1.4)
+   * - S1
+     - ``METAL_REV`` at 0 reads like an unmapped address, so synthesis can fold its read arm and leave the
+       tie nets unloaded, and the ``registers`` test still lists 0x28 as unmapped.
+     - serious
+     - Each bit's TIEHI and TIELO are instantiated in ``cvd_metal_rev`` and kept by synthesis and every
+       later stage; the read multiplexer reads the bit net. The ``registers`` test reads ``METAL_REV`` in
+       place of 0x28 in its unmapped list.
+     - ``+test=registers`` at both grades; the read-path check on the synthesized and final netlists
+       (``make metal-rev-check``, failing on a folded netlist with ``make metal-rev-check-bad``); the
+       trial's read of 1
+   * - S2
+     - A spare flip-flop with its clock tied off stops scan stitching, one outside the chains leaves an
+       ECO's state without scan, and a later clock hookup adds an unbalanced sink.
+     - serious
+     - Spare flip-flops are on their region's clock port net before the tree is built, so the tree builder
+       balances them as sinks of an ungated leaf, and the stitching takes them into the chains.
+     - the scan shift run of every chain; sign-off timing in both modes; the tree measurement
+   * - S3
+     - The 10 ps hold margin comes only from the ECO stage's hold buffers, which a metal-only change can't
+       add.
+     - serious
+     - Each group holds two ``HB1xp67`` cells for hold, and the metal ECO stage times both modes at SS and
+       FF and stops under the margin.
+     - the trial's FF hold figure (metal ECO stage and its sign-off run)
+   * - S4
+     - Unit regions can't be found before global placement.
+     - serious
+     - The groups are inserted between global and detailed placement, with each region found from where its
+       cells were placed.
+     - the floorplan and scan check; the spare reach measurement
+   * - S5
+     - A home-made base-layer check would copy sign-off's frozen check, and an ECO's RTL change belongs in a
+       patch in ``eco/``.
+     - serious
+     - The trial's configuration lists the released layout in ``[frozen]`` with base layers, pins, pin order
+       and outline kept, and no check of the project's own compares the layouts. The RTL and testbench
+       change is ``eco/metal_rev1.patch``, which make applies to a copy.
+     - the trial's sign-off run with its ``[frozen]`` table
+
 Testbench runs
 ==============
 
