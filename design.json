@@ -9,6 +9,7 @@
     "rtl/cvd_pass.sv",
     "rtl/cvd_dequant.sv",
     "rtl/cvd_fill.sv",
+    "rtl/cvd_metal_rev.sv",
     "rtl/cvd_regs.sv",
     "rtl/cvd_reg_bridge.sv",
     "rtl/cvd_directory.sv",

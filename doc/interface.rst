@@ -162,6 +162,7 @@ addr   name                   access reset      contents
 0x1C   ``WALK_COUNT``         RW     0          walks started
 0x20   ``FILL_COUNT``         RW     0          packets that passed
 0x24   ``FILL_ERROR_COUNT``   RW     0          packets that failed
+0x28   ``METAL_REV``          RO     0          metal revision
 ====== ====================== ====== ========== ===================================
 
 ``STATUS[16]`` is the same bit as ``FILL_ERROR[8]``. ``STATUS[17]`` is high from
@@ -191,6 +192,12 @@ a packet takes effect), and ``HIT_COUNT`` three edges after the hit's transfer
 edge. A read right after a slot's valid bit has risen can therefore still show
 the old ``FILL_COUNT``, and a read during traffic returns a count between those
 at the rise of ``reg_req`` and at the rise of ``reg_ack``.
+
+Read ``METAL_REV`` to tell a metal-only revision of the block from the base
+layout, and so to decide whether your software applies or skips a workaround.
+Bits [3:0] hold the revision, which is 0 in release 1.4. Bits [7:4] are reserved
+and read 0. Tie cells drive them, as they drive the revision bits, so that a
+metal-only change can bring a status bit out there. Bits [31:8] read 0.
 
 Register port protocol
 ----------------------

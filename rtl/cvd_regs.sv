@@ -33,6 +33,7 @@ module cvd_regs #(
   localparam logic [7:0] ADDR_WALK_COUNT = 8'h1C;
   localparam logic [7:0] ADDR_FILL_COUNT = 8'h20;
   localparam logic [7:0] ADDR_FILL_ERROR_COUNT = 8'h24;
+  localparam logic [7:0] ADDR_METAL_REV = 8'h28;
 
   localparam int COUNTERS = 6;
 
@@ -143,6 +144,13 @@ module cvd_regs #(
     end
   end
 
+  // Metal revision
+  logic [7:0] metal_rev;
+
+  cvd_metal_rev u_metal_rev (
+    .value (metal_rev)
+  );
+
   // Read data
   logic [31:0] read_value;
 
@@ -158,6 +166,7 @@ module cvd_regs #(
       ADDR_WALK_COUNT: read_value = count[3];
       ADDR_FILL_COUNT: read_value = count[4];
       ADDR_FILL_ERROR_COUNT: read_value = count[5];
+      ADDR_METAL_REV: read_value = {24'd0, metal_rev};
       default: read_value = 32'd0;
     endcase
   end

@@ -11,7 +11,8 @@ import sys
 
 ITEMS = ["hit_ready", "fill_tready", "tri_valid", "reg_ack", "tri_error while tri_valid", "register read", "hit"]
 TESTBENCH = "tb/xprop_tb.sv"
-RTL_MODELS = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv"]
+RTL_MODELS = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/TIEHIx1_ASAP7_75t_L.sv", "tb/models/TIELOx1_ASAP7_75t_L.sv",
+              "tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv"]
 
 
 def run(label, files, netlist, args):

@@ -54,6 +54,7 @@ module mattock_cvd_tb;
   localparam logic [7:0] WALK_COUNT = 8'h1C;
   localparam logic [7:0] FILL_COUNT = 8'h20;
   localparam logic [7:0] FILL_ERROR_COUNT = 8'h24;
+  localparam logic [7:0] METAL_REV = 8'h28;
 
   // Error classes of a hit
   localparam int CLASS_NONE = 0;

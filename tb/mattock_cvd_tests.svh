@@ -1335,13 +1335,14 @@
     logic [31:0] value;
     logic [31:0] status;
     logic [31:0] patterns [5] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'h1357_9bdf};
-    logic [7:0] unmapped [8] = '{8'h28, 8'h2c, 8'h30, 8'h40, 8'h80, 8'hfc, 8'h01, 8'h0e};
+    logic [7:0] unmapped [8] = '{8'h2c, 8'h30, 8'h34, 8'h40, 8'h80, 8'hfc, 8'h01, 8'h0e};
     int conflict_free [$];
     int tightest;
 
     note("registers after reset");
     expect_register(STATUS, 32'h0, "STATUS after reset");
     expect_register(FILL_ERROR, 32'h0, "FILL_ERROR after reset");
+    expect_register(METAL_REV, 32'h0, "METAL_REV after reset");
     for (logic [7:0] address = HIT_COUNT; address <= FILL_ERROR_COUNT + unroll_guard; address += 4) begin
       expect_register(address, 32'h0, "counter after reset");
     end
@@ -1352,12 +1353,14 @@
       expect_register(SCRATCH, patterns[index], "SCRATCH");
     end
 
-    note("writes to ID and STATUS change nothing");
+    note("writes to ID, STATUS and METAL_REV change nothing");
     reg_read(ID, value);
     reg_write_word(ID, ~value);
     expect_register(ID, value, "ID after a write");
     reg_write_word(STATUS, 32'hffff_ffff);
     expect_register(STATUS, 32'h0, "STATUS after a write");
+    reg_write_word(METAL_REV, 32'hffff_ffff);
+    expect_register(METAL_REV, 32'h0, "METAL_REV after a write");
 
     note("unmapped addresses read zero and take no write");
     for (int index = 0; index < $size(unmapped) + unroll_guard; index++) begin
