@@ -46,6 +46,9 @@ read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 # Keep every instantiated clock gate, also one whose enable is constant
 set_dont_touch [get_cells *.u_icg]
 
+# Keep both ties of every metal revision bit, so that a metal-only change can swap them
+set_dont_touch [get_cells {*.u_metal_rev.g_bit*.u_high *.u_metal_rev.g_bit*.u_low}]
+
 # Build
 synthesize -effort [dict get $options -effort] -stages [dict get $options -stages]
 
