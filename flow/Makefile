@@ -63,14 +63,17 @@ $(eval $(call stage,floorplan,1_floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SCR
 $(eval $(call stage,pdn,2_pdn,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/pdn.tcl))
 $(eval $(call stage,tap,3_tap,$(FLOW_DIR)/2_pdn.odb $(FLOW_SCRIPTS) flow/tap.tcl))
 $(eval $(call stage,scan_swap,4_scan_swap,$(FLOW_DIR)/3_tap.odb $(FLOW_SCRIPTS) flow/scan_swap.tcl))
-$(eval $(call stage,place,5_place,$(FLOW_DIR)/4_scan_swap.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/corners.tcl flow/place.tcl))
+$(eval $(call stage,place,5_place,$(FLOW_DIR)/4_scan_swap.odb $(FLOW_SDC) $(FLOW_SCRIPTS) flow/corners.tcl flow/spares.tcl flow/place.tcl))
 
 $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
 
-# Floorplan and scan targets on the placed design, and the pin plan's bus order on the floorplan
+# Floorplan and scan targets on the placed design, the pin plan's bus order on the floorplan, the spare
+# groups on the placed design and the metal revision's read path in the synthesized netlist
 flow-check: $(FLOW_DIR)/5_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/5_place.def --flow flow
 	python3 scripts/check_pin_order.py $(FLOW_DIR)/1_floorplan.def
+	python3 scripts/measure_spares.py --def $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/spares
+	python3 scripts/check_metal_rev.py $(SYNTH_NETLIST) --expect 0x00
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -40,6 +40,13 @@ clock_tree_synthesis -root_buf $clock_buffer -tree_buf $clock_buffer \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_size 24 {*}$clock_tree_options
 
+# Keep repair and sizing off the spare flip-flops, now that they are sinks of the tree
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Follow a clock net back through buffers and inverters to its port, or to nothing at a clock gate
 proc ungated_clock {net} {
   for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {

@@ -46,6 +46,9 @@ puts [format "place: crossbar cells kept out of x %.2f to %.2f um, y %.2f to %.2
 # 95% that the specification allows there. Aims of 0.8 and 0.6 left more gcells over 95%.
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.7 -density 0.6
 
+# Add the spare groups and fix them where the regions' cells are
+source [file join [file dirname [info script]] spares.tcl]
+
 # Legalize
 detailed_placement
 check_placement

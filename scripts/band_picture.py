@@ -188,7 +188,7 @@ def main():
     picture.text(text_layer, f"GCELL OVER {LIMIT_PCT:.0f}% ({len(hot)})", hot_swatch.right + 1.0, hot_swatch.bottom,
                  text_height)
     entries = [(unit_layers[prefix][0], label) for prefix, label, colour in
-               common.UNITS + [common.CLOCK_GROUP, common.OTHER_GROUP] if drawn.get(prefix)]
+               common.UNITS + [common.CLOCK_GROUP, common.SPARE_GROUP, common.OTHER_GROUP] if drawn.get(prefix)]
     bottom = common.draw_legend(picture, entries, die.left, legend_top - swatch, 6, die.width() / 6, text_height)
     common.draw_scale(picture, hot_swatch.right + 40.0, legend_top - swatch / 4, 20.0, text_height)
 

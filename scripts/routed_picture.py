@@ -32,16 +32,19 @@ UNITS = [
 ]
 RESET_PREFIXES = ("u_reset_sync", "u_cfg_reset_sync")
 CLOCK_GROUP = ("clock", "clock tree", 0x707070)
+SPARE_GROUP = ("spares", "spare cells", 0x000000)
 OTHER_GROUP = ("other", "unattributed", 0xC0C0C0)
 GROUP_NAMES = {
     "resets": "u_reset_sync, u_cfg_reset_sync and the top-level core_rst_flop",
     "clock": "clkbuf_*, memory_clock_*",
+    "spares": "spare_*, the spare cell groups",
     "other": "flow-added cells that no named cell reaches",
 }
 MACRO_LABELS = {"u_stream": "stream", "u_memo": "memo", "u_directory": "directory"}
 
 # Names that the flow gives to the cells it adds
 CLOCK_NAME = re.compile(r"^(clkbuf_|clknet_|memory_clock_)")
+SPARE_NAME = re.compile(r"^spare_")
 PHYSICAL_NAME = re.compile(r"^(FILLER_|TAP_TAPCELL_|PHY_EDGE_ROW_)")
 
 # Leave clock and scan pins and large nets (resets, enables) out of the walk from named cells, because
@@ -275,6 +278,8 @@ def unit_prefix(name):
         return ""
     if CLOCK_NAME.match(name):
         return CLOCK_GROUP[0]
+    if SPARE_NAME.match(name):
+        return SPARE_GROUP[0]
     text = plain(name)
     if "." in text:
         prefix = text.split(".", 1)[0]
@@ -291,7 +296,7 @@ def unit_prefix(name):
 
 def attribute_units(layout):
     """Unit of every logic cell: its prefix, else that of the nearest named cells in the netlist."""
-    known = {unit[0] for unit in UNITS} | {CLOCK_GROUP[0]}
+    known = {unit[0] for unit in UNITS} | {CLOCK_GROUP[0], SPARE_GROUP[0]}
     group = {}
     prefixes = {}
     for name, master, kind, box in layout["cells"]:
@@ -317,7 +322,8 @@ def attribute_units(layout):
             neighbours.setdefault(inst, set()).update(members)
 
     # Spread the units outwards one netlist step at a time, by majority of the labelled neighbours
-    frontier = [name for name, prefix in group.items() if prefix is not None and prefix != CLOCK_GROUP[0]]
+    frontier = [name for name, prefix in group.items()
+                if prefix is not None and prefix not in (CLOCK_GROUP[0], SPARE_GROUP[0])]
     step = 0
     while frontier:
         votes = {}
@@ -404,7 +410,7 @@ class Picture:
 def unit_layers(picture, share=0.0):
     """One layer for each unit, the clock tree and unattributed logic, with its legend entry."""
     layers = {}
-    for prefix, label, colour in UNITS + [CLOCK_GROUP, OTHER_GROUP]:
+    for prefix, label, colour in UNITS + [CLOCK_GROUP, SPARE_GROUP, OTHER_GROUP]:
         layers[prefix] = (picture.layer(tint(colour, share)), label, colour)
     return layers
 
@@ -503,7 +509,7 @@ def main():
     # Write the legend below the die
     text_height = die.width() / 85
     margin = die.width() / 60
-    entries = [(layers[prefix][0], label) for prefix, label, colour in UNITS + [CLOCK_GROUP, OTHER_GROUP]
+    entries = [(layers[prefix][0], label) for prefix, label, colour in UNITS + [CLOCK_GROUP, SPARE_GROUP, OTHER_GROUP]
                if drawn.get(prefix)]
     entries.append((macro_outline, "SRAM macro, tinted by unit"))
     entries.append((band_layer, f"pass-through band (ray_state pins, {band.height():.1f} um)"))
@@ -518,7 +524,7 @@ def main():
 
     # List the colours for the text under the picture
     lines = []
-    for prefix, label, colour in UNITS + [CLOCK_GROUP, OTHER_GROUP]:
+    for prefix, label, colour in UNITS + [CLOCK_GROUP, SPARE_GROUP, OTHER_GROUP]:
         if drawn.get(prefix):
             lines.append(f"#{colour:06x}  {label:<16} {drawn[prefix]:>6} cells, {named.get(prefix, 0):>5} named  "
                          f"{GROUP_NAMES.get(prefix, prefix)}")
