@@ -9,12 +9,13 @@ include grades.mk
 # The layout flow brings in the synthesis and equivalence rules
 include flow/Makefile
 include flow/backend.mk
+include flow/metal_eco.mk
 include scripts/own_checks.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help signoff retime port-report views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config bench lanes cases model-test formal memo-probe
+.PHONY: help signoff retime port-report views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config ci-metal bench lanes cases model-test formal memo-probe
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -29,7 +30,10 @@ help:
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
 	@echo "make backend     scan stitch, clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make own-checks  scan shift, four-state reset run and layout measurements"
-	@echo "make signoff     clean rebuild to GDS and views, the whole sign-off run and the own checks"
+	@echo "make signoff     clean rebuild to GDS and views, the whole sign-off run and the own checks,"
+	@echo "                 then at 1,000 MHz the metal revision's ECO and its sign-off run"
+	@echo "make metal-eco   the metal revision's ECO on the final layout, its GDS and views (eco/)"
+	@echo "make metal-signoff  the metal revision's sign-off run"
 	@echo "make views-compare  the two grades' abstracts: same outline and pins"
 	@echo "make port-report port paths by interface and clock arrival at the port registers (PORT_STAGE)"
 	@echo "make retime      failing endpoints of a routed layout under the grade's constraints, by class"
@@ -37,8 +41,14 @@ help:
 
 # Checks on every landing: all of the 1,000 MHz grade's, and the 1,100 MHz grade's lock, configuration and
 # placed layout
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-metal
 	@echo "ci: every check passed"
+
+# The metal revision's configuration, read without running anything, and its patched copy of the RTL and
+# testbench against its design description
+ci-metal: $(METAL_SRC)/design.json
+	signoff validate $(METAL_CONFIG)
+	signoff run $(METAL_CONFIG) --only lock,design -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-metal
 
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1100 ci-config ci-early
@@ -145,11 +155,17 @@ port-report: $(BACKEND_SDC) $(SHIFT_SDC)
 	    $(PNR) $(PNR_FLAGS) scripts/port_report.tcl 2>&1 | grep '^ports: '
 
 # Clean rebuild from the RTL to GDS and the hand-off views, then the whole sign-off run and the own
-# checks. Both run even when the first fails, and the target fails when either does.
+# checks. At 1,000 MHz the metal revision's ECO then runs on the new layout and is signed off too, with
+# its own checks. Every step runs even when one fails, and the target fails when any does.
 signoff:
-	rm -rf $(CONSTRAINTS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(OWN_DIR) $(SIGNOFF_OUT)/full
+	rm -rf $(CONSTRAINTS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(OWN_DIR) $(SIGNOFF_OUT)/full \
+	    $(METAL_DIR) $(SIGNOFF_OUT)/$(METAL_NAME)
 	$(MAKE) --no-print-directory backend
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ "$(GRADE)" = 1000 ]; then \
+	    $(MAKE) --no-print-directory metal-signoff || status=1; \
+	    $(MAKE) --no-print-directory metal-own-checks || status=1; \
+	fi; \
 	exit $$status
