@@ -1124,6 +1124,122 @@ same run estimates the static drop of the placed design at an activity of 0.2
 as 8.4 mV on VDD and 7.6 mV on VSS. All these figures are estimates. The
 sign-off drop analysis uses the power of the workload run.
 
+Spare cells and metal ECOs
+==========================
+
+From release 1.4 the block carries spare cells and a metal revision, so that a fault found after the base
+layers are made can be fixed by a change to metal and vias alone, and software can tell the fixed part from
+the base. Releases 1.0 to 1.3 had neither, and such a fix would have needed every mask.
+
+Spare groups
+------------
+
+Each group is the same 19 cells, 8.1 um of row, placed as one block over three adjacent rows:
+
+=========== ====================== ===== =====================================
+kind        cell                   count inputs held by
+=========== ====================== ===== =====================================
+``nand2``   ``NAND2x1_ASAP7_75t_L``  2   the group's TIELO
+``nor2``    ``NOR2x1_ASAP7_75t_L``   2   the group's TIEHI
+``inv``     ``INVx1_ASAP7_75t_L``    2   TIELO
+``buf``     ``BUFx2_ASAP7_75t_L``    2   TIELO
+``aoi22``   ``AOI22x1_ASAP7_75t_L``  1   TIELO
+``oai22``   ``OAI22x1_ASAP7_75t_L``  1   TIEHI
+``xor2``    ``XOR2x2_ASAP7_75t_L``   1   TIELO
+``ao22``    ``AO22x1_ASAP7_75t_L``   1   TIELO
+``ao21``    ``AO21x1_ASAP7_75t_L``   1   TIELO
+``hold``    ``HB1xp67_ASAP7_75t_L``  2   TIELO
+``flop``    ``SDFHx1_ASAP7_75t_L``   2   D on TIELO; SI, SE and CLK as below
+``tiehi``   ``TIEHIx1_ASAP7_75t_L``  1
+``tielo``   ``TIELOx1_ASAP7_75t_L``  1
+=========== ====================== ===== =====================================
+
+The control logic of the block maps mostly to AND-OR gates and inverters (in the synthesized netlist of
+release 1.3: 10,005 ``INVx1``, 7,304 ``AO32x1``, 2,759 ``AO21x1``, 2,757 ``OR2x2``, 2,251 ``AND2x2``, against
+997 ``NAND2x1`` and 1,094 ``NOR2x1``), so an ``AO21`` joins the plain gates. The kit has no 2-input
+multiplexer, and an ``AO22`` with one of the inverters takes its place. The two ``HB1xp67`` cells are
+there for hold, because a metal change can add no buffer (section Metal-only ECO). The two flip-flops are
+the kit's scan flip-flop with the drive of the design's registers. Instances are named
+``spare_<region>_g<NN>_<kind><index>``, and the tie nets ``spare_<region>_g<NN>_low`` and ``_high``.
+
+Where the groups stand
+----------------------
+
+The placement stage inserts the groups between global and detailed placement (``flow/spares.tcl``). The
+regions are the units' cells as placed: every logic cell is labelled with the unit of its own instance
+prefix, and a cell that synthesis left without one takes the unit of the nearest named cell in the netlist
+(clock, scan and nets of more than 48 pins aside). The regions are intake (``u_intake``), each lane's chain
+step (``g_lane[0]``, ``g_lane[1]``), the memo crossbar (``u_memo``), assembly (``u_assemble``), the
+dequantizers (``u_assemble.g_vertex``), fill (``u_fill``), the register file (``u_regs``) and the register
+bridge's configuration side (``u_reg_bridge``), and stream and directory control (``u_stream``,
+``u_directory``).
+
+1. Each region gets 40 groups times its share of the labelled cells, at least one.
+2. Its groups go to the centres of a k-means clustering of its cells.
+3. Where a point of a row outside the band stands farther than 22 um from every group (rows every 1.08 um,
+   points every 2 um and at the row ends), a group is added at the farthest such point, in the region of
+   the nearest labelled cell, until none does.
+4. Each group takes the free spot of three rows nearest its point, clear of the band, the macros' halos
+   and every fixed cell, and its cells are fixed there with their rows' orientation.
+
+The 22 um of step 3 leaves 3 um of the specification's 25 um for the move to a free spot. No group stands
+in the pass-through band. The gates, ties and tie nets are dont_touch from then on, so that repair, sizing
+and hold insertion leave them alone. The flip-flops become dont_touch once the clock tree is built, because
+the tree builder stops on a sink that is dont_touch.
+
+The own measurement ``scripts/measure_spares.py`` reads the placed layout in ``make ci`` and the final one
+in ``make own-checks``. It reports the groups, their cells and share, each group's mix, and the farthest row
+point outside the band from a group (every 0.5 um along every row and at its ends), and fails over 25 um, on
+a spare cell in the band, on a group with a different mix, on a spare cell that is not fixed, and on a metal
+revision tie pair that is not side by side. ``make spares-bad`` shows it failing on a layout with a hole cut
+among the groups, on one with a spare cell moved into the band and on one with a tie moved away.
+
+Clock and scan
+--------------
+
+Before the clock tree is built, each spare flip-flop's clock pin is put on its region's clock port net,
+``cfg_clk`` in the register bridge and ``clk`` elsewhere, so that the tree builder hangs it on an ungated
+leaf and balances it with the registers around it. The scan stitching takes the spare flip-flops like any
+other: by clock domain and by location, with SE on ``scan_en``. A flip-flop that an ECO takes into use
+keeps its clock and its place in its chain, and only D and QN gain loads.
+
+Metal revision
+--------------
+
+``METAL_REV`` (interface, section Registers) reads eight tie pairs in ``cvd_metal_rev``, a TIEHI and a
+TIELO for each bit, one of which drives the bit net. Synthesis keeps both cells (dont_touch), the placement
+stage stands each pair side by side and fixes it, and every later stage leaves the cells and the bit nets
+alone, so that a metal change can hand the bit net from one tie to the other. Bits [3:0] are the revision,
+0 in release 1.4. Bits [7:4] read 0 and are there for an ECO to bring a new status bit out through the read
+path without new logic. ``scripts/check_metal_rev.py`` checks, on the synthesized netlist in ``make ci`` and
+on the final netlist in ``make own-checks``, that both ties of every bit are there, that one of them drives
+the bit net, and that the net reaches the D pin of its ``rdata_held`` register. ``make metal-rev-check-bad``
+shows it failing on a netlist whose read arm is folded.
+
+Metal-only ECO
+--------------
+
+A metal-only change starts from the released layout, rebuilt by make from the frozen RTL and scripts, and
+runs as its own stage, ``flow/metal_eco.tcl``, on that database. It reads a list of edits (``eco/*.edits``)
+with two verbs. ``connect PIN SOURCE`` moves an input pin onto the net of an output pin, and ``redrive OLD
+NEW`` hands the net of one output pin to another that drives nothing yet. Names are the released layout's
+instances and pins. The stage stops on any other verb, and on a pin of an instance that the layout lacks,
+since it would need a new cell. It compares every instance's cell, place, orientation and status before the
+edits, after them and after routing, and stops on any change. Only the nets whose pins changed lose their
+wires and are routed again, incrementally, with fill and taps in place. It then extracts the layout, times
+both modes at SS and FF, and stops if setup is missed or hold keeps less than 10 ps anywhere. The RTL and
+testbench of the change are a patch in ``eco/``, which make applies to a copy, so that synthesis of the
+changed RTL, the testbench and equivalence checking see the new behaviour while the release's own sources
+stay as they are.
+
+A metal change can add no buffer. Hold on a new path must therefore come from where its cells stand, from
+the spare ``HB1xp67`` cells put in series, or from a slower choice of spare gate. The 10 ps margin of the
+block (section Hold margin) is checked on the changed layout, not assumed.
+
+Sign-off's frozen check is what shows that a change is metal-only: the change's own configuration lists the
+released layout as its start and keeps its base layers, pins, pin order and outline, and its goals allow no
+cell to be added, removed, moved or resized.
+
 Timing budget
 =============
 
