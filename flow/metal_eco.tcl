@@ -11,6 +11,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set hold_margin 10
+set eco_name [file rootname [file tail $::env(ECO_EDITS)]]
 
 # Note every instance's master, place and orientation
 proc instance_table {} {
@@ -108,7 +109,7 @@ foreach edit $edits {
       }
       set net [$b getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "metal_rev1_net_$created"]
+        set net [odb::dbNet_create $block "${eco_name}_net_$created"]
         incr created
         $b connect $net
       }
@@ -141,6 +142,11 @@ foreach edit $edits {
       }
       $a disconnect
       $b connect $net
+
+      # Leave the old driver on a net of its own, as every unloaded tie of the release is
+      set open [odb::dbNet_create $block "${eco_name}_open_$created"]
+      incr created
+      $a connect $open
       dict set touched [$net getName] $net
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
