@@ -2,10 +2,10 @@ name,figure,value
 mattock_cvd,bench_hit_latency_cycles,8
 mattock_cvd,bench_random_triangles_per_kilocycle,667
 mattock_cvd,bench_triangles_per_kilocycle,667
-mattock_cvd,cell_area_um2,10512.0
+mattock_cvd,cell_area_um2,10512
 mattock_cvd,core_area_um2,33508.3
 mattock_cvd,die_area_um2,35137.6
-mattock_cvd,excepted_endpoints,5314
+mattock_cvd,excepted_endpoints,5316
 mattock_cvd,exceptions,14
 mattock_cvd,hold_slack_ns,0.011599
 mattock_cvd,max_delays_ns,1
@@ -14,7 +14,7 @@ mattock_cvd,power_mw,69.2544
 mattock_cvd,setup_slack_ns,0.052491
 mattock_cvd,synth_cells,58582
 mattock_cvd,timed_endpoints,52558
-mattock_cvd,wire_length_um,554748
+mattock_cvd,wire_length_um,567789
 mattock_cvd_1100,bench_hit_latency_cycles,8
 mattock_cvd_1100,bench_random_triangles_per_kilocycle,667
 mattock_cvd_1100,bench_triangles_per_kilocycle,667
@@ -30,4 +30,20 @@ mattock_cvd_1100,power_mw,76.0166
 mattock_cvd_1100,setup_slack_ns,0.021742
 mattock_cvd_1100,synth_cells,57611
 mattock_cvd_1100,timed_endpoints,52559
-mattock_cvd_1100,wire_length_um,551515
+mattock_cvd_1100,wire_length_um,567731
+mattock_cvd_metal_rev1,bench_hit_latency_cycles,8
+mattock_cvd_metal_rev1,bench_random_triangles_per_kilocycle,667
+mattock_cvd_metal_rev1,bench_triangles_per_kilocycle,667
+mattock_cvd_metal_rev1,cell_area_um2,10661.6
+mattock_cvd_metal_rev1,core_area_um2,33508.3
+mattock_cvd_metal_rev1,die_area_um2,35137.6
+mattock_cvd_metal_rev1,excepted_endpoints,5318
+mattock_cvd_metal_rev1,exceptions,14
+mattock_cvd_metal_rev1,hold_slack_ns,0.010534
+mattock_cvd_metal_rev1,max_delays_ns,1
+mattock_cvd_metal_rev1,period_ns,1
+mattock_cvd_metal_rev1,power_mw,69.6715
+mattock_cvd_metal_rev1,setup_slack_ns,0.040744
+mattock_cvd_metal_rev1,synth_cells,58349
+mattock_cvd_metal_rev1,timed_endpoints,52797
+mattock_cvd_metal_rev1,wire_length_um,567816
