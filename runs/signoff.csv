@@ -21,7 +21,7 @@ mattock_cvd_1100,bench_triangles_per_kilocycle,667
 mattock_cvd_1100,cell_area_um2,10516.7
 mattock_cvd_1100,core_area_um2,33508.3
 mattock_cvd_1100,die_area_um2,35137.6
-mattock_cvd_1100,excepted_endpoints,5316
+mattock_cvd_1100,excepted_endpoints,5314
 mattock_cvd_1100,exceptions,14
 mattock_cvd_1100,hold_slack_ns,0.011036
 mattock_cvd_1100,max_delays_ns,0.909
