@@ -1182,7 +1182,11 @@ bridge's configuration side (``u_reg_bridge``), and stream and directory control
 4. Each group takes the free spot of three rows nearest its point, clear of the band, the macros' halos
    and every fixed cell, and its cells are fixed there with their rows' orientation.
 
-The 22 um of step 3 leaves 3 um of the specification's 25 um for the move to a free spot. No group stands
+The 22 um of step 3 leaves 3 um of the specification's 25 um for the move to a free spot. In release 1.4
+this gives 59 groups (1,121 cells, 1.52% of the routed cells) at 1,000 MHz and 61 (1,159 cells, 1.56%) at
+1,100 MHz, 16 and 18 of them added for the reach, with the farthest row point 22.4 and 22.0 um from a group
+(own checks of the release runs). That is more than the 50 groups and 1% first aimed at, because the
+macros' edges and the pass-through stage columns hold few cells and so draw few groups by share. No group stands
 in the pass-through band. The gates, ties and tie nets are dont_touch from then on, so that repair, sizing
 and hold insertion leave them alone. The flip-flops become dont_touch once the clock tree is built, because
 the tree builder stops on a sink that is dont_touch.
