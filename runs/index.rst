@@ -50,6 +50,11 @@ release 1.2, 1,100 MHz    d284d09 a31fa20 GDS, views   +24.5 ps  0      +30.1, +
 1.3: 7, level up, 1100    d284d09 a55cf86 GDS, views   +14.6 ps  0      +27.6, +11.7 0 (0)     0     10,517 um2
 release 1.3, 1,000 MHz    d284d09 5f7df16 GDS, views   +45.5 ps  0      +36.0, +12.3 0 (0)     0     10,512 um2
 release 1.3, 1,100 MHz    d284d09 5f7df16 GDS, views   +14.6 ps  0      +27.6, +11.7 0 (0)     0     10,517 um2
+1.4: spares, 1000         0c00abc dba5212 GDS, views   +30.1 ps  0      +32.3, +11.0 0 (0)     0     10,662 um2
+1.4: spares, 1100         0c00abc dba5212 GDS, views   +19.0 ps  0      +33.0, +12.4 0 (0)     0     10,693 um2
+1.4: metal revision 1     0c00abc b4072c7 metal ECO    +30.2 ps  0      +32.3, +11.0 --        0     10,662 um2
+release 1.4, 1,000 MHz    0c00abc 50c7419 GDS, views   +30.1 ps  0      +32.3, +11.0 0 (0)     0     10,662 um2
+release 1.4, 1,100 MHz    0c00abc 50c7419 GDS, views   +19.0 ps  0      +33.0, +12.4 0 (0)     0     10,693 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
@@ -66,6 +71,12 @@ were uncommitted variants of the clock tree stage on run 1's placement, made bet
 the record gives each change. Run 7 is the flow of a55cf86 with the tools of 6f1acc9. Run 7's rows and the
 release rows are the same layouts (the work tree's whole sign-off run and the clean checkout's), and their
 area is sign-off's.
+
+The rows marked 1.4 are the runs of the spare cells (``runs/spare_cells.rst``), made in the work tree on the
+flow of dba5212 before the release commit, which changed no layout script; the metal revision row is the
+metal ECO stage of b4072c7 on the 1,000 MHz layout, timed in its own extraction. The release 1.4 rows are
+the clean checkout's layouts, equal to the work tree's (``runs/release_1_4.rst``). Their area is
+sign-off's.
 
 Records
 -------
@@ -125,6 +136,17 @@ Records
 ``release_1_3.rst``
     Release 1.3, commit 5f7df16: both grades rebuilt from a clean checkout, ``make signoff`` and the release
     run of each, the views' load checks and the pin-order and LEF comparison of both grades.
+
+``spare_cells.rst``
+    The spare groups and ``METAL_REV`` of release 1.4: the function checks of the new RTL, the read-path
+    check on a folded netlist, the groups judged at placement and global routing in both grades, the
+    record figures that moved, the ``[[allow]]`` entries that matched nothing, the LEF against release
+    1.3's, and the trial metal ECO's runs with the two faults they found.
+
+``release_1_4.rst``
+    Release 1.4, commit 50c7419: both grades and the trial metal revision rebuilt from a clean checkout,
+    ``make signoff`` and the release run of each grade, the trial's sign-off with its frozen figures, the
+    views' load checks, and a table against release 1.3.
 
 ``miss_precondition.rst``
     The miss test's memo-hit precondition corrected from the interface, the audit of every warm-up, the
