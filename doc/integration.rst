@@ -12,14 +12,25 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-This is release 1.3, commit 5f7df16, which holds two speed grades (section
+This is release 1.4, commit 50c7419, which holds two speed grades (section
 Speed grades); the repository has no tag for it. Both grades are signed off:
-for each, a clean ``make signoff`` from a fresh checkout and the release run of
-the sign-off command on its result ended in SIGNOFF PASS, and the project's own
-checks passed (run record Release 1.3). Release 1.3 places the pins by a pin
-plan, every bus in bit order (section Pins), and so has new layouts and a new
-LEF, which replaces release 1.2's. Every figure of these notes that is not
-marked for the 1,100 MHz grade is the 1,000 MHz grade's.
+for each, the release run of the sign-off command on the layout of a clean
+``make signoff`` from a fresh checkout ended in SIGNOFF PASS, and the
+project's own checks passed (run record Release 1.4). Release 1.4 adds spare cell groups for
+metal-only ECOs and the register ``METAL_REV`` at 0x28, which tells a metal
+revision from the base (section Spare cells and metal revision).
+
+Release 1.4's GDS, netlist and Liberty models replace release 1.3's. Its LEF
+keeps release 1.3's outline, pins and pin order. ``scripts/compare_lef.py``
+compared release 1.3's 1,000 MHz LEF, rebuilt from a fresh checkout of commit
+5f7df16, with the LEF of each grade of release 1.4 and found the outline and
+all 1,093 pins the same, with their direction, use and shapes. Only the LEF's
+obstructions are new, and they lie on the layers that you block over the
+outline anyway (section Routing over the block), so a top built on release
+1.3's abstract takes release 1.4 without a change to its floorplan or to its
+routes to the pins. Time it again with release 1.4's models and parasitics.
+Release 1.3 stays buildable from commit 5f7df16. Every figure of these notes
+that is not marked for the 1,100 MHz grade is the 1,000 MHz grade's.
 
 Figures
 =======
@@ -30,15 +41,18 @@ below its table. The sources are:
 ==================== ==========================================================
 run                  what it is
 ==================== ==========================================================
-sign-off             the release run of commit 5f7df16 (RTL of commit
-                     d284d09) for each grade, and its sign-off report
+sign-off             the release run of commit 50c7419 (RTL of commit
+                     0c00abc) for each grade, and its sign-off report
 own checks           the project's own checks on the same layout (the layout
-                     measurement and the scan shift simulation) and the flow's
-                     chain report
+                     measurement, the spare cell measurement and the scan
+                     shift simulation) and the flow's chain report
 views                the hand-off views of that layout, read as files
 load check           ``make views-check`` on those views, and the sessions on
-                     the same views that the run record Hand-off views load
-                     check describes
+                     release 1.2's views that the run record Hand-off views
+                     load check describes
+trial                metal revision 1 of the 1,000 MHz layout, the trial of
+                     the metal-only ECO stage, with its frozen check and its
+                     views
 ==================== ==========================================================
 
 Outline and placement
@@ -81,16 +95,17 @@ Pins
 ====
 
 Signal pins stand on the die edge, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um
-on M6. Release 1.3's LEF replaces release 1.2's: the block keeps its outline,
-pin names, layers and edges, but most north and south pins moved (table
-below), so a top level built on release 1.2's abstract must be routed to
-them again. Every bus now stands in one run in bit order: on the north and
-south edges bit 0 is the westmost pin and the bits rise eastwards, one pin on
-every second M5 track (0.096 um apart, x = 0.012 + 0.096 n um); on the west
-and east edges bit 0 is the southmost pin. Each interface's handshake pins
-stand together at one end of its bus. The spans below are the pin centres,
-read from the LEF of the views (release 1.3, both grades alike); take the
-position of each bit from ``mattock_cvd.lef``.
+on M6. Release 1.4 has release 1.3's pins. Release 1.3's LEF replaced release
+1.2's: the block kept its outline, pin names, layers and edges, but most north
+and south pins moved (table below), so a top level built on release 1.2's
+abstract must be routed to them again. Every bus stands in one run in bit
+order: on the north and south edges bit 0 is the westmost pin and the bits rise
+eastwards, one pin on every second M5 track (0.096 um apart,
+x = 0.012 + 0.096 n um); on the west and east edges bit 0 is the southmost pin.
+Each interface's handshake pins stand together at one end of its bus. The spans
+below are the pin centres, read from the LEF of the views (release 1.4, both
+grades alike, and the same in release 1.3); take the position of each bit from
+``mattock_cvd.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +170,8 @@ position of each bit from ``mattock_cvd.lef``.
      - east, M6
      - y 49.360 (bit 0) to 67.344 (bit 257)
 
-What moved from release 1.2 (same edges and layers; x in um):
+What moved from release 1.2 to release 1.3 (same edges and layers; x in um).
+Release 1.4 keeps the positions of release 1.3:
 
 ==================================== ============================== ===========================
 pins                                 release 1.2                    release 1.3
@@ -246,21 +262,23 @@ sides of each port path see the same edge.
 clock    corner  mean arrival at the port     skew at the port  port registers   run
                  registers from the pin       registers (limit)
 ======== ======= ============================ ================= ================ =========
-clk      SS      225.3 ps                     12.7 ps (50 ps)   1,213            sign-off
-clk      TT      168.4 ps                     9.3 ps (50 ps)    1,213            sign-off
-clk      FF      137.4 ps                     7.3 ps (50 ps)    1,213            sign-off
-cfg_clk  SS      73.3 ps                      0.67 ps (200 ps)  77               sign-off
-cfg_clk  TT      53.0 ps                      0.63 ps (200 ps)  77               sign-off
-cfg_clk  FF      42.0 ps                      0.64 ps (200 ps)  77               sign-off
+clk      SS      241.0 ps                     15.6 ps (50 ps)   1,214            sign-off
+clk      TT      180.1 ps                     14.3 ps (50 ps)   1,214            sign-off
+clk      FF      147.2 ps                     13.7 ps (50 ps)   1,214            sign-off
+cfg_clk  SS      73.2 ps                      0.63 ps (200 ps)  77               sign-off
+cfg_clk  TT      53.0 ps                      0.65 ps (200 ps)  77               sign-off
+cfg_clk  FF      42.0 ps                      0.73 ps (200 ps)  77               sign-off
 ======== ======= ============================ ================= ================ =========
 
 Skew here is the largest offset of a port register's arrival from the mean. At
 every corner the port register of ``clk`` farthest from the mean is
-``u_pass.stage_2[172]``, in the pass-through's second stage, which is early.
-These arrivals include the ``BUFx4_ASAP7_75t_L`` that the sign-off
-constraints put in front of every input, the clocks included. The whole
-``clk`` tree, of SLVT buffers since release 1.3, reaches its 12,365 sinks at SS
-in 206.6 to 241.6 ps, with 35.0 ps of skew (own checks).
+``u_intake.first_tag[1]``, in the intake, which is late (256.6 ps at SS). These
+arrivals include the ``BUFx4_ASAP7_75t_L`` that the sign-off constraints put
+in front of every input, the clocks included. The whole ``clk`` tree, of SLVT
+buffers since release 1.3, reaches its 12,481 sinks at SS in 222.2 to
+259.3 ps, with 37.1 ps of skew (own checks). The sinks include the 116 spare
+flip-flops on ``clk`` (section Spare cells and metal revision), and the
+insertion is about 15 ps longer than in release 1.3.
 
 The Liberty models carry the same insertion as clock tree path arcs on each
 clock pin, which a tree builder that reads them takes as the pin's latency.
@@ -269,10 +287,10 @@ clock pin, which a tree builder that reads them takes as the pin's latency.
 clock    corner  clock tree path, min  clock tree path, max  pin load    run
                  (rise, 20 ps slew)    (rise, 20 ps slew)
 ======== ======= ===================== ==================== ============ =========
-clk      SS      171.2 ps              205.8 ps              10.16 fF    views
-clk      FF      112.1 ps              131.5 ps              10.41 fF    views
-cfg_clk  SS      46.7 ps               50.8 ps               3.42 fF     views
-cfg_clk  FF      31.0 ps               33.5 ps               3.67 fF     views
+clk      SS      184.1 ps              220.8 ps              12.26 fF    views
+clk      FF      116.5 ps              144.7 ps              12.50 fF    views
+cfg_clk  SS      46.9 ps               50.6 ps               3.36 fF     views
+cfg_clk  FF      31.0 ps               33.5 ps               3.61 fF     views
 ======== ======= ===================== ==================== ============ =========
 
 If your tree does not allow for this insertion, the block's input registers
@@ -281,27 +299,32 @@ a register of your own on ``hit_valid``, clocked at the same time as ``clk``
 reaches the block and with no wire between, the hold check at ``hit_valid``
 missed by 62.4 ps at SS and 66.4 ps at FF, and with ideal clocks, which stand
 for a balanced tree, the same path met hold by 175.6 ps at SS and 79.8 ps at
-FF (load check of release 1.2). These sessions were not repeated on release
-1.3's views, whose insertion is about 40 ps shorter at SS. ``make
-views-check`` on release 1.3's models reads hold at ``hit_valid`` of 145.7 ps
-at SS and 68.2 ps at FF in its own small top (load check).
+FF (load check of release 1.2). These sessions were not repeated on the views
+of release 1.3 or 1.4, whose mean arrival at SS is about 40 ps and 25 ps
+shorter than release 1.2's. ``make views-check`` on release 1.4's models reads
+hold at ``hit_valid`` of 188.0 ps at SS and 83.6 ps at FF in its own small top,
+where ``clk`` is ideal (load check).
 
 Hold at the inputs is budgeted with a minimum input delay of 0, so new data
 from your side must not reach a pin before the clock edge at the block's port
 registers (the mean arrival). The block keeps 10 ps of hold slack at FF and SS
 in both modes for flat timing at your level, as derived in Mattock-CVD
 specification, section Hold margin. With the sign-off's input drivers, the
-whole block meets hold by 11.6 ps at FF and 34.4 ps at SS (sign-off).
+whole block meets hold by 10.5 ps at FF and 31.8 ps at SS (sign-off).
 
 The netlist timed at FF with the FF constraints view, which drives the inputs
-with ideal edges, keeps less at the inputs: 3.7 ps on ``scan_in[8]`` into the
-register bridge's scan chain (``u_reg_bridge.wdata_held[30]``) and 6.8 ps on
-the worst ``clk`` input path, into the fill port's registers (views; the
-views stage's FF session). At 1,100 MHz the same session reads 0.2 ps on
-``scan_in[8]`` (``u_reg_bridge.addr_held[0]``). The BUFx4 of the sign-off
-constraints takes about 12 ps at FF. A path at your level starts at a register, whose
-clock-to-output at FF (29 ps for the block's own SDFHx1) is longer than that,
-so these figures bound what your flat run can show at the inputs.
+with ideal edges, keeps less at the inputs. On release 1.4's views the views
+stage's FF session reads a worst hold slack of 3.9 ps, and 1.5 ps at
+1,100 MHz (views). That session reports no path. On release 1.3's views the
+worst was 3.7 ps on ``scan_in[8]`` into the register bridge's scan chain
+(``u_reg_bridge.wdata_held[30]``), 0.2 ps at 1,100 MHz
+(``u_reg_bridge.addr_held[0]``), and the worst ``clk`` input path, into the
+fill port's registers, kept 6.8 ps. These paths and their slacks are release
+1.3's and were not measured again on release 1.4's views. The BUFx4 of the
+sign-off constraints takes about 12 ps at FF. A path at your level starts at a
+register, whose clock-to-output at FF (29 ps for the block's own SDFHx1) is
+longer than that, so these figures bound what your flat run can show at the
+inputs.
 
 Resets
 ======
@@ -380,13 +403,13 @@ each pin.
 =============================================== =============== =========
 result                                          figure          run
 =============================================== =============== =========
-setup at SS, whole block, ``func``              +52.5 ps        sign-off
-setup at SS, worst output (``hit_ready``)       +192.1 ps       sign-off
-hold at FF, whole block, ``func``               +11.6 ps        sign-off
-hold at SS, whole block, ``func``               +34.4 ps        sign-off
-hold at FF, worst output (``tri_data[33]``)     +53.7 ps        sign-off
-setup at SS, ``shift``                          +158.9 ps       sign-off
-hold at FF, ``shift``                           +11.6 ps        sign-off
+setup at SS, whole block, ``func``              +40.7 ps        sign-off
+setup at SS, worst output (``tri_valid``)       +166.2 ps       sign-off
+hold at FF, whole block, ``func``               +10.5 ps        sign-off
+hold at SS, whole block, ``func``               +31.8 ps        sign-off
+hold at FF, worst output (``tri_data[233]``)    +42.7 ps        sign-off
+setup at SS, ``shift``                          +143.5 ps       sign-off
+hold at FF, ``shift``                           +10.5 ps        sign-off
 =============================================== =============== =========
 
 Timing models
@@ -408,8 +431,8 @@ inputs with a setup arc only        2 (``rst_n``,           2                   
 inputs without arcs                 2 (``scan_en``,         2                       views
                                     ``scan_mode``)
 outputs with clock-to-output arcs   618 (min and max)       618                     views
-``clk`` minimum period              954.6 ps                632.2 ps                views
-``cfg_clk`` minimum period          573.4 ps                334.4 ps                views
+``clk`` minimum period              969.8 ps                643.2 ps                views
+``cfg_clk`` minimum period          562.1 ps                329.1 ps                views
 =================================== ======================= ======================= =======
 
 Note the following about the models:
@@ -452,19 +475,20 @@ which leaves you the other half.
 ====== =============== ================= ========================= ================ =========
 rail   limit in all    block, designed   block, measured           left to you      run
 ====== =============== ================= ========================= ================ =========
-VDD    3% (21 mV)      1.5% (10.5 mV)    1.37% (9.60 mV), at       1.5% (10.5 mV)   sign-off
-                                         stream bank 2
-VSS    3% (21 mV)      1.5% (10.5 mV)    1.29% (9.02 mV), above    1.5% (10.5 mV)   sign-off
+VDD    3% (21 mV)      1.5% (10.5 mV)    1.38% (9.66 mV), above    1.5% (10.5 mV)   sign-off
+                                         memo bank 3 at the east
+                                         edge
+VSS    3% (21 mV)      1.5% (10.5 mV)    1.32% (9.21 mV), above    1.5% (10.5 mV)   sign-off
                                          memo bank 3 at the east
                                          edge
 ====== =============== ================= ========================= ================ =========
 
-The worst VDD point lies on stream bank 2 at (95.6, 132.5) um and the worst
-VSS point at (223.4, 47.0) um, between the top of memo bank 3 and the
-pass-through band. At 1,100 MHz they read 1.61% (11.3 mV) at (218.7, 48.3) um
-and 1.48% (10.4 mV) at (223.4, 46.4) um. Hold your grid's drop to the block's
-M8 pins within 1.5%, although the measured figures would leave 1.63% on VDD
-and 1.71% on VSS, because the SRAM power behind them is an estimate. The grid was
+The worst VDD point lies at (223.4, 46.7) um and the worst VSS point at
+(223.4, 46.4) um, both between the top of memo bank 3 and the pass-through
+band. At 1,100 MHz they read 1.62% (11.3 mV) at (218.7, 48.3) um and 1.48%
+(10.4 mV) at (223.4, 46.4) um. Hold your grid's drop to the block's M8 pins
+within 1.5%, although the measured figures would leave 1.62% on VDD and 1.68%
+on VSS, because the SRAM power behind them is an estimate. The grid was
 designed for the assumed SRAM power of 3 mW per 256x64 macro and 5 mW for the
 256x128 (29 mW in all), while the drop was measured with the power of the
 SRAMs' typical views on the workload run (54.5 mW in all).
@@ -472,11 +496,11 @@ SRAMs' typical views on the workload run (54.5 mW in all).
 ================================================ ===================== =========
 power at TT on the testbench's workload run      figure                run
 ================================================ ===================== =========
-one copy                                         69.3 mW (estimate)    sign-off
+one copy                                         69.7 mW (estimate)    sign-off
 of which the nine SRAMs                          54.5 mW (estimate)    sign-off
 of which leakage                                 1.28 mW               sign-off
-supply current of one copy at 0.7 V              98.9 mA (estimate)    sign-off
-144 copies                                       9.97 W (estimate)     sign-off
+supply current of one copy at 0.7 V              99.5 mA (estimate)    sign-off
+144 copies                                       10.03 W (estimate)    sign-off
 ================================================ ===================== =========
 
 The power is an estimate, because the SRAMs have typical-only views. The
@@ -486,23 +510,29 @@ out.
 Scan
 ====
 
-Every flip-flop is a scan flip-flop, 12,442 of them on nine chains (sign-off,
-own checks). The scan shift simulation shifted a pattern through every chain
-with the lengths and inversions below.
+Every flip-flop is a scan flip-flop, 12,560 of them on nine chains, of which
+118 are the spare flip-flops (sign-off, own checks). The 1,100 MHz grade has
+12,564, of which 122 are spares, because it holds two more spare groups
+(section Spare cells and metal revision). Four of its ``clk`` chains are
+therefore one flip-flop longer and do not invert, and you must build your scan
+patterns for the grade that you place. The scan shift simulation shifted a
+pattern through every chain of each grade with the lengths and inversions
+below.
 
-====== ================================== =========== ======== ======== ==========
-chain  ports                              clock       length   inverts  run
-====== ================================== =========== ======== ======== ==========
-0      ``scan_in[0]`` to ``scan_out[0]``  ``clk``     1,544    no       own checks
-1      ``scan_in[1]`` to ``scan_out[1]``  ``clk``     1,545    yes      own checks
-2      ``scan_in[2]`` to ``scan_out[2]``  ``clk``     1,544    no       own checks
-3      ``scan_in[3]`` to ``scan_out[3]``  ``clk``     1,545    yes      own checks
-4      ``scan_in[4]`` to ``scan_out[4]``  ``clk``     1,544    no       own checks
-5      ``scan_in[5]`` to ``scan_out[5]``  ``clk``     1,545    yes      own checks
-6      ``scan_in[6]`` to ``scan_out[6]``  ``clk``     1,544    no       own checks
-7      ``scan_in[7]`` to ``scan_out[7]``  ``clk``     1,545    yes      own checks
-8      ``scan_in[8]`` to ``scan_out[8]``  ``cfg_clk`` 86       no       own checks
-====== ================================== =========== ======== ======== ==========
+====== ================================== =========== ================ ================ ==========
+chain  ports                              clock       1,000 MHz:       1,100 MHz:       run
+                                                      length, inverts  length, inverts
+====== ================================== =========== ================ ================ ==========
+0      ``scan_in[0]`` to ``scan_out[0]``  ``clk``     1,559, yes       1,559, yes       own checks
+1      ``scan_in[1]`` to ``scan_out[1]``  ``clk``     1,559, yes       1,560, no        own checks
+2      ``scan_in[2]`` to ``scan_out[2]``  ``clk``     1,559, yes       1,559, yes       own checks
+3      ``scan_in[3]`` to ``scan_out[3]``  ``clk``     1,559, yes       1,560, no        own checks
+4      ``scan_in[4]`` to ``scan_out[4]``  ``clk``     1,559, yes       1,559, yes       own checks
+5      ``scan_in[5]`` to ``scan_out[5]``  ``clk``     1,559, yes       1,560, no        own checks
+6      ``scan_in[6]`` to ``scan_out[6]``  ``clk``     1,559, yes       1,559, yes       own checks
+7      ``scan_in[7]`` to ``scan_out[7]``  ``clk``     1,559, yes       1,560, no        own checks
+8      ``scan_in[8]`` to ``scan_out[8]``  ``cfg_clk`` 88, no           88, no           own checks
+====== ================================== =========== ================ ================ ==========
 
 The ASAP7 scan flip-flops have only an inverting output, so a chain of odd
 length delivers each bit inverted. Shift runs both clocks at 10 ns (100 MHz)
@@ -542,10 +572,9 @@ The same in both, so that one can stand in for the other without a change to you
 
 - The outline, 225.936 x 155.52 um, and every one of the 1,093 pins, with its name, direction, use, layer
   and shape, and the supply pins on M8. ``make views-compare`` compares the two LEFs, and holds both to
-  the pin plan's bit order, and passes (run record Release 1.3).
+  the pin plan's bit order, and passes (views).
 - The layers that the block takes (M1 to M8) and what you may route over it, the power grid and its supply
-  pins, the clock and reset ports, and the scan ports with the nine chains' lengths (the order of the
-  flip-flops on a chain follows each layout).
+  pins, the clock and reset ports, the scan ports and the number of chains, and ``METAL_REV``.
 - The port budgets outside the block in ps: hits 400, fill 500, triangles 450, pass-through 550 in and 500
   out, and 40% of 4 ns on the register port.
 
@@ -556,13 +585,98 @@ What differs:
   (364 ps). Time your top with the models and constraints of the grade that you place.
 - The netlist, parasitics and GDS, and the LEF's obstructions, which are the routed shapes of each layout.
   They lie on the layers that you block over the outline anyway (section Routing over the block).
-- Power: the grade draws 76.0 mW on the sign-off workload at TT, against 69.3 mW (release 1.3).
+- The spare groups, 61 at 1,100 MHz against 59, placed by each layout, and with them the lengths and
+  inversions of the ``clk`` chains (section Scan) and the order of the flip-flops on every chain.
+- Power: the grade draws 76.5 mW on the sign-off workload at TT, against 69.7 mW (sign-off).
 
 Release 1.1 left the 1,100 MHz grade open on the testbench's miss run, which took a hit for a memo hit
 after the memo had dropped one of two walk writes that met on one bank. That was a fault of the test, and
 release 1.2 corrected it with no RTL change (run record Memo-hit precondition of the miss test). For your
 traffic it means that a warm-up of one hit per triangle does not promise memo hits after it: repeat the
 hits until ``WALK_COUNT`` stops moving, as Mattock-CVD interface, section Registers, says.
+
+Spare cells and metal revision
+==============================
+
+From release 1.4 the block holds spare cell groups for metal-only ECOs, and a
+register, ``METAL_REV`` at 0x28, that tells a metal revision from the base
+(Mattock-CVD interface, section Registers). Read it once after reset: bits
+[3:0] are the revision, 0 for release 1.4 as delivered.
+
+Each group is 19 fixed cells over three rows (NAND2, NOR2, inverters, buffers,
+AOI22, OAI22, XOR2, AO22, AO21, two hold cells, two scan flip-flops and a TIEHI
+and TIELO that hold every spare input), named ``spare_<region>_g<NN>_*``. The
+groups are shared out over the units' regions by their cell counts, and more
+are added until every row point outside the pass-through band stands within
+25 um of a group (Mattock-CVD specification, section Spare cells and metal
+ECOs). None stands in the band.
+
+============================================ ================== ================== ==========
+spare cells                                  1,000 MHz          1,100 MHz          run
+============================================ ================== ================== ==========
+groups                                       59                 61                 own checks
+spare cells                                  1,121              1,159              own checks
+share of the routed cells                    1.52% of 73,806    1.56% of 74,112    own checks
+spare flip-flops, all on the scan chains     118                122                own checks
+farthest row point from a group (limit)      22.4 um (25 um)    22.0 um (25 um)    own checks
+nearest spare cell to the band               0.47 um clear      0.47 um clear      own checks
+============================================ ================== ================== ==========
+
+The spare flip-flops are clocked from ungated leaves of the block's own trees
+(116 on ``clk`` and 2 on ``cfg_clk`` at 1,000 MHz) and sit in the scan chains,
+so the chain lengths of section Scan include them. The spare cells draw only
+leakage and the clock power of their flip-flops, which the power figures of
+these notes include. Their unused outputs drive nothing and have no
+parasitics (section Hand-off views).
+
+A metal-only revision of the block rewires spare cells and tie cells and
+changes no base layer. For you it changes:
+
+- the GDS in metal and via layers only; the cells, their places and the fill
+  are those of the base release,
+- the netlist's connections, not its instances,
+- the Liberty models and constraints, whose arcs follow the new wiring, and
+  the parasitics,
+- in the LEF only the obstructions, which are the routed shapes themselves,
+  where the rerouted nets run. The outline, the pins and their order stay, so
+  a top built on the base LEF takes the revision.
+
+A spare flip-flop that a revision takes into use keeps its clock and its place
+in its chain, so the chains keep their lengths and order.
+
+Metal revision 1, the trial of the metal-only ECO stage on the 1,000 MHz
+layout, shows the size of such a change. It makes ``METAL_REV`` read 1 and
+brings out on bit 4 a new status bit, set by a write to ``SCRATCH`` and cleared
+by the core reset. The bit is built from the register file's spare group
+(``spare_regs_g57``): a spare flip-flop, its NAND2, NOR2 and two inverters.
+
+=================================================== ================================== =======
+metal revision 1 against release 1.4                figure                             run
+=================================================== ================================== =======
+edits                                               9 (2 outputs handed a net, 7       trial
+                                                    inputs moved to another net)
+instances                                           572,298, none added, removed,      trial
+                                                    moved or resized
+nets rerouted                                       10, with no router or antenna      trial
+                                                    violation
+hold at FF at the spare flip-flop's D               +35.1 ps                           trial
+hold at FF, whole block                             +11.0 ps, as on the base layout    trial
+setup at SS, whole block                            +30.2 ps, against +30.1 ps         trial
+port paths and port register clock arrivals         within 0.1 ps of the base layout   trial
+base layers, pins, pin order and outline            no change                          trial
+LEF, by ``scripts/compare_lef.py``                  outline and all 1,093 pins the     trial
+                                                    same as the base LEF's
+=================================================== ================================== =======
+
+The timing figures of this table are the ECO stage's own, on its extraction of
+each layout, and not sign-off's. The new paths keep 35.1 ps of hold at FF, so
+no spare hold cell was needed. The frozen check of the revision's sign-off
+configuration gives the row on the base layers, pins, pin order and outline.
+
+The revision is signed off on its own (its configuration's frozen check shows
+that the cells, fill, pins and outline are the base release's). Take its
+GDS, netlist, Liberty and parasitics together, and time your top again with
+them.
 
 Hand-off views
 ==============
@@ -608,13 +722,15 @@ LEF, the netlist, the parasitics and the constraints too. ``make backend`` and
      - ``mattock_cvd.v``
      - the checkpoint, in the slow corner's session
      - nothing. It has the supply ports ``VDD`` and ``VSS`` and the supply
-       connections of every instance, and holds every placed instance, fill
-       and tap cells included (575,254 in the load check's count).
+       connections of every instance, and holds every placed instance, fill,
+       tap and spare cells included (572,298 in the load check's count, and
+       570,850 at 1,100 MHz).
    * - parasitics
      - ``mattock_cvd.spef``
      - a copy of the ECO stage's extraction ``build/flow/10_eco.spef``
-     - a separate extraction per corner. The 98 drivers without parasitics
-       drive nothing (load check).
+     - a separate extraction per corner. The 994 drivers without parasitics
+       (1,031 at 1,100 MHz) drive nothing (load check). Of them 885 (915) are
+       the unused outputs of spare cells (views).
    * - constraints
      - ``mattock_cvd_ss.sdc``, ``mattock_cvd_ff.sdc``
      - the functional constraints without the input driver, each as its
@@ -627,21 +743,24 @@ LEF, the netlist, the parasitics and the constraints too. ``make backend`` and
 times each Liberty model with the LEF in a small top netlist, the netlist with
 its parasitics and constraints at SS and at FF, and reads the GDS back. On the
 release's views every view loaded in full and the check passed at both
-grades (run record Release 1.3). The check prints the slack of the port paths and does not
+grades (load check). The check prints the slack of the port paths and does not
 judge it.
 
 Open points
 ===========
 
-- Hold at FF is met by 11.6 ps in sign-off (11.0 ps at 1,100 MHz), which
+- Hold at FF is met by 10.5 ps in sign-off (11.8 ps at 1,100 MHz), which
   keeps the 10 ps margin for flat timing at your level. With ideal input
-  edges the inputs keep 3.7 ps (``scan_in[8]``) and more, and 0.2 ps at
-  1,100 MHz, so a launch at your level that reaches a pin faster than a BUFx4
-  would can show a miss there.
+  edges the views stage's FF session reads 3.9 ps at worst (1.5 ps at
+  1,100 MHz), so a launch at your level that reaches a pin faster than a BUFx4
+  would can show a miss there. That session names no path. On release 1.3's
+  views the worst input was ``scan_in[8]`` (3.7 ps, and 0.2 ps at 1,100 MHz),
+  which was not measured again on release 1.4's (section Clocks).
 - Release 1.3 moved most north and south pins (section Pins): a top built on
-  release 1.2's LEF must take release 1.3's.
+  release 1.2's LEF must take release 1.3's, which release 1.4 keeps.
 - Figures through the SRAMs are estimates, and the SRAMs have no layout.
 - The drop was measured with the SRAMs' typical power of 54.5 mW, itself an
   estimate, while the grid was designed for the requirement's 29 mW.
 - The hold sessions with a register of your own on ``hit_valid`` (section
-  Clocks) were made on release 1.2's views and not repeated on release 1.3's.
+  Clocks) were made on release 1.2's views and not repeated on the views of
+  release 1.3 or 1.4.

@@ -1136,23 +1136,23 @@ Spare groups
 
 Each group is the same 19 cells, 8.1 um of row, placed as one block over three adjacent rows:
 
-=========== ====================== ===== =====================================
-kind        cell                   count inputs held by
-=========== ====================== ===== =====================================
-``nand2``   ``NAND2x1_ASAP7_75t_L``  2   the group's TIELO
-``nor2``    ``NOR2x1_ASAP7_75t_L``   2   the group's TIEHI
-``inv``     ``INVx1_ASAP7_75t_L``    2   TIELO
-``buf``     ``BUFx2_ASAP7_75t_L``    2   TIELO
-``aoi22``   ``AOI22x1_ASAP7_75t_L``  1   TIELO
-``oai22``   ``OAI22x1_ASAP7_75t_L``  1   TIEHI
-``xor2``    ``XOR2x2_ASAP7_75t_L``   1   TIELO
-``ao22``    ``AO22x1_ASAP7_75t_L``   1   TIELO
-``ao21``    ``AO21x1_ASAP7_75t_L``   1   TIELO
-``hold``    ``HB1xp67_ASAP7_75t_L``  2   TIELO
-``flop``    ``SDFHx1_ASAP7_75t_L``   2   D on TIELO; SI, SE and CLK as below
-``tiehi``   ``TIEHIx1_ASAP7_75t_L``  1
-``tielo``   ``TIELOx1_ASAP7_75t_L``  1
-=========== ====================== ===== =====================================
+============ ======================== ===== ======================================
+kind         cell                     count inputs held by
+============ ======================== ===== ======================================
+``nand2``    ``NAND2x1_ASAP7_75t_L``  2     the group's TIELO
+``nor2``     ``NOR2x1_ASAP7_75t_L``   2     the group's TIEHI
+``inv``      ``INVx1_ASAP7_75t_L``    2     TIELO
+``buf``      ``BUFx2_ASAP7_75t_L``    2     TIELO
+``aoi22``    ``AOI22x1_ASAP7_75t_L``  1     TIELO
+``oai22``    ``OAI22x1_ASAP7_75t_L``  1     TIEHI
+``xor2``     ``XOR2x2_ASAP7_75t_L``   1     TIELO
+``ao22``     ``AO22x1_ASAP7_75t_L``   1     TIELO
+``ao21``     ``AO21x1_ASAP7_75t_L``   1     TIELO
+``hold``     ``HB1xp67_ASAP7_75t_L``  2     TIELO
+``flop``     ``SDFHx1_ASAP7_75t_L``   2     D on TIELO; SI, SE and CLK as below
+``tiehi``    ``TIEHIx1_ASAP7_75t_L``  1
+``tielo``    ``TIELOx1_ASAP7_75t_L``  1
+============ ======================== ===== ======================================
 
 The control logic of the block maps mostly to AND-OR gates and inverters (in the synthesized netlist of
 release 1.3: 10,005 ``INVx1``, 7,304 ``AO32x1``, 2,759 ``AO21x1``, 2,757 ``OR2x2``, 2,251 ``AND2x2``, against
