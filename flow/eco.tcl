@@ -129,8 +129,13 @@ write_def $results/10_eco.def
 write_verilog $results/10_eco.v
 
 # Extract and report the result at both corners
+# The extraction is read back, one corner at a time, because extract_parasitics alone leaves the timer on
+# the routing stage's parasitics and the closing figures would not be those that sign-off sees.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/10_eco.spef
+foreach scene $::scenes {
+  read_spef -corner $scene $results/10_eco.spef
+}
 report_corners "eco"
 report_ports "eco" {slow fast}
 puts "eco: [limit_violations] slew, load and fanout violations"
