@@ -758,3 +758,67 @@ RAM's idle pins, unused reads or scan mode, and drew others in their place.
   the memo's order masks and the entry count to their queues gave no
   answer in 30 minutes, so the head assumption is still unproven. The
   mutant stays listed as a survivor (``runs/fill_generation_proof.rst``).
+
+Review of the power recovery (release 1.5)
+==========================================
+
+Release 1.4 reported 69.7 mW at 1,000 MHz and 76.5 mW at 1,100 MHz on the workload at TT, and the
+integration notes called its 54.5 mW of macro power the SRAMs' typical power. The finding E0 below led to
+the power recovery (specification, section Power). The plan for it was reviewed once, with the
+requirements, the specification and the released project, against the power report's own instance table,
+the memories' Liberty, the clock tree, the reset section of the specification and scan. The ids E0 to E4
+in this section are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - E0
+     - Of the standard cells' 15.1 mW at 1,000 MHz, about 3.4 mW are flip-flops that load under an enable
+       but are clocked in every cycle, and the clock tree buffers that feed them. A unit with no work still
+       clocks its registers, and every memory is clocked in every cycle, so an idle block draws nearly what
+       a busy one does. Across 144 copies that is the power a recovery can win.
+     - serious
+     - Register and idle clock gating in the RTL, and a clock gate for each memory in its wrapper. A new
+       release, 1.5, measured on the locked testbench.
+     - the power split of both releases from sign-off's instance table, and the idle measurement on both
+       releases (``make power-split``, ``make idle-power``)
+   * - E1
+     - The macro figure is mostly the limits' allowance (3.0 mW per 256x64, 5.0 mW for the 256x128, 29.0
+       mW in all) and the memory model's clock charge of 1.345 pJ per edge, which has no condition on
+       ``ce_in`` (24.2 mW at 1 GHz). A goal on SRAM power or on the total would be unreachable, or won from
+       the model.
+     - serious
+     - The goals are set on the standard cells' power (``power_mw`` less ``macro_power_mw``) and on their
+       idle power. The memory gates' saving is reported apart, as the model's clock charge and as the real
+       one of the pin's wire and the buffers that feed it.
+     - the baseline split, the goals of both sign-off configurations, and the idle measurement on both
+       releases
+   * - E2
+     - An ``ICGx1`` cannot drive a macro's clock pin: about 26 fF gives near 200 ps of slew at TT and 149
+       ps of delay at SS.
+     - serious
+     - The gate drives a clock buffer placed at the pin, and its enable is timed to the gate's own clock
+       pin. The flow takes each memory gate off the clock while the tree is built and hangs it on the
+       register tree after, as the memories were before.
+     - sign-off timing at both grades, the clock tree measurement with the macros in it, and sign-off's
+       electrical check at the macro pins
+   * - E3
+     - Gating ``u_regs.rdata_held`` with the reset term reloads it during a core reset, so a read
+       acknowledged before the reset returns 0 in place of the value from before it.
+     - serious
+     - Registers that must hold through their own domain's reset stay ungated: ``u_regs.rdata_held``, the
+       bridge's held request fields and ``reg_rdata``.
+     - ``+test=core_reset,reset_port`` at both grades, and the specification's gating list read against its
+       reset section
+   * - E4
+     - A memory gate whose test input is ``scan_en`` passes the clock during shift, and its enable comes from
+       shifting flip-flops, so the macros are clocked and written during shift.
+     - minor
+     - The memory gate's enable is forced low while ``scan_en`` is high, and its test input is tied low.
+     - the scan shift simulation, which also counts the clock edges at every macro pin during shift

@@ -1244,6 +1244,114 @@ Sign-off's frozen check is what shows that a change is metal-only: the change's 
 released layout as its start and keeps its base layers, pins, pin order and outline, and its goals allow no
 cell to be added, removed, moved or resized.
 
+Power
+=====
+
+Release 1.4 draws 69.7 mW at 1,000 MHz and 76.5 mW at 1,100 MHz on the workload at TT, by sign-off's power
+run on the final layout with its extracted parasitics. Most of it is not the standard cells', and much of
+it is not real. The split below is from that run's own instance table (release 1.4 at commit 50c7419,
+1,000 MHz; run record Release 1.5).
+
+============================================================ ========= =========
+part                                                         1,000 MHz 1,100 MHz
+============================================================ ========= =========
+macro allowance of the limits (3.0 mW per 256x64, 5.0 mW     29.0      31.9
+for the 256x128, added for every instance)
+macro clock charge of the memory model (1.345 pJ an edge,    24.2      26.6
+with no condition on ``ce_in``)
+macro leakage                                                1.2       1.2
+standard cells                                               15.1      16.6
+============================================================ ========= =========
+
+The allowance is what the drop analysis assumes, and the memory model charges its clock pin in every
+cycle whether or not the memory is enabled, so neither is a figure that the design can honestly lower
+by much. The standard cells' 15.1 mW are the clock tree buffers (3.4 mW in 1,034 buffers), the
+flip-flops (6.9 mW) and the combinational cells (4.5 mW). A flip-flop clocked in every cycle costs
+about 1.1 uW at 1 GHz, even when its value does not change, and one behind a closed gate about 0.1 uW.
+
+Registers clocked in every cycle
+--------------------------------
+
+About 4,900 flip-flops load under an enable but are clocked in every cycle, because they were written
+with the enable as a multiplexer in front of the flip-flop. They take about 3.4 mW. The largest groups
+are these:
+
+============================================ ======= ====== =========================================
+register                                     bits    mW     loads when
+============================================ ======= ====== =========================================
+``u_memo.queue_row``, ``queue_tag``          896     1.06   a miss is queued in that entry
+``u_memo.pending_data``, ``pending_row``     228     0.27   a walk result waits for its bank
+``u_memo.order_mask``                        128     0.15   a write is ordered behind a read
+``u_intake`` buffer and miss fields          768     0.95   a hit is buffered or a miss is noted
+``u_fill.head_data``, ``spare_data``         256     0.32   a fill beat is taken
+``u_assemble.older``, ``wait_count``,        216     0.28   an entry is allocated or retired
+``elapsed``, ``busy``
+``u_regs.scratch``                           32      0.04   a register write
+============================================ ======= ====== =========================================
+
+A further 1,100 flip-flops load in every cycle although their unit has nothing to do (in ``u_memo``,
+``u_intake``, the lanes and ``u_regs``), about 0.7 mW. The pass-through's 516 flip-flops (1.2 mW) must
+load in every cycle and stay on the free clock.
+
+Under the workload the units are far from busy. The stream banks are enabled in 4 to 5% of the cycles,
+the memo banks in 20 to 26% and the directory in 36% (sign-off's activity of release 1.4). The fill
+parser works only while a cluster streams in, the lanes only on a memo miss, and the register port
+only on a request. When the block idles, every one of these registers is still clocked.
+
+Changes
+-------
+
+Each change below keeps the interface, the latency of 8 cycles, the rate of 667 triangles per 1,000
+cycles and the outcome of every request exactly as they are. The testbench is locked and runs unchanged.
+
+1. Register clock gating. Registers that load under an enable move behind a gate of their own, in groups
+   of 8 bits or more, where the enable is known in time for the gate's clock pin. Queue and buffer entries
+   get a gate each, enabled by that entry's write. This should save about 2.5 mW of the 3.4 mW on the
+   workload, and more of the leaf clock buffers that drive them.
+2. Idle gating. A unit whose registers are all idle stops the clock of its free-running registers at its
+   own gate, enabled by its own work and by its input handshake, so that the first hit after a long idle
+   still leaves in 8 cycles and every port accepts as before. The gates stand flat on the free clock,
+   never behind another gate, so that the tree keeps one level of gates and its skew. This should save
+   about 0.4 mW on the workload and most of the 0.7 mW when idle.
+3. Memory clock gates. Each of the nine memory wrappers gates its macro's clock with the access (``ce``),
+   and the gate's enable is forced low while ``scan_en`` is high, with its test input tied low, so that no
+   memory is clocked or written during shift. ``ce`` stays on the macro. The gate is too weak for the
+   macro's clock pin (about 26 fF), so the flow puts a clock buffer at the pin, between the gate and the
+   macro, and hangs the gate on the register tree after the tree is built, where the macro was hung
+   before. This should lower the memory model's clock charge from 24.2 mW to about 4 mW at 1,000 MHz,
+   which is a saving of the model alone. The real saving is that of the pin's wire and the buffer at the
+   pin, which then switch only when the memory is enabled: about 0.1 mW.
+
+Registers that must hold through their own domain's reset stay ungated, because a gate whose enable
+carries the reset term would reload them during the reset: ``u_regs.rdata_held``, the register bridge's
+held request fields and ``reg_rdata`` (section Clocks, resets and modes). A read acknowledged before a
+core reset must still return the value from before it.
+
+Idle power
+----------
+
+The block is idle when both resets are released, every one of the 16 cluster slots is filled, ``clk`` and
+``cfg_clk`` run, and there is no hit, no fill beat and no register access, with the pass-through inputs
+held with their valid low and ``scan_en`` and ``scan_mode`` at 0. Idle power is measured over 2,000
+cycles of ``clk``, after the last fill beat and 100 cycles of settling, by a gate-level run of the final
+netlist whose activity the power tool reads with the final layout's extracted parasitics at TT
+(``make idle-power``).
+
+Goals
+-----
+
+======================================================== ==================================================
+goal                                                     where it is judged
+======================================================== ==================================================
+standard cells on the workload (``power_mw`` less        each grade's sign-off run (goal
+``macro_power_mw``) at least 15% below release 1.4's     ``standard_cell_power_mw``): at most 12.86 mW at
+                                                         1,000 MHz and 14.15 mW at 1,100 MHz
+standard cells idle at least 50% below release 1.4's     ``make idle-power`` on both releases
+======================================================== ==================================================
+
+``power_mw``, ``macro_power_mw`` and the memory gates' two savings are reported beside them. The locked
+limits do not change.
+
 Timing budget
 =============
 

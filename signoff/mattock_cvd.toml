@@ -69,3 +69,12 @@ reason = "loaded only when a request starts and held until its acknowledge is ta
 scheme = "qualified"
 from = ["u_regs.rdata_held"]
 reason = "loaded before the acknowledge level rises and held until the request level falls; the bridge samples it only when it takes the synchronized acknowledge"
+
+# Power recovery of release 1.5: the standard cells' power on the workload at least 15% below release
+# 1.4's 15.135 mW at 1,000 MHz (its power_mw less macro_power_mw), from the same run's figures. The macro
+# figure is left out because most of it is the limits' fixed allowance and the memory model's clock
+# charge, which the standard cells' goal does not depend on.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.86
