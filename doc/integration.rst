@@ -490,22 +490,28 @@ band. At 1,100 MHz they read 1.62% (11.3 mV) at (218.7, 48.3) um and 1.48%
 within 1.5%, although the measured figures would leave 1.62% on VDD and 1.68%
 on VSS, because the SRAM power behind them is an estimate. The grid was
 designed for the assumed SRAM power of 3 mW per 256x64 macro and 5 mW for the
-256x128 (29 mW in all), while the drop was measured with the power of the
-SRAMs' typical views on the workload run (54.5 mW in all).
+256x128 (29 mW in all), and sign-off measures the drop with that allowance
+added to the SRAMs' own power from their typical views.
 
-================================================ ===================== =========
-power at TT on the testbench's workload run      figure                run
-================================================ ===================== =========
-one copy                                         69.7 mW (estimate)    sign-off
-of which the nine SRAMs                          54.5 mW (estimate)    sign-off
-of which leakage                                 1.28 mW               sign-off
-supply current of one copy at 0.7 V              99.5 mA (estimate)    sign-off
-144 copies                                       10.03 W (estimate)    sign-off
-================================================ ===================== =========
+========================================================= ===================== =========
+power at TT on the testbench's workload run, release 1.4  figure                run
+========================================================= ===================== =========
+one copy                                                  69.7 mW (estimate)    sign-off
+of which the SRAM allowance of the limits                 29.0 mW               sign-off
+of which the SRAM model's clock charge                    24.2 mW (estimate)    sign-off
+of which the SRAMs' access power and leakage              1.3 mW (estimate)     sign-off
+of which the standard cells                               15.1 mW               sign-off
+supply current of one copy at 0.7 V                       99.5 mA (estimate)    sign-off
+144 copies                                                10.03 W (estimate)    sign-off
+========================================================= ===================== =========
 
-The power is an estimate, because the SRAMs have typical-only views. The
-activity comes from a simulation without cell delays, so glitch power is left
-out.
+The sign-off figure of 54.5 mW for the SRAMs is not their power. It holds the
+allowance, which the limits add to every SRAM for the drop analysis, and the
+SRAM model's clock charge of 1.345 pJ an edge, which the model takes whether
+or not the SRAM is enabled. Only the standard cells' figure and the SRAMs'
+access power and leakage are figures of the design. The power is an estimate,
+because the SRAMs have typical-only views. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Scan
 ====
@@ -759,8 +765,8 @@ Open points
 - Release 1.3 moved most north and south pins (section Pins): a top built on
   release 1.2's LEF must take release 1.3's, which release 1.4 keeps.
 - Figures through the SRAMs are estimates, and the SRAMs have no layout.
-- The drop was measured with the SRAMs' typical power of 54.5 mW, itself an
-  estimate, while the grid was designed for the requirement's 29 mW.
+- The drop was measured with the requirement's SRAM allowance of 29 mW added to
+  the SRAMs' own power from their typical views (25.5 mW, itself an estimate).
 - The hold sessions with a register of your own on ``hit_valid`` (section
   Clocks) were made on release 1.2's views and not repeated on the views of
   release 1.3 or 1.4.
