@@ -207,6 +207,7 @@ module cvd_assemble #(
   // counts as complete in the cycle that its last vertex arrives, which the completion register learns a
   // cycle ahead from the returns and marks being issued.
   logic [ENTRIES-1:0]                           complete;
+  logic [ENTRIES-1:0]                           complete_next;
   logic [ENTRIES-1:0][1:0]                      elapsed;
   logic [ENTRIES-1:0]                           on_time;
   logic [ENTRIES-1:0]                           on_time_next;
@@ -251,35 +252,89 @@ module cvd_assemble #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy <= '0;
-      done <= '0;
-      hit_error <= '0;
-      elapsed <= '0;
-      wait_count <= '0;
-      older <= '0;
-      free_entries <= 5'(ENTRIES);
-    end
-    else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+  // Entry state, gated per entry. Every change comes from an allocation, a vertex write, or a busy,
+  // complete, on-time or counting entry, so the gate opens only for these.
+  localparam logic [1:0] ELAPSED_LAST = 2'(COMPLETE_CYCLE - 2);
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry_state
+    logic state_clk;
+    logic state_load;
+
+    assign state_load = alloc_onehot[entry] | busy[entry] | complete[entry] | on_time[entry] | (|vertex_write[entry]) | (elapsed[entry] != ELAPSED_LAST);
+
+    cvd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (state_load | rst),
+      .scan_en   (scan_en),
+      .gated_clk (state_clk)
+    );
+
+    logic                               busy_value;
+    logic [2:0]                         done_value;
+    logic                               hit_error_value;
+    logic [1:0]                         elapsed_value;
+    logic [$clog2(AGE_CYCLES+1)-1:0]    wait_count_value;
+    logic                               on_time_value;
+    logic                               complete_value;
+
+    always_ff @(posedge state_clk) begin
+      if (rst) begin
+        busy_value <= 1'b0;
+        done_value <= 3'b000;
+        hit_error_value <= 1'b0;
+        elapsed_value <= 2'd0;
+        wait_count_value <= '0;
+        on_time_value <= 1'b0;
+        complete_value <= 1'b0;
+      end
+      else begin
         if (alloc_onehot[entry]) begin
-          busy[entry] <= 1'b1;
-          done[entry] <= 3'b000;
-          hit_error[entry] <= alloc_error;
-          elapsed[entry] <= 2'd0;
-          wait_count[entry] <= '0;
+          busy_value <= 1'b1;
+          done_value <= 3'b000;
+          hit_error_value <= alloc_error;
+          elapsed_value <= 2'd0;
+          wait_count_value <= '0;
         end
         else begin
           if (take && pick[entry]) begin
-            busy[entry] <= 1'b0;
+            busy_value <= 1'b0;
           end
-          done[entry] <= done[entry] | vertex_write[entry];
-          if (elapsed[entry] != 2'(COMPLETE_CYCLE - 2)) begin
-            elapsed[entry] <= elapsed[entry] + 2'd1;
+          done_value <= done_value | vertex_write[entry];
+          if (elapsed_value != ELAPSED_LAST) begin
+            elapsed_value <= elapsed_value + 2'd1;
           end
-          wait_count[entry] <= wait_count_next[entry];
+          wait_count_value <= wait_count_next[entry];
         end
+        on_time_value <= on_time_next[entry];
+        complete_value <= complete_next[entry];
+      end
+    end
+
+    assign busy[entry] = busy_value;
+    assign done[entry] = done_value;
+    assign hit_error[entry] = hit_error_value;
+    assign elapsed[entry] = elapsed_value;
+    assign wait_count[entry] = wait_count_value;
+    assign on_time[entry] = on_time_value;
+    assign complete[entry] = complete_value;
+  end
+
+  // Age order, gated for allocations
+  logic older_clk;
+
+  cvd_clock_gate u_gate_older (
+    .clk       (clk),
+    .enable    (alloc_valid | rst),
+    .scan_en   (scan_en),
+    .gated_clk (older_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
+    if (rst) begin
+      older <= '0;
+    end
+    else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
         for (int other = 0; other < ENTRIES; other++) begin
           if (alloc_onehot[entry] && (other != entry)) begin
             older[entry][other] <= 1'b0;
@@ -289,6 +344,14 @@ module cvd_assemble #(
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_entries <= 5'(ENTRIES);
+    end
+    else begin
       free_entries <= free_entries - 5'(alloc_valid) + 5'(take);
     end
   end
@@ -308,33 +371,14 @@ module cvd_assemble #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      on_time <= '0;
-    end
-    else begin
-      on_time <= on_time_next;
-    end
-  end
-
   // Tell the intake that an aged triangle waits, straight from registers
   assign aged_waiting = |aged;
 
   // Completion as it will stand in the next cycle
-  logic [ENTRIES-1:0] complete_next;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       complete_next[entry] = busy[entry] & ~(take & pick[entry]) & ~alloc_onehot[entry] & (&(done[entry] | vertex_write[entry] | vertex_write_next[entry]));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      complete <= '0;
-    end
-    else begin
-      complete <= complete_next;
     end
   end
 

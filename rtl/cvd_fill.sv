@@ -102,8 +102,18 @@ module cvd_fill (
     end
   end
 
-  // Load a free entry from the port on every cycle, so that fill_tvalid drives no data enable
-  always_ff @(posedge clk) begin
+  // Load a free entry from the port on every cycle, so that fill_tvalid drives no data enable. The entries'
+  // gate opens for an offered beat or a held one, and an entry loaded while both are absent is never used.
+  logic buffer_clk;
+
+  cvd_clock_gate buffer_gate (
+    .clk       (clk),
+    .enable    (fill_tvalid | head_valid),
+    .scan_en   (scan_en),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (~head_valid | pop) begin
       head_data <= spare_valid ? spare_data : fill_tdata;
       head_last <= spare_valid ? spare_last : fill_tlast;

@@ -8,6 +8,7 @@ module cvd_intake #(
   input  logic                  clk,
   input  logic                  port_rst,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Hit port
   input  logic                  hit_valid,
@@ -82,12 +83,19 @@ module cvd_intake #(
   logic [5:0]  first_triangle;
   logic [15:0] first_tag;
 
-  always_ff @(posedge clk) begin
-    if (hit_ready) begin
-      first_slot <= hit_slot;
-      first_triangle <= hit_triangle;
-      first_tag <= hit_tag;
-    end
+  logic first_clk;
+
+  cvd_clock_gate u_gate_first (
+    .clk       (clk),
+    .enable    (hit_ready),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_slot <= hit_slot;
+    first_triangle <= hit_triangle;
+    first_tag <= hit_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -184,26 +192,48 @@ module cvd_intake #(
 
   assign buffer_count_next = buffer_total - buffer_take;
 
-  // Append this cycle's three requests behind the buffered ones
-  logic [2:0][BUFFER_POINTER-1:0] buffer_slot_index;
+  // Append this cycle's three requests behind the buffered ones, each entry behind its own gate
+  logic [BUFFER_POINTER-1:0] buffer_append;
 
-  always_comb begin
-    for (int corner = 0; corner < 3; corner++) begin
-      buffer_slot_index[corner] = BUFFER_POINTER'(buffer_head + BUFFER_POINTER'(buffer_count) + BUFFER_POINTER'(corner));
-    end
-  end
+  assign buffer_append = BUFFER_POINTER'(buffer_head + BUFFER_POINTER'(buffer_count));
 
-  always_ff @(posedge clk) begin
-    if (second_valid) begin
-      for (int corner = 0; corner < 3; corner++) begin
-        buffer_tag[buffer_slot_index[corner]] <= {second_entry, 2'(corner)};
-        buffer_slot[buffer_slot_index[corner]] <= second_slot;
-        buffer_vertex[buffer_slot_index[corner]] <= new_vertex[corner];
-        buffer_error[buffer_slot_index[corner]] <= new_error[corner];
-        buffer_memo_hit[buffer_slot_index[corner]] <= new_memo_hit[corner];
-        buffer_group_valid[buffer_slot_index[corner]] <= new_group_valid[corner];
-      end
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer_entry
+    logic [BUFFER_POINTER-1:0] offset;
+    logic [1:0]                corner;
+    logic                      entry_clk;
+
+    assign offset = BUFFER_POINTER'(BUFFER_POINTER'(entry) - buffer_append);
+    assign corner = offset[1:0];
+
+    cvd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (second_valid & (offset < BUFFER_POINTER'(3))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [5:0] tag_value;
+    logic [3:0] slot_value;
+    logic [5:0] vertex_value;
+    logic       error_value;
+    logic       memo_hit_value;
+    logic [7:0] group_valid_value;
+
+    always_ff @(posedge entry_clk) begin
+      tag_value <= {second_entry, corner};
+      slot_value <= second_slot;
+      vertex_value <= new_vertex[corner];
+      error_value <= new_error[corner];
+      memo_hit_value <= new_memo_hit[corner];
+      group_valid_value <= new_group_valid[corner];
     end
+
+    assign buffer_tag[entry] = tag_value;
+    assign buffer_slot[entry] = slot_value;
+    assign buffer_vertex[entry] = vertex_value;
+    assign buffer_error[entry] = error_value;
+    assign buffer_memo_hit[entry] = memo_hit_value;
+    assign buffer_group_valid[entry] = group_valid_value;
   end
 
   always_ff @(posedge clk) begin
@@ -294,16 +324,47 @@ module cvd_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (stage_valid[lane]) begin
-        miss_tag[miss_position[lane]] <= stage_tag[lane];
-        miss_slot[miss_position[lane]] <= stage_slot[lane];
-        miss_vertex[miss_position[lane]] <= stage_vertex[lane];
-        miss_lane[miss_position[lane]] <= 2'(lane);
-        miss_group_valid[miss_position[lane]] <= stage_group_valid[lane];
+  // Write each staged miss at its position, each entry behind its own gate
+  for (genvar entry = 0; entry < MISS_DEPTH; entry++) begin : g_miss_entry
+    logic [LANES-1:0] entry_write;
+    logic             entry_clk;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        entry_write[lane] = stage_valid[lane] & (miss_position[lane] == MISS_POINTER'(entry));
       end
     end
+
+    cvd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (|entry_write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [5:0] tag_value;
+    logic [3:0] slot_value;
+    logic [5:0] vertex_value;
+    logic [1:0] lane_value;
+    logic [7:0] group_valid_value;
+
+    always_ff @(posedge entry_clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (entry_write[lane]) begin
+          tag_value <= stage_tag[lane];
+          slot_value <= stage_slot[lane];
+          vertex_value <= stage_vertex[lane];
+          lane_value <= 2'(lane);
+          group_valid_value <= stage_group_valid[lane];
+        end
+      end
+    end
+
+    assign miss_tag[entry] = tag_value;
+    assign miss_slot[entry] = slot_value;
+    assign miss_vertex[entry] = vertex_value;
+    assign miss_lane[entry] = lane_value;
+    assign miss_group_valid[entry] = group_valid_value;
   end
 
   assign miss_count_next = miss_count + miss_pushes - (MISS_POINTER + 1)'(miss_pop);

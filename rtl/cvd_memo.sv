@@ -69,14 +69,33 @@ module cvd_memo #(
   end
 
   // Write every offered request at the tail, which moves only for a push, so the late hit bit enables no entry.
-  // A full queue's tail is its head, so it takes no write.
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (offer[lane] && (push_bank[lane] == 2'(bank)) && !queue_full[lane][bank]) begin
-          queue_row[bank][lane][queue_tail[bank][lane]] <= push_row[lane];
-          queue_tag[bank][lane][queue_tail[bank][lane]] <= push_tag[lane];
+  // A full queue's tail is its head, so it takes no write. Each entry's gate opens for an offer of its lane at
+  // its position and leaves out the bank, which comes late from the directory, so the bank stays the write's
+  // condition.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_queue_bank
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_queue_lane
+      for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_entry
+        logic entry_clk;
+
+        cvd_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (offer[lane] & ~queue_full[lane][bank] & (queue_tail[bank][lane] == POINTER'(entry))),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk)
+        );
+
+        logic [7:0] row_value;
+        logic [5:0] tag_value;
+
+        always_ff @(posedge entry_clk) begin
+          if (push_bank[lane] == 2'(bank)) begin
+            row_value <= push_row[lane];
+            tag_value <= push_tag[lane];
+          end
         end
+
+        assign queue_row[bank][lane][entry] = row_value;
+        assign queue_tag[bank][lane][entry] = tag_value;
       end
     end
   end
@@ -118,32 +137,64 @@ module cvd_memo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the masks in groups of four entries, opened for a read at the head or an offer at the tail. Any
+  // lane's offer opens the tail's group, because the push itself comes late from the directory.
+  localparam int ORDER_GROUP = 4;
+  localparam int ORDER_GROUPS = (ORDER_DEPTH + ORDER_GROUP - 1) / ORDER_GROUP;
+
+  logic [3:0] head_served;
+
+  always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (queue_read[bank] && !order_pop[bank]) begin
-        order_mask[bank][order_head[bank]] <= head_mask[bank] & ~(LANES'(1) << serve_lane[bank]);
+      head_served[bank] = queue_read[bank] & ~order_pop[bank];
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_order_bank
+    for (genvar group = 0; group < ORDER_GROUPS; group++) begin : g_order_group
+      localparam int FIRST = group * ORDER_GROUP;
+      localparam int COUNT = (ORDER_DEPTH - FIRST < ORDER_GROUP) ? ORDER_DEPTH - FIRST : ORDER_GROUP;
+
+      logic group_clk;
+      logic head_here;
+      logic tail_here;
+
+      assign head_here = (order_head[bank] / ORDER_POINTER'(ORDER_GROUP)) == ORDER_POINTER'(group);
+      assign tail_here = (order_tail[bank] / ORDER_POINTER'(ORDER_GROUP)) == ORDER_POINTER'(group);
+
+      cvd_clock_gate u_gate (
+        .clk       (clk),
+        .enable    ((queue_read[bank] & head_here) | ((|offer) & tail_here)),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+      );
+
+      logic [COUNT-1:0][LANES-1:0] masks;
+
+      always_ff @(posedge group_clk) begin
+        for (int index = 0; index < COUNT; index++) begin
+          if (head_served[bank] && (order_head[bank] == ORDER_POINTER'(FIRST + index))) begin
+            masks[index] <= head_mask[bank] & ~(LANES'(1) << serve_lane[bank]);
+          end
+          if (order_push[bank] && (order_tail[bank] == ORDER_POINTER'(FIRST + index))) begin
+            masks[index] <= queue_push[bank];
+          end
+        end
       end
-      if (order_push[bank]) begin
-        order_mask[bank][order_tail[bank]] <= queue_push[bank];
+
+      for (genvar index = 0; index < COUNT; index++) begin : g_mask
+        assign order_mask[bank][FIRST + index] = masks[index];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_head <= '0;
-      order_tail <= '0;
       order_count <= '0;
     end
     else begin
       for (int bank = 0; bank < 4; bank++) begin
         order_count[bank] <= order_count[bank] + (ORDER_POINTER + 1)'(order_push[bank]) - (ORDER_POINTER + 1)'(order_pop[bank]);
-        if (order_pop[bank]) begin
-          order_head[bank] <= (order_head[bank] == ORDER_POINTER'(ORDER_DEPTH - 1)) ? '0 : order_head[bank] + 1'b1;
-        end
-        if (order_push[bank]) begin
-          order_tail[bank] <= (order_tail[bank] == ORDER_POINTER'(ORDER_DEPTH - 1)) ? '0 : order_tail[bank] + 1'b1;
-        end
       end
     end
   end
@@ -179,27 +230,62 @@ module cvd_memo #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head <= '0;
-      queue_tail <= '0;
       queue_count <= '0;
       queue_full <= '0;
       queue_crowded <= 1'b0;
     end
     else begin
       queue_count <= queue_count_next;
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (queue_pop[bank][lane]) begin
-            queue_head[bank][lane] <= (queue_head[bank][lane] == POINTER'(QUEUE_DEPTH - 1)) ? '0 : queue_head[bank][lane] + 1'b1;
-          end
-          if (queue_push[bank][lane]) begin
-            queue_tail[bank][lane] <= (queue_tail[bank][lane] == POINTER'(QUEUE_DEPTH - 1)) ? '0 : queue_tail[bank][lane] + 1'b1;
-          end
-        end
-      end
       queue_full <= full_next;
       queue_crowded <= crowded_next;
     end
+  end
+
+  // Pointers, gated per bank, opened for a read of the bank or an offer of any lane
+  for (genvar bank = 0; bank < 4; bank++) begin : g_pointer
+    logic pointer_clk;
+
+    cvd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_read[bank] | (|offer) | rst),
+      .scan_en   (scan_en),
+      .gated_clk (pointer_clk)
+    );
+
+    logic [ORDER_POINTER-1:0]       order_head_value;
+    logic [ORDER_POINTER-1:0]       order_tail_value;
+    logic [LANES-1:0][POINTER-1:0]  queue_head_value;
+    logic [LANES-1:0][POINTER-1:0]  queue_tail_value;
+
+    always_ff @(posedge pointer_clk) begin
+      if (rst) begin
+        order_head_value <= '0;
+        order_tail_value <= '0;
+        queue_head_value <= '0;
+        queue_tail_value <= '0;
+      end
+      else begin
+        if (order_pop[bank]) begin
+          order_head_value <= (order_head_value == ORDER_POINTER'(ORDER_DEPTH - 1)) ? '0 : order_head_value + 1'b1;
+        end
+        if (order_push[bank]) begin
+          order_tail_value <= (order_tail_value == ORDER_POINTER'(ORDER_DEPTH - 1)) ? '0 : order_tail_value + 1'b1;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (queue_pop[bank][lane]) begin
+            queue_head_value[lane] <= (queue_head_value[lane] == POINTER'(QUEUE_DEPTH - 1)) ? '0 : queue_head_value[lane] + 1'b1;
+          end
+          if (queue_push[bank][lane]) begin
+            queue_tail_value[lane] <= (queue_tail_value[lane] == POINTER'(QUEUE_DEPTH - 1)) ? '0 : queue_tail_value[lane] + 1'b1;
+          end
+        end
+      end
+    end
+
+    assign order_head[bank] = order_head_value;
+    assign order_tail[bank] = order_tail_value;
+    assign queue_head[bank] = queue_head_value;
+    assign queue_tail[bank] = queue_tail_value;
   end
 
 `ifndef SYNTHESIS
@@ -294,14 +380,29 @@ module cvd_memo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (pending_free[bank] && offer_valid[bank]) begin
-        pending_row[bank] <= write_row[offer_lane[bank]];
-        pending_gen[bank] <= write_gen[offer_lane[bank]];
-        pending_data[bank] <= write_data[offer_lane[bank]];
-      end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_pending
+    logic pending_clk;
+
+    cvd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (pending_free[bank] & offer_valid[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (pending_clk)
+    );
+
+    logic [7:0]  row_value;
+    logic [3:0]  gen_value;
+    logic [48:0] data_value;
+
+    always_ff @(posedge pending_clk) begin
+      row_value <= write_row[offer_lane[bank]];
+      gen_value <= write_gen[offer_lane[bank]];
+      data_value <= write_data[offer_lane[bank]];
     end
+
+    assign pending_row[bank] = row_value;
+    assign pending_gen[bank] = gen_value;
+    assign pending_data[bank] = data_value;
   end
 
   // Drive the banks

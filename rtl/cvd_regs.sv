@@ -104,7 +104,16 @@ module cvd_regs #(
   end
 
   // Scratch
-  always_ff @(posedge clk) begin
+  logic scratch_clk;
+
+  cvd_clock_gate scratch_gate (
+    .clk       (clk),
+    .enable    (write_scratch | rst),
+    .scan_en   (scan_en),
+    .gated_clk (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
     if (rst) begin
       scratch <= 32'd0;
     end else if (write_scratch) begin
@@ -123,25 +132,28 @@ module cvd_regs #(
     end
   end
 
-  // Counters
-  logic counter_clk;
+  // Counters, gated one by one. Clear before counting, so that an event in the cycle of a clear is counted.
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic counter_clk;
 
-  cvd_clock_gate counter_gate (
-    .clk       (clk),
-    .enable    ((|event_pulse) | (|clear_count) | rst),
-    .scan_en   (scan_en),
-    .gated_clk (counter_clk)
-  );
+    cvd_clock_gate counter_gate (
+      .clk       (clk),
+      .enable    (event_pulse[index] | clear_count[index] | rst),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk)
+    );
 
-  // Clear before counting, so that an event in the cycle of a clear is counted
-  always_ff @(posedge counter_clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+    logic [31:0] value;
+
+    always_ff @(posedge counter_clk) begin
       if (rst) begin
-        count[index] <= 32'd0;
+        value <= 32'd0;
       end else begin
-        count[index] <= (clear_count[index] ? 32'd0 : count[index]) + {31'd0, event_pulse[index]};
+        value <= (clear_count[index] ? 32'd0 : value) + {31'd0, event_pulse[index]};
       end
     end
+
+    assign count[index] = value;
   end
 
   // Metal revision
@@ -171,7 +183,9 @@ module cvd_regs #(
     endcase
   end
 
-  // Hold the read result from the acknowledge until the next read
+  // Hold the read result from the acknowledge until the next read. It stays off any clock gate, because a
+  // gate opened by the reset would reload it during a core reset, and a read acknowledged just before the
+  // reset would then return the value after it.
   always_ff @(posedge clk) begin
     if (carry & ~write_held) begin
       rdata_held <= read_value;

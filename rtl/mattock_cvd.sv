@@ -293,6 +293,7 @@ module mattock_cvd #(
     .clk              (clk),
     .port_rst         (port_rst),
     .rst              (rst),
+    .scan_en          (scan_en),
     .hit_valid        (hit_valid),
     .hit_ready        (hit_ready),
     .hit_slot         (hit_slot),
