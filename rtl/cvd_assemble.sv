@@ -133,10 +133,32 @@ module cvd_assemble #(
   always_ff @(posedge clk) begin
     if (rst) begin
       mark_valid <= '0;
-      mark_vector <= '0;
     end
     else begin
       mark_valid <= error_mark;
+    end
+  end
+
+  // Stop the mark vector and the free count while no mark, allocation or complete triangle is present,
+  // in which case neither changes
+  logic idle_clk;
+  logic assemble_work;
+  logic [ENTRIES-1:0] complete;
+
+  assign assemble_work = alloc_valid | (|complete) | (|mark_valid) | (|mark_vector);
+
+  cvd_clock_gate u_gate_idle (
+    .clk       (clk),
+    .enable    (assemble_work | rst),
+    .scan_en   (scan_en),
+    .gated_clk (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
+    if (rst) begin
+      mark_vector <= '0;
+    end
+    else begin
       mark_vector <= mark_vector_next;
     end
   end
@@ -206,7 +228,6 @@ module cvd_assemble #(
   // cycle, because the hits transfer on different edges. Every other triangle goes oldest first. A triangle
   // counts as complete in the cycle that its last vertex arrives, which the completion register learns a
   // cycle ahead from the returns and marks being issued.
-  logic [ENTRIES-1:0]                           complete;
   logic [ENTRIES-1:0]                           complete_next;
   logic [ENTRIES-1:0][1:0]                      elapsed;
   logic [ENTRIES-1:0]                           on_time;
@@ -347,7 +368,7 @@ module cvd_assemble #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       free_entries <= 5'(ENTRIES);
     end

@@ -294,8 +294,19 @@ module cvd_fill (
     end
   end
 
+  // Stop the check stages' fields while no beat is held and no check runs, because a field is read only in
+  // a cycle in which its stage is valid
+  logic check_clk;
+
+  cvd_clock_gate check_gate (
+    .clk       (clk),
+    .enable    (head_valid | check0_valid | check1_valid | check2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (check_clk)
+  );
+
   // Take the group fields as the directory row leaves the buffer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     check0_group <= group_used;
     check0_first <= beat_index == 6'd1;
     check0_last_error <= last_error;
@@ -311,7 +322,7 @@ module cvd_fill (
   assign width_y_ok = (check0_width_y >= 5'd4) & (check0_width_y <= 5'd16);
   assign width_z_ok = (check0_width_z >= 5'd4) & (check0_width_z <= 5'd16);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     check1_group <= check0_group;
     check1_first <= check0_first;
     check1_last_error <= check0_last_error;
@@ -322,7 +333,7 @@ module cvd_fill (
   end
 
   // Multiply by the number of later vertices
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     check2_group <= check1_group;
     check2_first <= check1_first;
     check2_last_error <= check1_last_error;
@@ -334,7 +345,7 @@ module cvd_fill (
   // Find the group end and compare the offset with the previous end
   assign group_end = {1'b0, check2_offset} + 13'd48 + {3'd0, check2_product};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     check3_group <= check2_group;
     check3_last_error <= check2_last_error;
     check3_width_ok <= check2_width_ok;

@@ -120,8 +120,24 @@ module cvd_intake #(
   assign alloc_tag = first_tag;
   assign alloc_error = first_error;
 
+  // Stop the stages, the request buffer's control and the miss queue's control while no hit is in them.
+  // Each keeps its value then, so hit_ready and the lanes see the same state as on a free clock.
+  logic                  idle_clk;
+  logic                  intake_work;
+  logic                  second_valid;
+  logic [BUFFER_POINTER:0] buffer_count;
+  logic [MISS_POINTER:0]   miss_count;
+
+  assign intake_work = first_valid | second_valid | (buffer_count != '0) | (|stage_valid) | (miss_count != '0);
+
+  cvd_clock_gate u_gate_idle (
+    .clk       (clk),
+    .enable    (intake_work | rst),
+    .scan_en   (scan_en),
+    .gated_clk (idle_clk)
+  );
+
   // Second stage: slot's valid bits, counts and entry
-  logic        second_valid;
   logic [3:0]  second_entry;
   logic [3:0]  second_slot;
   logic [1:0]  second_column;
@@ -129,7 +145,7 @@ module cvd_intake #(
   logic [63:0] second_memo_valid;
   logic [5:0]  second_vcount_m1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     second_entry <= alloc_entry;
     second_slot <= first_slot;
     second_column <= first_triangle[1:0];
@@ -138,7 +154,7 @@ module cvd_intake #(
     second_vcount_m1 <= slot_vcount_m1[first_slot];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       second_valid <= 1'b0;
     end
@@ -174,7 +190,6 @@ module cvd_intake #(
   logic [BUFFER_DEPTH-1:0]      buffer_memo_hit;
   logic [BUFFER_DEPTH-1:0][7:0] buffer_group_valid;
   logic [BUFFER_POINTER-1:0]    buffer_head;
-  logic [BUFFER_POINTER:0]      buffer_count;
   logic [BUFFER_POINTER:0]      buffer_count_next;
   logic [BUFFER_POINTER:0]      buffer_total;
   logic [BUFFER_POINTER:0]      buffer_take;
@@ -236,7 +251,7 @@ module cvd_intake #(
     assign buffer_group_valid[entry] = group_valid_value;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       buffer_head <= '0;
       buffer_count <= '0;
@@ -286,7 +301,6 @@ module cvd_intake #(
   logic [MISS_DEPTH-1:0][7:0] miss_group_valid;
   logic [MISS_POINTER-1:0]    miss_head;
   logic [MISS_POINTER-1:0]    miss_tail;
-  logic [MISS_POINTER:0]      miss_count;
   logic [MISS_POINTER:0]      miss_count_next;
   logic [MISS_POINTER:0]      miss_pushes;
   logic                       miss_pop;
@@ -298,7 +312,7 @@ module cvd_intake #(
   logic [LANES-1:0][5:0] stage_vertex;
   logic [LANES-1:0][7:0] stage_group_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       stage_valid <= '0;
     end
@@ -307,7 +321,7 @@ module cvd_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     stage_tag <= request_tag;
     stage_slot <= request_slot;
     stage_vertex <= request_vertex;
@@ -375,7 +389,7 @@ module cvd_intake #(
     else $error("miss queue overflow, %0d requests", miss_count_next);
 `endif
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       miss_head <= '0;
       miss_tail <= '0;

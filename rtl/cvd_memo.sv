@@ -49,6 +49,23 @@ module cvd_memo #(
 
   localparam int POINTER = $clog2(QUEUE_DEPTH);
 
+  // Stop the control registers while no queue holds a request and no request, write or result is on its
+  // way. Every one of them keeps its value then, so the gate changes no output.
+  logic            idle_clk;
+  logic            memo_work;
+  logic            walk_return;
+  logic [3:0]      pending_valid;
+  logic [3:0]      queue_read;
+
+  assign memo_work = (|queue_read) | (|offer) | (|write_valid) | (|pending_valid) | (|deliver_valid) | walk_return | (|read_corner);
+
+  cvd_clock_gate u_gate_idle (
+    .clk       (clk),
+    .enable    (memo_work | rst),
+    .scan_en   (scan_en),
+    .gated_clk (idle_clk)
+  );
+
   // A queue per bank and lane, so that a lane's push needs no count of the other lanes' pushes
   logic [3:0][LANES-1:0][QUEUE_DEPTH-1:0][7:0] queue_row;
   logic [3:0][LANES-1:0][QUEUE_DEPTH-1:0][5:0] queue_tag;
@@ -113,7 +130,6 @@ module cvd_memo #(
   logic [3:0][LANES-1:0]                  head_mask;
   logic [3:0]                             order_push;
   logic [3:0]                             order_pop;
-  logic [3:0]                             queue_read;
   logic [3:0][$clog2(LANES)-1:0]          serve_lane;
 
   always_comb begin
@@ -188,7 +204,7 @@ module cvd_memo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       order_count <= '0;
     end
@@ -228,7 +244,7 @@ module cvd_memo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       queue_count <= '0;
       queue_full <= '0;
@@ -309,7 +325,8 @@ module cvd_memo #(
     end
   end
 
-  // Rotate the write priority among lanes every cycle
+  // Rotate the write priority among lanes every cycle. It stays on the free clock, because it decides which
+  // of two walk writes that meet on a bank is kept.
   logic [$clog2(LANES)-1:0] write_first;
 
   always_ff @(posedge clk) begin
@@ -325,7 +342,6 @@ module cvd_memo #(
   end
 
   // One waiting write per bank, which lands in the next cycle without a read
-  logic [3:0]        pending_valid;
   logic [3:0][7:0]   pending_row;
   logic [3:0][3:0]   pending_gen;
   logic [3:0][48:0]  pending_data;
@@ -367,7 +383,7 @@ module cvd_memo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       pending_valid <= 4'b0000;
     end
@@ -472,7 +488,7 @@ module cvd_memo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       deliver_first <= '0;
     end
@@ -481,11 +497,10 @@ module cvd_memo #(
     end
   end
 
-  logic        walk_return;
   logic [1:0]  walk_bank;
   logic [48:0] walk_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       walk_return <= 1'b0;
     end
@@ -494,7 +509,7 @@ module cvd_memo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     walk_bank <= idle_bank;
     walk_data <= deliver_data[deliver_pick];
   end
@@ -511,7 +526,7 @@ module cvd_memo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (rst) begin
       read_entry <= '0;
       read_corner <= '0;
