@@ -5,6 +5,7 @@ module cvd_directory #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Intake read, issued in the cycle after a hit is accepted
   input  logic                  intake_read,
@@ -104,12 +105,13 @@ module cvd_directory #(
   assign bank_addr = intake_read ? intake_row : (lane_wins ? lane_row[lane_pick] : fill_row);
 
   cvd_sram_256x128 u_sram (
-    .clk   (clk),
-    .ce    (bank_ce),
-    .we    (bank_we),
-    .addr  (bank_addr),
-    .wdata (fill_data),
-    .rdata (rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce),
+    .we      (bank_we),
+    .addr    (bank_addr),
+    .wdata   (fill_data),
+    .rdata   (rdata)
   );
 
   // Tell the lane that read in the previous cycle to capture the data now

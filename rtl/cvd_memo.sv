@@ -435,12 +435,13 @@ module cvd_memo #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     cvd_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (queue_read[bank] | bank_write[bank]),
-      .we    (bank_write[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (bank_wdata[bank]),
-      .rdata (bank_rdata[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (queue_read[bank] | bank_write[bank]),
+      .we      (bank_write[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (bank_wdata[bank]),
+      .rdata   (bank_rdata[bank])
     );
   end
 

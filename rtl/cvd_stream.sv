@@ -5,6 +5,7 @@ module cvd_stream #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   // Fill beat: pair 0 writes banks 0 and 1, pair 1 writes banks 2 and 3
   input  logic                    fill_req,
@@ -112,12 +113,13 @@ module cvd_stream #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     cvd_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (bank_wdata[bank]),
-      .rdata (bank_rdata[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[bank]),
+      .we      (bank_we[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (bank_wdata[bank]),
+      .rdata   (bank_rdata[bank])
     );
   end
 

@@ -157,6 +157,7 @@ module mattock_cvd #(
   ) u_directory (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .intake_read (intake_dir_read),
     .intake_row  (intake_dir_row),
     .lane_req    (lane_dir_req),
@@ -184,6 +185,7 @@ module mattock_cvd #(
   ) u_stream (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .fill_req      (str_wr_req),
     .fill_row      (str_wr_row),
     .fill_pair     (str_wr_pair),
