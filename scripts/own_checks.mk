@@ -9,7 +9,7 @@ OWN_CELLS := $(OWN_DIR)/cells/cells.f
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/10_eco.v $(FLOW_DIR)/8_route.v $(FLOW_DIR)/6_stitch.v) $(FLOW_DIR)/6_stitch.v)
 XPROP_NETLIST ?= $(BUILD)/synth/mattock_cvd.v
 
-.PHONY: own-checks scan-sim xsim measure own-checks-bad scan-sim-bad xsim-bad measure-bad metal-rev-check \
+.PHONY: own-checks scan-sim xsim measure own-checks-bad scan-sim-bad scan-sim-memory-bad xsim-bad measure-bad metal-rev-check \
     metal-rev-check-bad
 
 own-checks:
@@ -52,7 +52,7 @@ measure: $(FLOW_SDC)
 	python3 scripts/measure_layout.py --flow $(FLOW_DIR) --out $(OWN_DIR)/measure --sdc $(FLOW_SDC) --router "$(PNR) $(PNR_FLAGS)"
 
 # Each check on a corrupted copy of its input, which must fail
-own-checks-bad: scan-sim-bad xsim-bad measure-bad spares-bad metal-rev-check-bad
+own-checks-bad: scan-sim-bad scan-sim-memory-bad xsim-bad measure-bad spares-bad metal-rev-check-bad
 	@echo "own checks: every corrupted input was rejected"
 
 scan-sim-bad: $(OWN_CELLS)
@@ -62,6 +62,18 @@ scan-sim-bad: $(OWN_CELLS)
 	    --out $(OWN_DIR)/bad/scan --sim $(OWN_SIM) --cells $(OWN_CELLS); then \
 	    echo "scan-sim-bad: a flip-flop with its scan enable low was not found"; exit 1; \
 	else echo "scan-sim-bad: rejected as it must be"; fi
+
+# A memory gate whose test input is high clocks its memory during shift
+scan-sim-memory-bad: $(OWN_CELLS)
+	@mkdir -p $(OWN_DIR)/bad
+	sed '/^ *ICG[A-Za-z0-9_]* \\u_[a-z]*\.\(g_bank\[[0-9]\]\.\)\{0,1\}u_sram\.u_gate\.u_icg /,/;/s/\.SE([^)]*)/.SE(1'"'"'b1)/' \
+	    $(SCAN_NETLIST) > $(OWN_DIR)/bad/memory_gate_open.v
+	@test "$$(grep -c "SE(1'b1)" $(OWN_DIR)/bad/memory_gate_open.v)" -ge 1 || \
+	    { echo "scan-sim-memory-bad: no memory gate to open"; exit 1; }
+	@if $(OWN_SIM_ENV) python3 scripts/scan_shift_sim.py --netlist $(OWN_DIR)/bad/memory_gate_open.v \
+	    --out $(OWN_DIR)/bad/scan_memory --sim $(OWN_SIM) --cells $(OWN_CELLS); then \
+	    echo "scan-sim-memory-bad: a memory clocked during shift was not found"; exit 1; \
+	else echo "scan-sim-memory-bad: rejected as it must be"; fi
 
 xsim-bad: $(OWN_CELLS)
 	@mkdir -p $(OWN_DIR)/bad
