@@ -116,7 +116,7 @@ module cvd_regs #(
   always_ff @(posedge scratch_clk) begin
     if (rst) begin
       scratch <= 32'd0;
-    end else if (write_scratch) begin
+    end else begin
       scratch <= wdata_held;
     end
   end
