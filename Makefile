@@ -11,6 +11,7 @@ include flow/Makefile
 include flow/backend.mk
 include flow/metal_eco.mk
 include scripts/own_checks.mk
+include scripts/power.mk
 include scripts/power_split.mk
 
 SIGNOFF_THREADS ?= 8
