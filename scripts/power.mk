@@ -11,10 +11,13 @@ STA ?= sta
 $(IDLE_CELLS): scripts/kit_cells.py tb/models/ICGx1_ASAP7_75t_L.v
 	python3 scripts/kit_cells.py --out $(POWER_DIR)/cells
 
-# Reset, fill and 2,000 idle cycles on the final netlist, then power at TT with the window's activity
+# Reset, fill and 2,000 idle cycles on the final netlist, then power at TT with the window's activity, split by
+# group
 idle-power: $(IDLE_CELLS)
 	$(OWN_SIM_ENV) python3 scripts/idle_power.py --netlist $(IDLE_NETLIST) --spef $(IDLE_SPEF) \
 	    --period-ps $(CLK_PERIOD_PS) --sim $(OWN_SIM) --cells $(IDLE_CELLS) --out $(POWER_DIR) --sta "$(STA)"
+	python3 scripts/power_split.py $(POWER_DIR)/idle_instances.tsv $(IDLE_NETLIST) --limits $(POWER_LIMITS) \
+	    --activity $(POWER_DIR)/idle_window.vcd --out $(POWER_DIR)/split
 
 # Remove the signals of every tenth cell from the window's activity, so that about a tenth of the pins is
 # left unannotated; the power step must fail on the annotation and on nothing else

@@ -156,8 +156,44 @@ def read_netlist(path):
     return ports, instances
 
 
+# Count the toggles of each macro's clock pin in a VCD of the window, over the file's span
+def read_vcd_rates(path, wanted):
+    scopes, ids, counts, first, last = [], {}, {}, None, None
+    with opened(path) as stream:
+        for raw in stream:
+            line = raw.decode().strip()
+            if line.startswith("$timescale") and line.split()[1:3] != ["1", "ps"]:
+                fail(f"macro clock rate: {path} has a timescale other than 1 ps: {line}")
+            if line.startswith("$scope"):
+                scopes.append(line.split()[2])
+            elif line.startswith("$upscope"):
+                scopes.pop()
+            elif line.startswith("$var"):
+                words = line.split()
+                below = scopes[scopes.index("dut") + 1:] if "dut" in scopes else scopes[1:]
+                name = ".".join(below + [words[4]])
+                if name in wanted and words[2] == "1":
+                    ids[words[3]] = name
+                    counts[name] = 0
+            elif line.startswith("#"):
+                time = int(line[1:])
+                first = time if first is None else first
+                last = time
+            elif line and line[0] in "01xz" and line[1:] in ids:
+                counts[ids[line[1:]]] += 1
+    if first is None or last is None or last <= first:
+        fail(f"macro clock rate: no time span in {path}")
+    span_s = (last - first) * 1e-12
+    for name in wanted:
+        if name not in counts:
+            fail(f"macro clock rate: no signal for {name} in {path}")
+    return {name: count / span_s for name, count in counts.items()}
+
+
 # Find the toggle rate of each macro's clock pin
 def read_rates(path, wanted):
+    if path.endswith(".vcd") or path.endswith(".vcd.gz"):
+        return read_vcd_rates(path, wanted)
     rates = {}
     entry = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
     with opened(path) as stream:
@@ -224,7 +260,7 @@ def main():
             fail(f"instance not in netlist: {name}")
         if rows[name][0] != instances[name][0]:
             fail(f"cell differs: {name} is {rows[name][0]} in the table, {instances[name][0]} in the netlist")
-    missing = [n for n in instances if n not in rows and not instances[n][0].startswith("FILLER")]
+    missing = [n for n in instances if n not in rows and not PHYSICAL.match(instances[n][0])]
     if missing:
         fail(f"instance not in table: {len(missing)} netlist instances, first {missing[0]}")
     for name, (cell, pins) in instances.items():
@@ -381,8 +417,10 @@ def main():
         _, internal, switching, leakage, total = rows[name]
         rise, fall = energy[cell]
         clock_power = rates[key] / 2 * (rise + fall)
-        if clock_power > internal * (1 + 1e-6):
+        # A rate counted in a window of whole cycles may carry one edge more than the power tool's average
+        if clock_power > internal * (1 + (1e-3 if activity.endswith((".vcd", ".vcd.gz")) else 1e-6)):
             fail(f"macro clock rate: {name} clock power {clock_power * 1e3:.4f} mW exceeds its internal power")
+        clock_power = min(clock_power, internal)
         entry = macros[cell]
         entry[0] += 1
         for index, value in enumerate((allowance[cell] * 1e-3, clock_power, internal - clock_power, switching, leakage,
