@@ -156,6 +156,9 @@ def read_netlist(path):
     return ports, instances
 
 
+WINDOW_S = None
+
+
 # Count the toggles of each macro's clock pin in a VCD of the window, over the file's span
 def read_vcd_rates(path, wanted):
     scopes, ids, counts, first, last = [], {}, {}, None, None
@@ -184,6 +187,8 @@ def read_vcd_rates(path, wanted):
     if first is None or last is None or last <= first:
         fail(f"macro clock rate: no time span in {path}")
     span_s = (last - first) * 1e-12
+    global WINDOW_S
+    WINDOW_S = span_s
     for name in wanted:
         if name not in counts:
             fail(f"macro clock rate: no signal for {name} in {path}")
@@ -417,8 +422,11 @@ def main():
         _, internal, switching, leakage, total = rows[name]
         rise, fall = energy[cell]
         clock_power = rates[key] / 2 * (rise + fall)
-        # A rate counted in a window of whole cycles may carry one edge more than the power tool's average
-        if clock_power > internal * (1 + (1e-3 if activity.endswith((".vcd", ".vcd.gz")) else 1e-6)):
+        # A rate counted in a window of whole cycles may carry an edge more than the power tool's average
+        slack = internal * 1e-6
+        if WINDOW_S:
+            slack = max(internal * 1e-3, 2 * (rise + fall) / 2 / WINDOW_S)
+        if clock_power > internal + slack:
             fail(f"macro clock rate: {name} clock power {clock_power * 1e3:.4f} mW exceeds its internal power")
         clock_power = min(clock_power, internal)
         entry = macros[cell]
