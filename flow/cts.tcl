@@ -16,12 +16,32 @@ set_wire_rc -clock -layer M5
 
 # Take the memories off the clock while the tree is built
 # The builder would give them a tree of their own, clocked well before the registers that
-# they talk to, which costs hold buffers on every memory input.
+# they talk to, which costs hold buffers on every memory input. A memory behind its own clock
+# gate is taken off at the gate's clock pin, so that the gate and the memory stay together.
+proc memory_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
 set memories {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    set gate [memory_gate $inst]
     lappend memories $inst
-    [$inst findITerm clk] disconnect
+    lappend memory_gates $gate
+    if {$gate eq "NULL"} {
+      [$inst findITerm clk] disconnect
+    } else {
+      [$gate findITerm CLK] disconnect
+    }
   }
 }
 
@@ -70,7 +90,9 @@ proc ungated_clock {net} {
 
 # Hang each memory on the register tree through a buffer of its own beside its pin
 # The buffer is driven from the same net as the nearest ungated leaf buffer of clk, so that
-# the memory is clocked like the registers around it.
+# the memory is clocked like the registers around it. Behind a memory gate, the buffer goes
+# between the gate and the pin, because the gate's weak output would reach the pin's 26 fF with
+# about 200 ps of slew, and the gate's clock pin takes the feed net.
 set dbu [$block getDbUnitsPerMicron]
 set leaves {}
 foreach net [$block getNets] {
@@ -91,7 +113,7 @@ if {![llength $leaves]} {
   error "cts: no ungated leaf of the clk tree found"
 }
 set index 0
-foreach inst $memories {
+foreach inst $memories gate $memory_gates {
   set box [[$inst findITerm clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -105,10 +127,15 @@ foreach inst $memories {
       set distance $d
     }
   }
-  [$inst findITerm clk] connect [[$best findITerm A] getNet]
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {$gate eq "NULL"} {
+    [$inst findITerm clk] connect [[$best findITerm A] getNet]
+  } else {
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    $gate setLocation $x $y
+  }
   insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name memory_clock_$index -net_name memory_clock_$index
+    -location $location -buffer_name memory_clock_$index -net_name memory_clock_$index
   puts [format "cts: %s beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$distance / double($dbu)}]]
   incr index
 }
@@ -123,7 +150,8 @@ estimate_parasitics -placement
 # north-west stream banks stands 30 to 49 um away, because the registers beside them are behind
 # clock gates, and there the banks came out 19 ps after the median and 3.5 ps after the latest
 # register, which took the tree's skew to 40.6 ps at 1,000 MHz. A level up alone is about 45 ps
-# earlier, too early for any bank.
+# earlier, too early for any bank. A memory behind its own gate tries the level up with the gate in
+# place of the second buffer.
 proc register_median_arrival {} {
   set times {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -145,9 +173,13 @@ proc clock_driver {net} {
 set median [register_median_arrival]
 for {set index 0} {$index < [llength $memories]} {incr index} {
   set inst [lindex $memories $index]
+  set gate [lindex $memory_gates $index]
   set pin [get_pins "[$inst getName]/clk"]
-  set buffer [clock_driver [[$inst findITerm clk] getNet]]
-  set input [$buffer findITerm A]
+  if {$gate eq "NULL"} {
+    set input [[clock_driver [[$inst findITerm clk] getNet]] findITerm A]
+  } else {
+    set input [$gate findITerm CLK]
+  }
   set feed [$input getNet]
   set before [get_property $pin arrival_max_rise]
   set driver [clock_driver $feed]
@@ -155,20 +187,47 @@ for {set index 0} {$index < [llength $memories]} {incr index} {
     puts [format "cts: %s at %.1f ps, median %.1f ps, no buffer above its feed" [$inst getName] $before $median]
     continue
   }
+
+  # Try the memory one level up, through a second buffer unless its gate stands in for one
   set box [[$inst findITerm clk] getBBox]
   $input disconnect
   $input connect [[$driver findITerm A] getNet]
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-    -buffer_name memory_delay_$index -net_name memory_delay_$index
+  if {$gate eq "NULL"} {
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name memory_delay_$index -net_name memory_delay_$index
+  }
   estimate_parasitics -placement
   set after [get_property $pin arrival_max_rise]
+
+  # Behind a gate, try a small buffer in front of the gate's clock pin as well, halfway between
+  set buffered 0
+  if {$gate ne "NULL" && abs($after - $median) >= abs($before - $median)} {
+    set location [$gate getLocation]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins "[$gate getName]/CLK"] \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name memory_delay_$index -net_name memory_delay_$index
+    estimate_parasitics -placement
+    set through [get_property $pin arrival_max_rise]
+    if {abs($through - $median) < abs($before - $median)} {
+      set after $through
+      set buffered 1
+    } else {
+      set buffer [clock_driver [$input getNet]]
+      if {$buffer eq "NULL" || ![string match memory_delay_* [$buffer getName]]} {
+        error "cts: no delay buffer in front of [$gate getName]"
+      }
+      remove_buffers [list [$buffer getName]]
+      estimate_parasitics -placement
+    }
+  }
   if {abs($after - $median) < abs($before - $median)} {
-    puts [format "cts: %s clocked from above %s through two buffers, %.1f to %.1f ps, median %.1f ps" \
-      [$inst getName] [$driver getName] $before $after $median]
+    puts [format "cts: %s clocked from above %s%s, %.1f to %.1f ps, median %.1f ps" \
+      [$inst getName] [$driver getName] [expr {$buffered ? " through a buffer" : ""}] $before $after $median]
   } else {
-    set delay [clock_driver [[$inst findITerm clk] getNet]]
-    remove_buffers [list [$delay getName]]
+    if {$gate eq "NULL"} {
+      remove_buffers [list [[clock_driver [[$inst findITerm clk] getNet]] getName]]
+    }
     $input disconnect
     $input connect $feed
     estimate_parasitics -placement
@@ -177,6 +236,55 @@ for {set index 0} {$index < [llength $memories]} {incr index} {
   }
 }
 set_dont_touch [get_nets memory_clock_*]
+
+# Slow the leaves whose registers come out early with smaller buffers
+# The tree builder hangs the spare flip-flops on leaves of their own, 3 to 9 sinks on a BUFx8 or
+# BUFx12, and with release 1.5's gates these came 10 ps before every other register, which took the
+# tree's skew to 40.6 ps after routing. A leaf of the free clock whose registers all come more than
+# 5 ps before the median tries smaller buffers and keeps the one that leaves them nearest the median.
+set early_limit 5.0
+foreach net [$block getNets] {
+  set leaf [clock_driver $net]
+  if {$leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]] || [$leaf isDoNotTouch]} {
+    continue
+  }
+  set pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+    } else {
+      incr others
+    }
+  }
+  if {![llength $pins] || $others || [ungated_clock $net] ne "clk"} {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  if {$latest > $median - $early_limit} {
+    continue
+  }
+  set original [[$leaf getMaster] getName]
+  set best [list [expr {$median - $latest}] $original]
+  foreach candidate {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L} {
+    $leaf swapMaster [[ord::get_db] findMaster $candidate]
+    estimate_parasitics -placement
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set deviation [tcl::mathfunc::max [expr {$median - [tcl::mathfunc::min {*}$arrivals]}] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - $median}]]
+    if {$deviation < [lindex $best 0]} {
+      set best [list $deviation $candidate]
+    }
+  }
+  $leaf swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  puts [format "cts: leaf %s of %d registers %.1f ps before the median, %s to %s: %.1f ps from it" [$leaf getName] \
+    [llength $pins] [expr {$median - $latest}] $original [lindex $best 1] [lindex $best 0]]
+}
+
 set_dont_touch [get_nets -quiet memory_delay_*]
 report_corners "cts: before repair"
 
