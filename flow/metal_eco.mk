@@ -85,7 +85,7 @@ metal-signoff: metal-eco
 
 # The revision's own checks: its metal revision read path, with bit 4 read from the spare flip-flop that the
 # edits take, its spare groups, and its chains
-METAL_STATUS_BIT := 4:spare_regs_g57_flop0
+METAL_STATUS_BIT := 4:spare_regs_g59_flop0
 
 metal-own-checks:
 	@status=0; \

@@ -1,5 +1,5 @@
 # Mattock-CVD sign-off configuration, metal revision 1 of the 1,000 MHz grade: a trial metal-only ECO on
-# release 1.4's layout
+# release 1.5's layout
 include = "signoff/mattock_cvd.limits.toml"
 design = "build/metal_rev1/src/design.json"
 
@@ -14,7 +14,7 @@ gds = "build/metal_rev1/flow/11_final.gds"
 [frozen]
 start = "build/flow/10_eco.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "metal revision 1 rewires spare cells of release 1.4 and changes no base layer"
+reason = "metal revision 1 rewires spare cells of release 1.5 and changes no base layer"
 
 # Nothing added, removed, moved or resized
 [[goal]]
