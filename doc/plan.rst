@@ -881,8 +881,10 @@ runs from QN to the next SI, so every stage inverts. A bit that passes through
 n flip-flops leaves the chain inverted when n is odd. The shift simulation
 predicts each chain's output from its length.
 
-Clock gates wrap ``ICGx1_ASAP7_75t_L`` with ``SE`` tied to ``scan_en``, so every
-gate is open during shift.
+Clock gates wrap ``ICGx1_ASAP7_75t_L``. Every register gate has ``SE`` tied to
+``scan_en``, so it is open during shift. Every gate is clocked by the free
+``clk`` or ``cfg_clk`` and none stands behind another, so that the tree has one
+level of gates. From release 1.5 there are 260 gates.
 
 ======================================= =======================================
 gate                                    enable, besides the reset
@@ -896,16 +898,45 @@ one for the parser's header registers   a header reaching the parser
 one per assembly entry: tag, slot and   the entry being allocated
 triangle
 one per assembly entry and vertex       that vertex being written
+one per assembly entry: its state       the entry allocated, busy, completing
+                                        or being written
+one for the assembly age order          an allocation
 dequantizer input values                a triangle picked
 dequantizer input hit fields            a triangle picked
 hit fields beside stages 1 and 2        the stage loading
 one per dequantizer stage (18)          the stage loading
-one for the counters                    a counted event or a clear
+one per counter (6)                     its event or a clear
+``SCRATCH``                             a register write to it
+one per memo queue entry (64)           an offer at that entry's tail
+memo order masks, four entries a gate   a read at the head or an offer at the
+                                        tail of the group
+memo queue and order pointers, per bank a read or an offer
+memo waiting write, per bank            a walk result offered to a free slot
+intake hit register                     ``hit_ready``
+one per intake request buffer entry     a second-stage hit that may land in it
+(16)
+one per intake miss queue entry (16)    a miss noted in it
+fill parser head and spare beats        a beat offered or held
+one per unit for its free-running       the unit's own work or its input
+registers (memo, intake, assembly, fill handshake
+checks)
+one per memory (9)                      the memory's ``ce``, forced low while
+                                        ``scan_en`` is high
 ======================================= =======================================
 
 The flip-flops behind these gates hold data, apart from the memo valid bits,
 the slot valid bits and generations, the counters and the dequantizer output
 registers that drive ``tri_data``, which are reset through their gates.
+Where a gate opens on a simpler condition than its registers' own load
+condition, the registers keep that condition, so the gate only removes edges
+that load nothing.
+
+A memory gate has ``SE`` tied low and its enable forced low by ``scan_en``,
+because a gate opened by ``scan_en`` would clock the memory and write it from
+the shifting flip-flops. No memory is clocked during shift, which the scan
+shift run checks at every memory pin. ``u_regs.rdata_held``, the register
+bridge's held request fields and ``reg_rdata`` are never gated (section
+Power).
 
 Floorplan
 =========
