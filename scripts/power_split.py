@@ -472,10 +472,29 @@ def main():
     cell_rows.append(["all standard cells", count] + [f"{sum(v[i] for k, v in groups.items() if not k.endswith('g_lane[*]')):.4f}"
                                                        for i in range(1, 5)])
     register_rows = [[unit] + [f"{x:.4f}" if i % 2 else x for i, x in enumerate(v)] for unit, v in sorted(registers.items())]
+
+    # Gather the memories' own clock path: their gates, and the buffers that the flow puts at their pins
+    memory_clock = {"memory gates": [0, 0.0], "buffers at the memory pins": [0, 0.0],
+                    "memory model's clock charge": [0, 0.0]}
+    for name, row in rows.items():
+        if kinds[name] == "macro":
+            continue
+        if re.search(r"u_sram\.u_gate\.", name):
+            key = "memory gates"
+        elif re.match(r"memory_(clock|delay)_\d+$", name):
+            key = "buffers at the memory pins"
+        else:
+            continue
+        memory_clock[key][0] += 1
+        memory_clock[key][1] += row[4] * 1e3
+    memory_clock["memory model's clock charge"] = [sum(v[0] for v in macros.values()),
+                                                   sum(v[2] for v in macros.values())]
+    memory_rows = [[key, count, f"{power:.4f}"] for key, (count, power) in memory_clock.items()]
     tables = [
         ("Macros (mW)", ["macro", "count", "allowance", "clock", "access", "switching", "leakage", "total"], macro_rows),
         ("Standard cells (mW)", ["group", "cells", "internal", "switching", "leakage", "total"], cell_rows),
         ("Registers by clock (mW)", ["unit", "every cycle", "mW", "with enable", "mW", "gated", "mW"], register_rows),
+        ("Memory clock path (mW)", ["part", "cells", "total"], memory_rows),
     ]
     with open(os.path.join(arguments.out, "power_split.csv"), "w", newline="") as stream:
         writer = csv.writer(stream)
