@@ -55,6 +55,15 @@ release 1.3, 1,100 MHz    d284d09 5f7df16 GDS, views   +14.6 ps  0      +27.6, +
 1.4: metal revision 1     0c00abc b4072c7 metal ECO    +30.2 ps  0      +32.3, +11.0 --        0     10,662 um2
 release 1.4, 1,000 MHz    0c00abc 50c7419 GDS, views   +30.1 ps  0      +32.3, +11.0 0 (0)     0     10,662 um2
 release 1.4, 1,100 MHz    0c00abc 50c7419 GDS, views   +19.0 ps  0      +33.0, +12.4 0 (0)     0     10,693 um2
+1.5: register gates, 1000 de9de8f 76ffad1 GDS, views   +16.4 ps  0      +33.9, +12.5 0         0     not read
+1.5: register gates, 1100 de9de8f 76ffad1 GDS, views   +22.2 ps  0      +30.3, +11.1 0         0     not read
+1.5: all gates, 1000      d1665bc var.    GDS, views   +31.6 ps  0      +33.0, +11.4 0 (0)     0     not read
+1.5: all gates, 1100      d1665bc var.    GDS, views   +27.4 ps  0      +30.9, +11.9 0         0     not read
+1.5: branches moved, 1000 d1665bc var.    GDS, views   +34.0 ps  0      +32.5, +11.6 0 (0)     0     not read
+1.5: branches moved, 1100 d1665bc var.    GDS, views   +41.8 ps  0      +29.8, +11.1 0 (2)     0     not read
+1.5: memory up, 1000      44a11fb var.    GDS, views   +21.8 ps  0      +33.3, +12.1 0 (0)     0     not read
+1.5: memory up, 1100      44a11fb var.    GDS, views   +20.9 ps  0      +27.9, +10.8 0 (0)     0     not read
+1.5: early leaves, 1000   44a11fb a964c09 GDS, views   +23.0 ps  0      +30.8, +12.0 0 (0)     0     not read
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
@@ -77,6 +86,12 @@ flow of dba5212 before the release commit, which changed no layout script; the m
 metal ECO stage of b4072c7 on the 1,000 MHz layout, timed in its own extraction. The release 1.4 rows are
 the clean checkout's layouts, equal to the work tree's (``runs/release_1_4.rst``). Their area is
 sign-off's.
+
+The rows marked 1.5 are the runs of the power recovery (``runs/power_recovery.rst``), made in scratch
+checkouts; flow ``var.`` marks uncommitted variants of the clock tree stage between 76ffad1 and a964c09,
+which the record gives. The memory-up run at 1,100 MHz is also the layout of a964c09 at that grade, whose
+early-leaf step changed no leaf there. Overflow is the routing stage's, with the own layout measurement's
+in brackets where it was run.
 
 Records
 -------
@@ -147,6 +162,11 @@ Records
     Release 1.4, commit 50c7419: both grades and the trial metal revision rebuilt from a clean checkout,
     ``make signoff`` and the release run of each grade, the trial's sign-off with its frozen figures, the
     views' load checks, and a table against release 1.3.
+
+``power_recovery.rst``
+    The power recovery of release 1.5: release 1.4's power split and idle power, register gating alone,
+    the three changes and the clock tree's skew, the branch move that failed, the memory step and the
+    early leaves, and the idle power of the first layout with every gate.
 
 ``miss_precondition.rst``
     The miss test's memo-hit precondition corrected from the interface, the audit of every warm-up, the
