@@ -215,6 +215,13 @@ if {$session eq "model"} {
   report_port_path "launch to hit_valid" min -from [get_pins launch/CLK] -to [get_pins u_block/hit_valid]
   report_port_path "tri_valid to capture" max -through [get_pins u_block/tri_valid] -to [get_pins capture/D]
   report_port_path "tri_valid to capture" min -through [get_pins u_block/tri_valid] -to [get_pins capture/D]
+
+  # Time the input path again with propagated clocks and no tree at the top
+  # The launch register is then clocked when clk reaches the block's pin, which shows how much of the
+  # block's insertion the integrator's tree must give the registers that face it.
+  set_propagated_clock [all_clocks]
+  report_port_path "launch to hit_valid, no top tree" max -from [get_pins launch/CLK] -to [get_pins u_block/hit_valid]
+  report_port_path "launch to hit_valid, no top tree" min -from [get_pins launch/CLK] -to [get_pins u_block/hit_valid]
   finish
 }
 
