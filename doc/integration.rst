@@ -12,25 +12,34 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-This is release 1.4, commit 50c7419, which holds two speed grades (section
-Speed grades); the repository has no tag for it. Both grades are signed off:
-for each, the release run of the sign-off command on the layout of a clean
-``make signoff`` from a fresh checkout ended in SIGNOFF PASS, and the
-project's own checks passed (run record Release 1.4). Release 1.4 adds spare cell groups for
-metal-only ECOs and the register ``METAL_REV`` at 0x28, which tells a metal
-revision from the base (section Spare cells and metal revision).
+This is release 1.5, commit ``RELEASE_COMMIT``, which holds two speed grades
+(section Speed grades); the repository has no tag for it. Release 1.5 lowers
+the block's power. It adds clock gates for the registers that load under an
+enable, idle gating of each unit's free-running registers, and a clock gate in
+front of each of the nine SRAM macros (section Memory clock gates). The
+function, the latency and the rate at the ports are those of release 1.4. The
+standard cells draw 27% less than in release 1.4 on the workload at
+1,000 MHz, and 58% less when the block is idle (section Power).
 
-Release 1.4's GDS, netlist and Liberty models replace release 1.3's. Its LEF
-keeps release 1.3's outline, pins and pin order. ``scripts/compare_lef.py``
-compared release 1.3's 1,000 MHz LEF, rebuilt from a fresh checkout of commit
-5f7df16, with the LEF of each grade of release 1.4 and found the outline and
-all 1,093 pins the same, with their direction, use and shapes. Only the LEF's
+The figures of these notes come from ``make signoff`` and
+``make signoff GRADE=1100`` on a clean checkout of commit 794e5c9 (RTL of
+commit 44a11fb). In both runs every check of the sign-off command passed except
+the record check, which compares the figures with those recorded in the run
+table and failed because the table still held release 1.4's. The project's own
+checks passed (run record Release 1.5).
+
+Release 1.5's GDS, netlist and Liberty models replace release 1.4's. Its LEF
+keeps release 1.4's outline, pins and pin order, which are release 1.3's. The
+pin-order check holds the LEF of each grade to the pin plan, and
+``make views-compare`` finds the outline and all 1,093 pins of the two grades
+the same, with their direction, use and shapes (views). Only the LEF's
 obstructions are new, and they lie on the layers that you block over the
 outline anyway (section Routing over the block), so a top built on release
-1.3's abstract takes release 1.4 without a change to its floorplan or to its
-routes to the pins. Time it again with release 1.4's models and parasitics.
-Release 1.3 stays buildable from commit 5f7df16. Every figure of these notes
-that is not marked for the 1,100 MHz grade is the 1,000 MHz grade's.
+1.4's abstract takes release 1.5 without a change to its floorplan or to its
+routes to the pins. You must time it again with release 1.5's models and
+parasitics. Release 1.4 stays buildable from commit 50c7419. Every figure of
+these notes that is not marked for the 1,100 MHz grade is the 1,000 MHz
+grade's.
 
 Figures
 =======
@@ -41,18 +50,23 @@ below its table. The sources are:
 ==================== ==========================================================
 run                  what it is
 ==================== ==========================================================
-sign-off             the release run of commit 50c7419 (RTL of commit
-                     0c00abc) for each grade, and its sign-off report
+sign-off             the sign-off command's run in ``make signoff`` on the
+                     clean checkout of commit 794e5c9 (RTL of commit 44a11fb)
+                     for each grade, its report, and ``make power-split`` on
+                     its power table. Figures of release 1.4 come from the
+                     same runs of release 1.4 (commit 50c7419).
 own checks           the project's own checks on the same layout (the layout
                      measurement, the spare cell measurement and the scan
-                     shift simulation) and the flow's chain report
+                     shift simulation) and the flow's chain and clock tree
+                     reports of the same run
 views                the hand-off views of that layout, read as files
-load check           ``make views-check`` on those views, and the sessions on
-                     release 1.2's views that the run record Hand-off views
-                     load check describes
-trial                metal revision 1 of the 1,000 MHz layout, the trial of
-                     the metal-only ECO stage, with its frozen check and its
-                     views
+load check           ``make views-check`` on those views
+idle                 ``make idle-power`` on the final layout of each grade, of
+                     release 1.5 and of release 1.4, split by group as the
+                     workload's power is
+trial                metal revision 1 of release 1.5's 1,000 MHz layout, made
+                     by the same ``make signoff`` run, with the ECO stage's
+                     report and the frozen check of its sign-off configuration
 ==================== ==========================================================
 
 Outline and placement
@@ -95,17 +109,17 @@ Pins
 ====
 
 Signal pins stand on the die edge, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um
-on M6. Release 1.4 has release 1.3's pins. Release 1.3's LEF replaced release
-1.2's: the block kept its outline, pin names, layers and edges, but most north
-and south pins moved (table below), so a top level built on release 1.2's
-abstract must be routed to them again. Every bus stands in one run in bit
-order: on the north and south edges bit 0 is the westmost pin and the bits rise
-eastwards, one pin on every second M5 track (0.096 um apart,
+on M6. Release 1.5 has release 1.4's pins, which are release 1.3's. Release
+1.3's LEF replaced release 1.2's: the block kept its outline, pin names, layers
+and edges, but most north and south pins moved (table below), so a top level
+built on release 1.2's abstract must be routed to them again. Every bus stands
+in one run in bit order: on the north and south edges bit 0 is the westmost pin
+and the bits rise eastwards, one pin on every second M5 track (0.096 um apart,
 x = 0.012 + 0.096 n um); on the west and east edges bit 0 is the southmost pin.
 Each interface's handshake pins stand together at one end of its bus. The spans
-below are the pin centres, read from the LEF of the views (release 1.4, both
-grades alike, and the same in release 1.3); take the position of each bit from
-``mattock_cvd.lef``.
+below are the pin centres, read from the LEF of the views (release 1.5, both
+grades alike, and the same in releases 1.3 and 1.4); take the position of each
+bit from ``mattock_cvd.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +185,7 @@ grades alike, and the same in release 1.3); take the position of each bit from
      - y 49.360 (bit 0) to 67.344 (bit 257)
 
 What moved from release 1.2 to release 1.3 (same edges and layers; x in um).
-Release 1.4 keeps the positions of release 1.3:
+Releases 1.4 and 1.5 keep the positions of release 1.3:
 
 ==================================== ============================== ===========================
 pins                                 release 1.2                    release 1.3
@@ -262,23 +276,26 @@ sides of each port path see the same edge.
 clock    corner  mean arrival at the port     skew at the port  port registers   run
                  registers from the pin       registers (limit)
 ======== ======= ============================ ================= ================ =========
-clk      SS      241.0 ps                     15.6 ps (50 ps)   1,214            sign-off
-clk      TT      180.1 ps                     14.3 ps (50 ps)   1,214            sign-off
-clk      FF      147.2 ps                     13.7 ps (50 ps)   1,214            sign-off
-cfg_clk  SS      73.2 ps                      0.63 ps (200 ps)  77               sign-off
-cfg_clk  TT      53.0 ps                      0.65 ps (200 ps)  77               sign-off
-cfg_clk  FF      42.0 ps                      0.73 ps (200 ps)  77               sign-off
+clk      SS      245.4 ps                     13.7 ps (50 ps)   1,215            sign-off
+clk      TT      183.8 ps                     13.9 ps (50 ps)   1,215            sign-off
+clk      FF      149.9 ps                     14.7 ps (50 ps)   1,215            sign-off
+cfg_clk  SS      72.7 ps                      0.59 ps (200 ps)  77               sign-off
+cfg_clk  TT      52.6 ps                      0.58 ps (200 ps)  77               sign-off
+cfg_clk  FF      41.6 ps                      0.61 ps (200 ps)  77               sign-off
 ======== ======= ============================ ================= ================ =========
 
 Skew here is the largest offset of a port register's arrival from the mean. At
 every corner the port register of ``clk`` farthest from the mean is
-``u_intake.first_tag[1]``, in the intake, which is late (256.6 ps at SS). These
+``u_intake.first_valid``, in the intake, which is late (259.1 ps at SS). These
 arrivals include the ``BUFx4_ASAP7_75t_L`` that the sign-off constraints put
-in front of every input, the clocks included. The whole ``clk`` tree, of SLVT
-buffers since release 1.3, reaches its 12,481 sinks at SS in 222.2 to
-259.3 ps, with 37.1 ps of skew (own checks). The sinks include the 116 spare
-flip-flops on ``clk`` (section Spare cells and metal revision), and the
-insertion is about 15 ps longer than in release 1.3.
+in front of every input, the clocks included. The whole ``clk`` tree reaches
+its 12,485 sinks at SS in 227.2 to 265.7 ps, with 38.4 ps of skew, and at
+1,100 MHz in 241.9 to 278.2 ps, with 36.3 ps of skew (own checks). The sinks
+are the 12,476 flip-flops on ``clk``, 120 of them spares (section Spare cells
+and metal revision), and the clock pins of the nine SRAM macros (section
+Memory clock gates). The insertion is about 5 ps longer than in release 1.4.
+The tree is built of SLVT buffers, apart from 20 leaves at 1,000 MHz that the
+flow slows with a smaller LVT buffer because their registers came out early.
 
 The Liberty models carry the same insertion as clock tree path arcs on each
 clock pin, which a tree builder that reads them takes as the pin's latency.
@@ -287,44 +304,85 @@ clock pin, which a tree builder that reads them takes as the pin's latency.
 clock    corner  clock tree path, min  clock tree path, max  pin load    run
                  (rise, 20 ps slew)    (rise, 20 ps slew)
 ======== ======= ===================== ==================== ============ =========
-clk      SS      184.1 ps              220.8 ps              12.26 fF    views
-clk      FF      116.5 ps              144.7 ps              12.50 fF    views
-cfg_clk  SS      46.9 ps               50.6 ps               3.36 fF     views
-cfg_clk  FF      31.0 ps               33.5 ps               3.61 fF     views
+clk      SS      194.0 ps              232.1 ps              8.56 fF     views
+clk      FF      125.7 ps              152.6 ps              8.81 fF     views
+cfg_clk  SS      46.9 ps               50.7 ps               3.14 fF     views
+cfg_clk  FF      30.9 ps               33.4 ps               3.39 fF     views
 ======== ======= ===================== ==================== ============ =========
 
 If your tree does not allow for this insertion, the block's input registers
-are clocked late and hold fails at its inputs. On release 1.2's views, with
-a register of your own on ``hit_valid``, clocked at the same time as ``clk``
-reaches the block and with no wire between, the hold check at ``hit_valid``
-missed by 62.4 ps at SS and 66.4 ps at FF, and with ideal clocks, which stand
-for a balanced tree, the same path met hold by 175.6 ps at SS and 79.8 ps at
-FF (load check of release 1.2). These sessions were not repeated on the views
-of release 1.3 or 1.4, whose mean arrival at SS is about 40 ps and 25 ps
-shorter than release 1.2's. ``make views-check`` on release 1.4's models reads
-hold at ``hit_valid`` of 188.0 ps at SS and 83.6 ps at FF in its own small top,
-where ``clk`` is ideal (load check).
+are clocked late and hold fails at its inputs. ``make views-check`` shows it
+with a register of your own (``DFFHQNx1_ASAP7_75t_L``) on ``hit_valid``, with
+no wire between, timed against each Liberty model in two sessions. With ideal
+clocks, which stand for a balanced tree, the path meets hold. With propagated
+clocks and no top tree, your register is clocked when ``clk`` reaches the
+block's pin, and hold fails at both corners and both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 12 12 16
+
+   * - hold slack at ``hit_valid``
+     - 1,000 MHz, SS
+     - 1,000 MHz, FF
+     - 1,100 MHz, SS
+     - 1,100 MHz, FF
+     - run
+   * - ideal clocks
+     - +202.4 ps
+     - +89.3 ps
+     - +164.5 ps
+     - +77.5 ps
+     - load check
+   * - propagated clocks, no top tree
+     - -24.9 ps
+     - -60.0 ps
+     - -71.4 ps
+     - -75.6 ps
+     - load check
 
 Hold at the inputs is budgeted with a minimum input delay of 0, so new data
 from your side must not reach a pin before the clock edge at the block's port
 registers (the mean arrival). The block keeps 10 ps of hold slack at FF and SS
 in both modes for flat timing at your level, as derived in Mattock-CVD
 specification, section Hold margin. With the sign-off's input drivers, the
-whole block meets hold by 10.5 ps at FF and 31.8 ps at SS (sign-off).
+whole block meets hold by 11.5 ps at FF and 31.5 ps at SS (sign-off).
 
 The netlist timed at FF with the FF constraints view, which drives the inputs
-with ideal edges, keeps less at the inputs. On release 1.4's views the views
-stage's FF session reads a worst hold slack of 3.9 ps, and 1.5 ps at
-1,100 MHz (views). That session reports no path. On release 1.3's views the
-worst was 3.7 ps on ``scan_in[8]`` into the register bridge's scan chain
+with ideal edges, keeps less at the inputs. On release 1.5's views the views
+stage's FF session reads a worst hold slack of 4.7 ps, and 4.8 ps at 1,100 MHz
+(views). That session reports no path. On release 1.3's views the worst was
+3.7 ps on ``scan_in[8]`` into the register bridge's scan chain
 (``u_reg_bridge.wdata_held[30]``), 0.2 ps at 1,100 MHz
 (``u_reg_bridge.addr_held[0]``), and the worst ``clk`` input path, into the
 fill port's registers, kept 6.8 ps. These paths and their slacks are release
-1.3's and were not measured again on release 1.4's views. The BUFx4 of the
-sign-off constraints takes about 12 ps at FF. A path at your level starts at a
-register, whose clock-to-output at FF (29 ps for the block's own SDFHx1) is
-longer than that, so these figures bound what your flat run can show at the
-inputs.
+1.3's and were not measured again on the views of release 1.4 or 1.5. The BUFx4
+of the sign-off constraints takes about 12 ps at FF. A path at your level
+starts at a register, whose clock-to-output at FF (29 ps for the block's own
+SDFHx1) is longer than that, so these figures bound what your flat run can show
+at the inputs.
+
+Memory clock gates
+------------------
+
+From release 1.5 each of the nine SRAM macros is clocked through a clock gate
+of its own in its wrapper. The gate is opened by the macro's access (its
+``ce``) and drives a clock buffer placed at the macro's clock pin, which drives
+the pin. ``ce`` stays on the macro as well, so every read and write happens at
+the same ``clk`` edge as in release 1.4, and nothing changes at the block's
+ports. The gate's enable is forced low while ``scan_en`` is high, and its test
+input is tied low, so no macro is clocked or written during scan shift. The
+scan shift simulation saw no clock edge at any of the nine macros during shift
+at either grade (own checks).
+
+The macros are clocked about where the registers around them are. The flow
+hangs each gate one level up the register tree, where the placement estimate
+of the clock tree stage put the macros' clock pins at 256.6 to 281.6 ps at SS,
+against a median register arrival of 271.2 ps (276.4 to 290.0 ps against
+292.8 ps at 1,100 MHz). In the final layout the nine macro clock pins are
+among the sinks of the ``clk`` tree, which all see the clock within 227.2 to
+265.7 ps at SS (own checks). The memory clock path is inside the block, and
+the Liberty models and the sign-off timing include it.
 
 Resets
 ======
@@ -403,13 +461,13 @@ each pin.
 =============================================== =============== =========
 result                                          figure          run
 =============================================== =============== =========
-setup at SS, whole block, ``func``              +40.7 ps        sign-off
-setup at SS, worst output (``tri_valid``)       +166.2 ps       sign-off
-hold at FF, whole block, ``func``               +10.5 ps        sign-off
-hold at SS, whole block, ``func``               +31.8 ps        sign-off
-hold at FF, worst output (``tri_data[233]``)    +42.7 ps        sign-off
-setup at SS, ``shift``                          +143.5 ps       sign-off
-hold at FF, ``shift``                           +10.5 ps        sign-off
+setup at SS, whole block, ``func``              +31.3 ps        sign-off
+setup at SS, worst output (``tri_error``)       +203.0 ps       sign-off
+hold at FF, whole block, ``func``               +11.5 ps        sign-off
+hold at SS, whole block, ``func``               +31.5 ps        sign-off
+hold at FF, worst output (``tri_data[136]``)    +54.7 ps        sign-off
+setup at SS, ``shift``                          +204.3 ps       sign-off
+hold at FF, ``shift``                           +11.5 ps        sign-off
 =============================================== =============== =========
 
 Timing models
@@ -431,8 +489,8 @@ inputs with a setup arc only        2 (``rst_n``,           2                   
 inputs without arcs                 2 (``scan_en``,         2                       views
                                     ``scan_mode``)
 outputs with clock-to-output arcs   618 (min and max)       618                     views
-``clk`` minimum period              969.8 ps                643.2 ps                views
-``cfg_clk`` minimum period          562.1 ps                329.1 ps                views
+``clk`` minimum period              977.0 ps                655.1 ps                views
+``cfg_clk`` minimum period          601.0 ps                344.3 ps                views
 =================================== ======================= ======================= =======
 
 Note the following about the models:
@@ -475,76 +533,259 @@ which leaves you the other half.
 ====== =============== ================= ========================= ================ =========
 rail   limit in all    block, designed   block, measured           left to you      run
 ====== =============== ================= ========================= ================ =========
-VDD    3% (21 mV)      1.5% (10.5 mV)    1.38% (9.66 mV), above    1.5% (10.5 mV)   sign-off
+VDD    3% (21 mV)      1.5% (10.5 mV)    1.18% (8.25 mV), above    1.5% (10.5 mV)   sign-off
                                          memo bank 3 at the east
                                          edge
-VSS    3% (21 mV)      1.5% (10.5 mV)    1.32% (9.21 mV), above    1.5% (10.5 mV)   sign-off
+VSS    3% (21 mV)      1.5% (10.5 mV)    1.13% (7.91 mV), above    1.5% (10.5 mV)   sign-off
                                          memo bank 3 at the east
                                          edge
 ====== =============== ================= ========================= ================ =========
 
-The worst VDD point lies at (223.4, 46.7) um and the worst VSS point at
-(223.4, 46.4) um, both between the top of memo bank 3 and the pass-through
-band. At 1,100 MHz they read 1.62% (11.3 mV) at (218.7, 48.3) um and 1.48%
-(10.4 mV) at (223.4, 46.4) um. Hold your grid's drop to the block's M8 pins
-within 1.5%, although the measured figures would leave 1.62% on VDD and 1.68%
+The worst VDD point lies at (223.4, 47.3) um and the worst VSS point at
+(223.4, 47.0) um, both between the top of memo bank 3 and the pass-through
+band. At 1,100 MHz they read 1.38% (9.65 mV) at (217.7, 48.3) um and 1.26%
+(8.79 mV) at (223.4, 47.0) um. Hold your grid's drop to the block's M8 pins
+within 1.5%, although the measured figures would leave 1.82% on VDD and 1.87%
 on VSS, because the SRAM power behind them is an estimate. The grid was
 designed for the assumed SRAM power of 3 mW per 256x64 macro and 5 mW for the
-256x128 (29 mW in all), and sign-off measures the drop with that allowance
-added to the SRAMs' own power from their typical views.
+256x128 (29 mW in all, and 31.9 mW at 1,100 MHz, where the limits scale it
+with the clock), and sign-off measures the drop with that allowance added to
+the SRAMs' own power from their typical views.
 
-========================================================= ===================== =========
-power at TT on the testbench's workload run, release 1.4  figure                run
-========================================================= ===================== =========
-one copy                                                  69.7 mW (estimate)    sign-off
-of which the SRAM allowance of the limits                 29.0 mW               sign-off
-of which the SRAM model's clock charge                    24.2 mW (estimate)    sign-off
-of which the SRAMs' access power and leakage              1.3 mW (estimate)     sign-off
-of which the standard cells                               15.1 mW               sign-off
-supply current of one copy at 0.7 V                       99.5 mA (estimate)    sign-off
-144 copies                                                10.03 W (estimate)    sign-off
-========================================================= ===================== =========
+Power on the workload
+---------------------
 
-The sign-off figure of 54.5 mW for the SRAMs is not their power. It holds the
-allowance, which the limits add to every SRAM for the drop analysis, and the
-SRAM model's clock charge of 1.345 pJ an edge, which the model takes whether
-or not the SRAM is enabled. Only the standard cells' figure and the SRAMs'
-access power and leakage are figures of the design. The power is an estimate,
-because the SRAMs have typical-only views. The activity comes from a
-simulation without cell delays, so glitch power is left out.
+The table gives the power of the testbench's workload run at TT, as sign-off
+reads it on the final layout with its extracted parasitics, split by
+``make power-split``. Release 1.4 stands beside release 1.5 at each grade.
+Every row that holds SRAM power is an estimate, because the SRAMs have
+typical-only views. The supply current is the power divided by 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - power at TT, workload
+     - 1,000 MHz, release 1.4
+     - 1,000 MHz, release 1.5
+     - 1,100 MHz, release 1.4
+     - 1,100 MHz, release 1.5
+     - run
+   * - one copy (estimate)
+     - 69.7 mW
+     - 45.3 mW
+     - 76.5 mW
+     - 49.2 mW
+     - sign-off
+   * - of which the SRAM allowance of the limits
+     - 29.0 mW
+     - 29.0 mW
+     - 31.9 mW
+     - 31.9 mW
+     - sign-off
+   * - of which the SRAM model's clock charge (estimate)
+     - 24.2 mW
+     - 4.0 mW
+     - 26.6 mW
+     - 4.3 mW
+     - sign-off
+   * - of which the SRAMs' access power and leakage (estimate)
+     - 1.3 mW
+     - 1.2 mW
+     - 1.3 mW
+     - 1.2 mW
+     - sign-off
+   * - of which the standard cells
+     - 15.1 mW
+     - 11.1 mW
+     - 16.6 mW
+     - 11.8 mW
+     - sign-off
+   * - supply current of one copy at 0.7 V (estimate)
+     - 99.5 mA
+     - 64.7 mA
+     - 109.3 mA
+     - 70.3 mA
+     - sign-off
+   * - 144 copies (estimate)
+     - 10.03 W
+     - 6.52 W
+     - 11.01 W
+     - 7.09 W
+     - sign-off
+   * - 144 copies, standard cells and the SRAMs' access power and leakage
+       (estimate)
+     - 2.37 W
+     - 1.77 W
+     - 2.59 W
+     - 1.88 W
+     - sign-off
+
+The SRAM allowance is not the SRAMs' power. It is the power that the limits
+add to every SRAM for the drop analysis, and it is the same in both releases.
+The SRAM model's clock charge is not their power either. It is the 1.345 pJ
+that the SRAM model charges for every edge at its clock pin, whether or not
+the SRAM is enabled. From release 1.5 the memory gates pass edges to that pin
+only in the cycles in which the SRAM is enabled, so the model's charge falls
+from 24.2 mW to 4.0 mW (26.6 mW to 4.3 mW at 1,100 MHz). That fall is a
+saving of the model. What a real SRAM saves at its clock depends on the views
+of a real SRAM, which the kit does not provide. Only the standard cells' figure and the
+SRAMs' access power and leakage are figures of the design. The standard cells
+draw 26.8% less than in release 1.4 at 1,000 MHz and 29.0% less at 1,100 MHz.
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+The real saving of the memory clock path is that of its standard cells, the
+buffers at the memory pins and the memory gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - memory clock path, workload
+     - 1,000 MHz, release 1.4
+     - 1,000 MHz, release 1.5
+     - 1,100 MHz, release 1.4
+     - 1,100 MHz, release 1.5
+     - run
+   * - buffers at the memory pins
+     - 0.234 mW (14 buffers)
+     - 0.029 mW (9 buffers)
+     - 0.270 mW (15 buffers)
+     - 0.031 mW (9 buffers)
+     - sign-off
+   * - memory gates
+     - none
+     - 0.009 mW
+     - none
+     - 0.009 mW
+     - sign-off
+   * - in all
+     - 0.234 mW
+     - 0.038 mW
+     - 0.270 mW
+     - 0.040 mW
+     - sign-off
+
+The memory clock path therefore saves 0.20 mW a copy at 1,000 MHz and
+0.23 mW at 1,100 MHz on the workload (sign-off), and 0.23 mW and 0.26 mW when
+the block is idle (idle). These figures are part of the standard cells' power
+above.
+
+Idle power
+----------
+
+The block is idle when both resets are released, every one of the 16 cluster
+slots is filled, ``clk`` and ``cfg_clk`` run, and no hit, fill beat or
+register access arrives, with the pass-through inputs held and ``scan_en`` and
+``scan_mode`` low (Mattock-CVD specification, section Power).
+``make idle-power`` measures 2,000 cycles of ``clk`` in that state, after the
+last fill beat and 100 cycles of settling, by a gate-level run of the final
+netlist whose activity is read with the final layout's extracted parasitics at
+TT. Release 1.4's final layouts were measured
+in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - power at TT, idle
+     - 1,000 MHz, release 1.4
+     - 1,000 MHz, release 1.5
+     - 1,100 MHz, release 1.4
+     - 1,100 MHz, release 1.5
+     - run
+   * - standard cells
+     - 7.97 mW
+     - 3.38 mW
+     - 8.81 mW
+     - 3.43 mW
+     - idle
+   * - SRAM allowance of the limits
+     - 29.0 mW
+     - 29.0 mW
+     - 31.9 mW
+     - 31.9 mW
+     - idle
+   * - SRAM model's clock charge (estimate)
+     - 24.2 mW
+     - 0.0 mW
+     - 26.6 mW
+     - 0.0 mW
+     - idle
+   * - SRAMs' leakage (estimate)
+     - 1.2 mW
+     - 1.2 mW
+     - 1.2 mW
+     - 1.2 mW
+     - idle
+   * - one copy (estimate)
+     - 62.3 mW
+     - 33.5 mW
+     - 68.5 mW
+     - 36.5 mW
+     - idle
+   * - supply current of one copy at 0.7 V (estimate)
+     - 89.1 mA
+     - 47.9 mA
+     - 97.9 mA
+     - 52.1 mA
+     - idle
+   * - 144 copies (estimate)
+     - 8.98 W
+     - 4.83 W
+     - 9.86 W
+     - 5.26 W
+     - idle
+   * - 144 copies, standard cells and the SRAMs' leakage (estimate)
+     - 1.31 W
+     - 0.65 W
+     - 1.44 W
+     - 0.66 W
+     - idle
+
+When the block is idle, its standard cells draw 57.6% less than in release
+1.4 at 1,000 MHz and 61.0% less at 1,100 MHz. No SRAM is enabled, so the
+memory gates stay closed and the model charges no clock. Of the standard
+cells' 3.38 mW, the pass-through's registers, which load in every cycle and
+stay on the free clock, take 0.65 mW, and the spare flip-flops 0.15 mW.
 
 Scan
 ====
 
-Every flip-flop is a scan flip-flop, 12,560 of them on nine chains, of which
-118 are the spare flip-flops (sign-off, own checks). The 1,100 MHz grade has
-12,564, of which 122 are spares, because it holds two more spare groups
-(section Spare cells and metal revision). Four of its ``clk`` chains are
-therefore one flip-flop longer and do not invert, and you must build your scan
-patterns for the grade that you place. The scan shift simulation shifted a
-pattern through every chain of each grade with the lengths and inversions
-below.
+Every flip-flop is a scan flip-flop, 12,564 of them on nine chains in each
+grade, of which 122 are the spare flip-flops (sign-off, own checks). From
+release 1.5 the 1,000 MHz grade holds 61 spare groups, as the 1,100 MHz grade
+does, against 59 in release 1.4 (section Spare cells and metal revision). Four
+of its ``clk`` chains (1, 3, 5 and 7) are therefore one flip-flop longer than
+in release 1.4 and no longer invert, so scan patterns made for release 1.4 must
+be made again. The two grades now have the same chain lengths and inversions,
+but the order of the flip-flops on each chain follows each layout, and you must
+build your scan patterns for the grade that you place. The scan shift
+simulation shifted a pattern through every chain of each grade with the lengths
+and inversions below.
 
 ====== ================================== =========== ================ ================ ==========
 chain  ports                              clock       1,000 MHz:       1,100 MHz:       run
                                                       length, inverts  length, inverts
 ====== ================================== =========== ================ ================ ==========
 0      ``scan_in[0]`` to ``scan_out[0]``  ``clk``     1,559, yes       1,559, yes       own checks
-1      ``scan_in[1]`` to ``scan_out[1]``  ``clk``     1,559, yes       1,560, no        own checks
+1      ``scan_in[1]`` to ``scan_out[1]``  ``clk``     1,560, no        1,560, no        own checks
 2      ``scan_in[2]`` to ``scan_out[2]``  ``clk``     1,559, yes       1,559, yes       own checks
-3      ``scan_in[3]`` to ``scan_out[3]``  ``clk``     1,559, yes       1,560, no        own checks
+3      ``scan_in[3]`` to ``scan_out[3]``  ``clk``     1,560, no        1,560, no        own checks
 4      ``scan_in[4]`` to ``scan_out[4]``  ``clk``     1,559, yes       1,559, yes       own checks
-5      ``scan_in[5]`` to ``scan_out[5]``  ``clk``     1,559, yes       1,560, no        own checks
+5      ``scan_in[5]`` to ``scan_out[5]``  ``clk``     1,560, no        1,560, no        own checks
 6      ``scan_in[6]`` to ``scan_out[6]``  ``clk``     1,559, yes       1,559, yes       own checks
-7      ``scan_in[7]`` to ``scan_out[7]``  ``clk``     1,559, yes       1,560, no        own checks
+7      ``scan_in[7]`` to ``scan_out[7]``  ``clk``     1,560, no        1,560, no        own checks
 8      ``scan_in[8]`` to ``scan_out[8]``  ``cfg_clk`` 88, no           88, no           own checks
 ====== ================================== =========== ================ ================ ==========
 
 The ASAP7 scan flip-flops have only an inverting output, so a chain of odd
 length delivers each bit inverted. Shift runs both clocks at 10 ns (100 MHz)
-with ``scan_en`` and ``scan_mode`` high. Every clock gate is open while
-``scan_en`` is high, and in ``scan_mode`` the reset ports reach the logic
-directly.
+with ``scan_en`` and ``scan_mode`` high. Every register clock gate is open
+while ``scan_en`` is high, and every memory clock gate is closed, so that no
+SRAM is clocked during shift (section Memory clock gates). In ``scan_mode``
+the reset ports reach the logic directly.
 
 In functional mode you must hold ``scan_en`` and ``scan_mode`` low. The
 block's functional timing and its Liberty models assume both low, and with
@@ -591,9 +832,10 @@ What differs:
   (364 ps). Time your top with the models and constraints of the grade that you place.
 - The netlist, parasitics and GDS, and the LEF's obstructions, which are the routed shapes of each layout.
   They lie on the layers that you block over the outline anyway (section Routing over the block).
-- The spare groups, 61 at 1,100 MHz against 59, placed by each layout, and with them the lengths and
-  inversions of the ``clk`` chains (section Scan) and the order of the flip-flops on every chain.
-- Power: the grade draws 76.5 mW on the sign-off workload at TT, against 69.7 mW (sign-off).
+- The places of the 61 spare groups, which each layout sets, and with them the order of the flip-flops
+  on every chain. From release 1.5 both grades hold 61 groups and have the same chain lengths and
+  inversions (section Scan).
+- Power: the grade draws 49.2 mW on the sign-off workload at TT, against 45.3 mW (sign-off).
 
 Release 1.1 left the 1,100 MHz grade open on the testbench's miss run, which took a hit for a memo hit
 after the memo had dropped one of two walk writes that met on one bank. That was a fault of the test, and
@@ -607,7 +849,7 @@ Spare cells and metal revision
 From release 1.4 the block holds spare cell groups for metal-only ECOs, and a
 register, ``METAL_REV`` at 0x28, that tells a metal revision from the base
 (Mattock-CVD interface, section Registers). Read it once after reset: bits
-[3:0] are the revision, 0 for release 1.4 as delivered.
+[3:0] are the revision, 0 for release 1.5 as delivered.
 
 Each group is 19 fixed cells over three rows (NAND2, NOR2, inverters, buffers,
 AOI22, OAI22, XOR2, AO22, AO21, two hold cells, two scan flip-flops and a TIEHI
@@ -620,16 +862,16 @@ ECOs). None stands in the band.
 ============================================ ================== ================== ==========
 spare cells                                  1,000 MHz          1,100 MHz          run
 ============================================ ================== ================== ==========
-groups                                       59                 61                 own checks
-spare cells                                  1,121              1,159              own checks
-share of the routed cells                    1.52% of 73,806    1.56% of 74,112    own checks
-spare flip-flops, all on the scan chains     118                122                own checks
-farthest row point from a group (limit)      22.4 um (25 um)    22.0 um (25 um)    own checks
-nearest spare cell to the band               0.47 um clear      0.47 um clear      own checks
+groups                                       61                 61                 own checks
+spare cells                                  1,159              1,159              own checks
+share of the routed cells                    1.58% of 73,476    1.56% of 74,111    own checks
+spare flip-flops, all on the scan chains     122                122                own checks
+farthest row point from a group (limit)      21.2 um (25 um)    22.0 um (25 um)    own checks
+nearest spare cell to the band               0.13 um clear      0.14 um clear      own checks
 ============================================ ================== ================== ==========
 
 The spare flip-flops are clocked from ungated leaves of the block's own trees
-(116 on ``clk`` and 2 on ``cfg_clk`` at 1,000 MHz) and sit in the scan chains,
+(120 on ``clk`` and 2 on ``cfg_clk`` in each grade) and sit in the scan chains,
 so the chain lengths of section Scan include them. The spare cells draw only
 leakage and the clock power of their flip-flops, which the power figures of
 these notes include. Their unused outputs drive nothing and have no
@@ -650,39 +892,44 @@ changes no base layer. For you it changes:
 A spare flip-flop that a revision takes into use keeps its clock and its place
 in its chain, so the chains keep their lengths and order.
 
-Metal revision 1, the trial of the metal-only ECO stage on the 1,000 MHz
-layout, shows the size of such a change. It makes ``METAL_REV`` read 1 and
-brings out on bit 4 a new status bit, set by a write to ``SCRATCH`` and cleared
-by the core reset. The bit is built from the register file's spare group
-(``spare_regs_g57``): a spare flip-flop, its NAND2, NOR2 and two inverters.
+Metal revision 1, the trial of the metal-only ECO stage on release 1.5's
+1,000 MHz layout, shows the size of such a change. It makes ``METAL_REV`` read
+1 and brings out on bit 4 a new status bit, set by a write to ``SCRATCH`` and
+cleared by the core reset. The bit is built from the register file's spare
+group (``spare_regs_g59``): a spare flip-flop, its NAND2, NOR2 and two
+inverters.
 
 =================================================== ================================== =======
-metal revision 1 against release 1.4                figure                             run
+metal revision 1 against release 1.5                figure                             run
 =================================================== ================================== =======
 edits                                               9 (2 outputs handed a net, 7       trial
                                                     inputs moved to another net)
-instances                                           572,298, none added, removed,      trial
+instances                                           571,352, none added, removed,      trial
                                                     moved or resized
 nets rerouted                                       10, with no router or antenna      trial
                                                     violation
-hold at FF at the spare flip-flop's D               +35.1 ps                           trial
-hold at FF, whole block                             +11.0 ps, as on the base layout    trial
-setup at SS, whole block                            +30.2 ps, against +30.1 ps         trial
+hold at FF at the spare flip-flop's D               +39.7 ps                           trial
+hold at FF, whole block                             +12.0 ps, as on the base layout    trial
+setup at SS, whole block                            +23.0 ps, as on the base layout    trial
 port paths and port register clock arrivals         within 0.1 ps of the base layout   trial
 base layers, pins, pin order and outline            no change                          trial
-LEF, by ``scripts/compare_lef.py``                  outline and all 1,093 pins the     trial
+LEF, by ``scripts/compare_lef.py``, release 1.4     outline and all 1,093 pins the     trial
                                                     same as the base LEF's
 =================================================== ================================== =======
 
 The timing figures of this table are the ECO stage's own, on its extraction of
-each layout, and not sign-off's. The new paths keep 35.1 ps of hold at FF, so
+each layout, and not sign-off's. The new paths keep 39.7 ps of hold at FF, so
 no spare hold cell was needed. The frozen check of the revision's sign-off
 configuration gives the row on the base layers, pins, pin order and outline.
+The LEF comparison is that of the trial on release 1.4's layout, and was not
+made again on release 1.5's.
 
-The revision is signed off on its own (its configuration's frozen check shows
-that the cells, fill, pins and outline are the base release's). Take its
-GDS, netlist, Liberty and parasitics together, and time your top again with
-them.
+The revision has a sign-off configuration of its own, whose frozen check
+shows that the cells, fill, pins and outline are the base release's. On
+release 1.5's layout that frozen check passed (trial). The revision's other
+sign-off checks on release 1.5's layout are not among the figures of these
+notes. Take its GDS, netlist, Liberty and parasitics together, and time your
+top again with them.
 
 Hand-off views
 ==============
@@ -729,14 +976,14 @@ LEF, the netlist, the parasitics and the constraints too. ``make backend`` and
      - the checkpoint, in the slow corner's session
      - nothing. It has the supply ports ``VDD`` and ``VSS`` and the supply
        connections of every instance, and holds every placed instance, fill,
-       tap and spare cells included (572,298 in the load check's count, and
-       570,850 at 1,100 MHz).
+       tap and spare cells included (571,352 in the load check's count, and
+       568,819 at 1,100 MHz).
    * - parasitics
      - ``mattock_cvd.spef``
      - a copy of the ECO stage's extraction ``build/flow/10_eco.spef``
-     - a separate extraction per corner. The 994 drivers without parasitics
-       (1,031 at 1,100 MHz) drive nothing (load check). Of them 885 (915) are
-       the unused outputs of spare cells (views).
+     - a separate extraction per corner. The 1,026 drivers without parasitics
+       (1,027 at 1,100 MHz) drive nothing (load check). Of them 915 at each
+       grade are the unused outputs of spare cells (views).
    * - constraints
      - ``mattock_cvd_ss.sdc``, ``mattock_cvd_ff.sdc``
      - the functional constraints without the input driver, each as its
@@ -755,18 +1002,22 @@ judge it.
 Open points
 ===========
 
-- Hold at FF is met by 10.5 ps in sign-off (11.8 ps at 1,100 MHz), which
+- Hold at FF is met by 11.5 ps in sign-off (10.3 ps at 1,100 MHz), which
   keeps the 10 ps margin for flat timing at your level. With ideal input
-  edges the views stage's FF session reads 3.9 ps at worst (1.5 ps at
+  edges the views stage's FF session reads 4.7 ps at worst (4.8 ps at
   1,100 MHz), so a launch at your level that reaches a pin faster than a BUFx4
   would can show a miss there. That session names no path. On release 1.3's
   views the worst input was ``scan_in[8]`` (3.7 ps, and 0.2 ps at 1,100 MHz),
-  which was not measured again on release 1.4's (section Clocks).
+  which was not measured again on the views of release 1.4 or 1.5 (section
+  Clocks).
 - Release 1.3 moved most north and south pins (section Pins): a top built on
-  release 1.2's LEF must take release 1.3's, which release 1.4 keeps.
+  release 1.2's LEF must take release 1.3's, which releases 1.4 and 1.5 keep.
 - Figures through the SRAMs are estimates, and the SRAMs have no layout.
 - The drop was measured with the requirement's SRAM allowance of 29 mW added to
-  the SRAMs' own power from their typical views (25.5 mW, itself an estimate).
-- The hold sessions with a register of your own on ``hit_valid`` (section
-  Clocks) were made on release 1.2's views and not repeated on the views of
-  release 1.3 or 1.4.
+  the SRAMs' own power from their typical views (5.2 mW, itself an estimate,
+  and 31.9 mW and 5.5 mW at 1,100 MHz).
+- The memory gates lower the SRAM model's clock charge, which is a saving of
+  the model (section Power on the workload). What a real SRAM saves with them
+  is not known until the SRAMs have views of their own.
+- Scan patterns made for release 1.4's 1,000 MHz grade do not fit release 1.5,
+  whose chains 1, 3, 5 and 7 are one flip-flop longer (section Scan).
