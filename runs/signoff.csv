@@ -18,17 +18,18 @@ mattock_cvd,wire_length_um,567789
 mattock_cvd_1100,bench_hit_latency_cycles,8
 mattock_cvd_1100,bench_random_triangles_per_kilocycle,667
 mattock_cvd_1100,bench_triangles_per_kilocycle,667
-mattock_cvd_1100,cell_area_um2,10516.7
+mattock_cvd_1100,cell_area_um2,10776.7
 mattock_cvd_1100,core_area_um2,33508.3
 mattock_cvd_1100,die_area_um2,35137.6
-mattock_cvd_1100,excepted_endpoints,5314
+mattock_cvd_1100,excepted_endpoints,5368
 mattock_cvd_1100,exceptions,14
-mattock_cvd_1100,hold_slack_ns,0.011036
+mattock_cvd_1100,hold_slack_ns,0.010262
 mattock_cvd_1100,max_delays_ns,0.909
 mattock_cvd_1100,period_ns,0.909
-mattock_cvd_1100,power_mw,76.0166
-mattock_cvd_1100,setup_slack_ns,0.021742
-mattock_cvd_1100,synth_cells,57611
+mattock_cvd_1100,power_mw,49.2378
+mattock_cvd_1100,setup_slack_ns,0.03423
+mattock_cvd_1100,standard_cell_power_mw,11.8277
+mattock_cvd_1100,synth_cells,55660
 mattock_cvd_1100,timed_endpoints,52559
 mattock_cvd_1100,wire_length_um,567731
 mattock_cvd_metal_rev1,bench_hit_latency_cycles,8
