@@ -2,17 +2,18 @@ name,figure,value
 mattock_cvd,bench_hit_latency_cycles,8
 mattock_cvd,bench_random_triangles_per_kilocycle,667
 mattock_cvd,bench_triangles_per_kilocycle,667
-mattock_cvd,cell_area_um2,10512
+mattock_cvd,cell_area_um2,10681.8
 mattock_cvd,core_area_um2,33508.3
 mattock_cvd,die_area_um2,35137.6
-mattock_cvd,excepted_endpoints,5316
+mattock_cvd,excepted_endpoints,5366
 mattock_cvd,exceptions,14
-mattock_cvd,hold_slack_ns,0.011599
+mattock_cvd,hold_slack_ns,0.011506
 mattock_cvd,max_delays_ns,1
 mattock_cvd,period_ns,1
-mattock_cvd,power_mw,69.2544
-mattock_cvd,setup_slack_ns,0.052491
-mattock_cvd,synth_cells,58582
+mattock_cvd,power_mw,45.3074
+mattock_cvd,setup_slack_ns,0.031274
+mattock_cvd,standard_cell_power_mw,11.0814
+mattock_cvd,synth_cells,56380
 mattock_cvd,timed_endpoints,52558
 mattock_cvd,wire_length_um,567789
 mattock_cvd_1100,bench_hit_latency_cycles,8
