@@ -64,6 +64,8 @@ release 1.4, 1,100 MHz    0c00abc 50c7419 GDS, views   +19.0 ps  0      +33.0, +
 1.5: memory up, 1000      44a11fb var.    GDS, views   +21.8 ps  0      +33.3, +12.1 0 (0)     0     not read
 1.5: memory up, 1100      44a11fb var.    GDS, views   +20.9 ps  0      +27.9, +10.8 0 (0)     0     not read
 1.5: early leaves, 1000   44a11fb a964c09 GDS, views   +23.0 ps  0      +30.8, +12.0 0 (0)     0     not read
+release 1.5, 1,000 MHz    44a11fb 794e5c9 GDS, views   +31.3 ps  0      +31.5, +11.5 0 (0)     0     10,682 um2
+release 1.5, 1,100 MHz    44a11fb 794e5c9 GDS, views   +34.2 ps  0      +26.4, +10.3 0 (0)     0     10,777 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
@@ -91,7 +93,8 @@ The rows marked 1.5 are the runs of the power recovery (``runs/power_recovery.rs
 checkouts; flow ``var.`` marks uncommitted variants of the clock tree stage between 76ffad1 and a964c09,
 which the record gives. The memory-up run at 1,100 MHz is also the layout of a964c09 at that grade, whose
 early-leaf step changed no leaf there. Overflow is the routing stage's, with the own layout measurement's
-in brackets where it was run.
+in brackets where it was run. The release 1.5 rows are the clean checkout's layouts of 794e5c9, which the
+release commit builds unchanged (``runs/release_1_5.rst``); their slacks and area are sign-off's.
 
 Records
 -------
@@ -167,6 +170,11 @@ Records
     The power recovery of release 1.5: release 1.4's power split and idle power, register gating alone,
     the three changes and the clock tree's skew, the branch move that failed, the memory step and the
     early leaves, and the idle power of the first layout with every gate.
+
+``release_1_5.rst``
+    Release 1.5: both grades and the trial metal revision rebuilt from a clean checkout of 794e5c9,
+    ``make signoff`` of each grade, the record runs, the release runs, the trial's sign-off with its frozen
+    figures, the power split and idle power of both releases, and a table against release 1.4.
 
 ``miss_precondition.rst``
     The miss test's memo-hit precondition corrected from the interface, the audit of every warm-up, the
