@@ -39,13 +39,13 @@ mattock_cvd_metal_rev1,bench_triangles_per_kilocycle,667
 mattock_cvd_metal_rev1,cell_area_um2,10661.6
 mattock_cvd_metal_rev1,core_area_um2,33508.3
 mattock_cvd_metal_rev1,die_area_um2,35137.6
-mattock_cvd_metal_rev1,excepted_endpoints,5318
+mattock_cvd_metal_rev1,excepted_endpoints,5368
 mattock_cvd_metal_rev1,exceptions,14
 mattock_cvd_metal_rev1,hold_slack_ns,0.010534
 mattock_cvd_metal_rev1,max_delays_ns,1
 mattock_cvd_metal_rev1,period_ns,1
-mattock_cvd_metal_rev1,power_mw,69.6715
+mattock_cvd_metal_rev1,power_mw,45.3073
 mattock_cvd_metal_rev1,setup_slack_ns,0.040744
-mattock_cvd_metal_rev1,synth_cells,58349
+mattock_cvd_metal_rev1,synth_cells,56587
 mattock_cvd_metal_rev1,timed_endpoints,52797
 mattock_cvd_metal_rev1,wire_length_um,567816
