@@ -12,7 +12,7 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-This is release 1.5, commit ``RELEASE_COMMIT``, which holds two speed grades
+This is release 1.5, commit ``56ab69b``, which holds two speed grades
 (section Speed grades); the repository has no tag for it. Release 1.5 lowers
 the block's power. It adds clock gates for the registers that load under an
 enable, idle gating of each unit's free-running registers, and a clock gate in
@@ -25,8 +25,9 @@ The figures of these notes come from ``make signoff`` and
 ``make signoff GRADE=1100`` on a clean checkout of commit 794e5c9 (RTL of
 commit 44a11fb). In both runs every check of the sign-off command passed except
 the record check, which compares the figures with those recorded in the run
-table and failed because the table still held release 1.4's. The project's own
-checks passed (run record Release 1.5).
+table and failed because the table still held release 1.4's. Once the table
+was renewed, the release run of each grade gave SIGNOFF PASS on the same
+layouts. The project's own checks passed (run record Release 1.5).
 
 Release 1.5's GDS, netlist and Liberty models replace release 1.4's. Its LEF
 keeps release 1.4's outline, pins and pin order, which are release 1.3's. The
@@ -926,9 +927,8 @@ made again on release 1.5's.
 
 The revision has a sign-off configuration of its own, whose frozen check
 shows that the cells, fill, pins and outline are the base release's. On
-release 1.5's layout that frozen check passed (trial). The revision's other
-sign-off checks on release 1.5's layout are not among the figures of these
-notes. Take its GDS, netlist, Liberty and parasitics together, and time your
+release 1.5's layout that frozen check passed, and so did every other check
+but the record, whose figures were renewed afterwards (trial). Take its GDS, netlist, Liberty and parasitics together, and time your
 top again with them.
 
 Hand-off views
