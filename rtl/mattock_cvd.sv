@@ -1,7 +1,11 @@
 // Mattock-CVD vertex decoder
 
 module mattock_cvd #(
+`ifdef CVD_LANES
+  parameter int LANES = `CVD_LANES
+`else
   parameter int LANES = 2
+`endif
 ) (
   input  logic         clk,
   input  logic         rst_n,
