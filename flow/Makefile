@@ -25,10 +25,11 @@ FLOW_THREADS ?= 4
 PNR_THREADS = $(FLOW_THREADS)
 
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_SCRIPTS := flow/kit.tcl
+FLOW_SCRIPTS := flow/kit.tcl $(LEVEL_TCL)
 
 flow_environment = RESULTS_DIR=$(abspath $(FLOW_DIR)) REPORTS_DIR=$(abspath $(FLOW_DIR))/reports \
-	NETLIST=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_HOME=$(FLOW_HOME)
+	NETLIST=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_HOME=$(FLOW_HOME) \
+	LEVEL_TCL=$(abspath $(LEVEL_TCL))
 
 FORCE:
 

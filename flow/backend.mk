@@ -16,7 +16,7 @@ SHIFT_SDC := $(CONSTRAINTS_DIR)/shift.sdc
 
 backend_environment = RESULTS_DIR=$(abspath $(FLOW_DIR)) REPORTS_DIR=$(abspath $(FLOW_DIR))/reports \
 	SDC_FILE=$(abspath $(BACKEND_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) SIGNOFF_SDC=$(abspath $(FLOW_SDC)) FLOW_HOME=$(FLOW_HOME) \
-	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) PNR_OPTIONS=$(abspath $(PNR_OPTIONS))
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) PNR_OPTIONS=$(abspath $(PNR_OPTIONS)) LEVEL_TCL=$(abspath $(LEVEL_TCL))
 
 .PHONY: backend stitch cts route gds eco views
 
@@ -155,6 +155,7 @@ endef
 # their cells may be empty. Every step runs, and the check fails when any does.
 VIEWS_CHECK_DIR ?= $(BUILD)/views-check
 VIEWS_CHECK_SECONDS ?= 900
+VIEWS_CHECK_CELL ?= $(TOP)
 
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
@@ -164,15 +165,15 @@ views-check:
 	        echo "views-check: $$views at $$corner"; \
 	        log=$(VIEWS_CHECK_DIR)/$${views}_$$corner.log; \
 	        FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(abspath $(VIEWS_DIR)) CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) \
-	        VIEW_CORNER=$$corner CHECK_VIEWS=$$views CHECK_PERIOD_PS=$(CLK_PERIOD_PS) timeout $(VIEWS_CHECK_SECONDS) \
+	        VIEW_CORNER=$$corner CHECK_VIEWS=$$views CHECK_CELL=$(VIEWS_CHECK_CELL) CHECK_PERIOD_PS=$(CLK_PERIOD_PS) timeout $(VIEWS_CHECK_SECONDS) \
 	            $(PNR) $(PNR_FLAGS) scripts/check_views.tcl > $$log 2>&1 \
 	            || { status=1; echo "views-check: $$views at $$corner failed, see $$log"; }; \
 	        grep '^views-check: ' $$log || true; \
 	    done; \
 	done; \
 	echo "views-check: gds"; \
-	timeout $(VIEWS_CHECK_SECONDS) $(PYTHON_EXE) scripts/check_gds.py --gds $(VIEWS_DIR)/$(TOP).gds \
-	    --lef $(VIEWS_DIR)/$(TOP).lef --netlist $(VIEWS_DIR)/$(TOP).v --top $(TOP) \
+	timeout $(VIEWS_CHECK_SECONDS) $(PYTHON_EXE) scripts/check_gds.py --gds $(VIEWS_DIR)/$(VIEWS_CHECK_CELL).gds \
+	    --lef $(VIEWS_DIR)/$(VIEWS_CHECK_CELL).lef --netlist $(VIEWS_DIR)/$(VIEWS_CHECK_CELL).v --top $(VIEWS_CHECK_CELL) \
 	    --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	    --empty 'fakeram_*' > $(VIEWS_CHECK_DIR)/gds.log 2>&1 \
 	    || { status=1; echo "views-check: gds failed, see $(VIEWS_CHECK_DIR)/gds.log"; }; \

@@ -23,12 +23,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the frozen outline
-# The core was sized at 46% of the frozen RTL's netlist, 3:2 wide, in steps of 2.16 um in height and
-# 0.432 um in width, so that rows, sites and the M3 to M5 tracks land on its edges. It no longer follows
-# the netlist: a netlist that needs more than half of it stops the flow.
-set core_width 221.616
-set core_height 151.2
+# Take the level's frozen outline
+# Each level's core was sized at 46% of its first synthesized netlist, near 3:2, in steps of 2.16 um
+# in height and 0.432 um in width, so that rows, sites and the M3 to M5 tracks land on its edges. It no
+# longer follows the netlist: a netlist that needs more than half of it stops the flow.
+source $::env(LEVEL_TCL)
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -301,20 +300,23 @@ set south_rows [rows_between [lindex $memo 1] [lindex $memo 2]]
 
 # Each run: edge, where it stands (start X: its west pin at X um; centre A B: centred between A and
 # B um; after PORT N: its west pin N pin steps east of that port's pin) and its ports. The starts
-# and spans are release 1.0's: its scan, register and configuration pins began at 4.044, 41.868 and
-# 46.092 um, rst_n and clk stood at 108.972 and 116.076 um, the triangle data ended at 105.036 um and
-# the side fields spanned 120.876 to 125.676 um. The triangle run stands over the rows of that span,
-# east of the south-west memo pair's halo, and the fill run over the rows between the stream pairs.
+# and spans are release 1.0's, taken from the west edge over the north-west stream pair and from the
+# core's middle elsewhere, so that a wider core keeps them over the same banks and channels: its scan,
+# register and configuration pins began 1.884, 39.708 and 43.932 um east of the core, rst_n and clk
+# stood 3.996 um west and 3.108 um east of the middle, the triangle data ended 7.932 um west of it
+# and the side fields spanned 7.908 to 12.708 um east of it. The triangle run stands over the rows of
+# that span, east of the south-west memo pair's halo, and the fill run over the rows between the
+# stream pairs.
 set pin_runs [list \
-  [list north {start 4.044} {scan_in}] \
-  [list north {start 41.868} {scan_out}] \
-  [list north {start 46.092} {scan_mode scan_en reg_req reg_write reg_ack reg_addr reg_wdata reg_rdata cfg_rst_n cfg_clk}] \
+  [list north [list start [expr {$west + 1.884}]] {scan_in}] \
+  [list north [list start [expr {$west + 39.708}]] {scan_out}] \
+  [list north [list start [expr {$west + 43.932}]] {scan_mode scan_en reg_req reg_write reg_ack reg_addr reg_wdata reg_rdata cfg_rst_n cfg_clk}] \
   [list north [concat centre $fill_rows] {fill_tdata fill_tvalid fill_tready fill_tlast}] \
-  [list north {start 108.972} {rst_n}] \
-  [list north {start 116.076} {clk}] \
+  [list north [list start [expr {$middle - 3.996}]] {rst_n}] \
+  [list north [list start [expr {$middle + 3.108}]] {clk}] \
   [list north {after clk 2} {hit_valid hit_ready hit_slot hit_triangle hit_tag}] \
-  [list south [list centre [lindex $south_rows 0] 105.036] {tri_data tri_valid tri_ready tri_error}] \
-  [list south {centre 120.876 125.676} {tri_tag tri_triangle tri_slot}]]
+  [list south [list centre [lindex $south_rows 0] [expr {$middle - 7.932}]] {tri_data tri_valid tri_ready tri_error}] \
+  [list south [list centre [expr {$middle + 7.908}] [expr {$middle + 12.708}]] {tri_tag tri_triangle tri_slot}]]
 
 # The pin tracks: every second track of the layer's grid, from its first
 set layer [[ord::get_db_tech] findLayer $pin_layer]

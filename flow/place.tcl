@@ -38,6 +38,94 @@ create_blockage -region [list $band_west [expr {$band_low / double($dbu)}] $band
 puts [format "place: crossbar cells kept out of x %.2f to %.2f um, y %.2f to %.2f um" \
   $band_west $band_east [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}]]
 
+# Hold each lane's cells in a column of its own across the band, lane 0 west
+# Only a level that sets lane_west and lane_width has columns. They reach from the core's south edge
+# to the halo of the middle stream pair, so that each lane's window and memo traffic crosses the band
+# over its own span, and the placer can no longer swap the lanes. Synthesis names only a lane's
+# registers, so every other cell joins the unit of the nearest named cell in the netlist; a column that
+# held the registers alone drew their select and shift logic apart and lost 270 ps at placement.
+source $::env(LEVEL_TCL)
+if {[info exists lane_west]} {
+  set lane_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *stream* [$inst getName]]} {
+      set lane_top [expr {min($lane_top, [[$inst getBBox] yMin] - 2 * $dbu)}]
+    }
+  }
+  if {[info exists lane_north]} {
+    set lane_top [expr {min($lane_top, int($lane_north * $dbu))}]
+  }
+
+  # Label the named cells by unit, lanes by number
+  set unit_of [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(g_lane\[\d+\]|u_[a-z_]+)[.\[]} $name -> unit]} {
+      dict set unit_of [$inst getName] $unit
+      lappend queue $inst
+    }
+  }
+
+  # Give every other cell the unit of the nearest labelled cell, leaving out clock, scan and wide nets
+  set head 0
+  while {$head < [llength $queue]} {
+    set inst [lindex $queue $head]
+    incr head
+    set unit [dict get $unit_of [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK GCLK SE SI clk}} {
+        continue
+      }
+      set pins [$net getITerms]
+      if {[llength $pins] > 48} {
+        continue
+      }
+      foreach other $pins {
+        set neighbour [$other getInst]
+        if {![dict exists $unit_of [$neighbour getName]] && [[$neighbour getMaster] getType] eq "CORE"} {
+          dict set unit_of [$neighbour getName] $unit
+          lappend queue $neighbour
+        }
+      }
+    }
+  }
+
+  # Make a column for each lane and put its cells in it
+  set lane 0
+  while 1 {
+    set members {}
+    dict for {name unit} $unit_of {
+      if {$unit eq "g_lane\[$lane\]"} {
+        lappend members $name
+      }
+    }
+    if {![llength $members]} {
+      break
+    }
+    set x0 [expr {int(($lane_west + $lane * $lane_width) * $dbu)}]
+    set x1 [expr {int(($lane_west + ($lane + 1) * $lane_width) * $dbu)}]
+    set region [odb::dbRegion_create $block lane_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 [$core yMin] $x1 $lane_top
+    set group [odb::dbGroup_create $region lane_$lane]
+    foreach name $members {
+      $group addInst [$block findInst $name]
+    }
+    puts [format "place: lane %d, %d cells, in x %.2f to %.2f um, y %.2f to %.2f um" $lane [llength $members] \
+      [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {[$core yMin] / double($dbu)}] [expr {$lane_top / double($dbu)}]]
+    incr lane
+  }
+  if {$lane < 2} {
+    error "place: the level sets lane columns, and $lane lanes were found"
+  }
+}
+
 # Place for timing against the slow corner, and for routes
 # A target density of 0.6 keeps the crossbars short and leaves the rest of the 46% floorplan
 # to the clock tree and the hold buffers. A looser 0.45 lost 25 ps and eased no congestion.

@@ -36,6 +36,22 @@ set spare_regions {
   stream    u_stream            clk
   directory u_directory         clk
 }
+
+# Add a region for each lane beyond the second, which only the wider derivatives have
+for {set lane 2} {$lane < 4} {incr lane} {
+  set present 0
+  foreach inst [$block getInsts] {
+    if {[string first "g_lane\[$lane\]." [string map {\\ {}} [$inst getName]]] == 0} {
+      set present 1
+      break
+    }
+  }
+  if {!$present} {
+    break
+  }
+  set index [expr {[lsearch -exact $spare_regions "g_lane\[[expr {$lane - 1}]\]"] + 2}]
+  set spare_regions [linsert $spare_regions $index lane$lane "g_lane\[$lane\]" clk]
+}
 set spare_groups_wanted 40
 set spare_reach [expr {22.0 * $dbu}]
 set spare_rows 3

@@ -6,6 +6,7 @@ import sys
 
 # Compare a grade's design description with the base one, apart from the core clock and the grade's constraints
 base_path, grade_path, period_text, grade_sdc = sys.argv[1:5]
+lanes = int(sys.argv[5]) if len(sys.argv) > 5 else 2
 base = json.load(open(base_path))
 grade = json.load(open(grade_path))
 period = float(period_text)
@@ -18,6 +19,9 @@ for clock in expected["clocks"]:
         clock["target_ns"] = period
 expected["flow"]["sdc"] = [grade_sdc if name.startswith("constraints/grade_") else name
                            for name in expected["flow"]["sdc"]]
+# A level of other than two lanes sets them by the CVD_LANES define
+if lanes != 2:
+    expected["defines"] = {"CVD_LANES": str(lanes)}
 
 # Report every key that differs
 differences = []
@@ -37,4 +41,4 @@ for line in differences:
 if differences:
     print(f"check_grade_design: {grade_path} differs from {base_path} beyond the core clock and the grade's constraints")
     sys.exit(1)
-print(f"check_grade_design: {grade_path} equals {base_path} apart from clk at {period} ns and {grade_sdc}")
+print(f"check_grade_design: {grade_path} equals {base_path} apart from clk at {period} ns, {grade_sdc} and {lanes} lanes")

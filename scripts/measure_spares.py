@@ -9,7 +9,7 @@ import re
 import sys
 import time
 
-REGIONS = ["intake", "lane0", "lane1", "memo", "assemble", "dequant", "fill", "regs", "bridge", "stream", "directory"]
+REGIONS = ["intake", "lane0", "lane1", "lane2", "lane3", "memo", "assemble", "dequant", "fill", "regs", "bridge", "stream", "directory"]
 MIX = [("nand2", "NAND2x1", 2), ("nor2", "NOR2x1", 2), ("inv", "INVx1", 2), ("buf", "BUFx2", 2),
        ("aoi22", "AOI22x1", 1), ("oai22", "OAI22x1", 1), ("xor2", "XOR2x2", 1), ("ao22", "AO22x1", 1),
        ("ao21", "AO21x1", 1), ("hold", "HB1xp67", 2), ("flop", "SDFHx1", 2), ("tiehi", "TIEHIx1", 1),
@@ -477,6 +477,9 @@ def measure(args, report, start):
         report.note(f"spares: {'region':<10} {'groups':>6} {'cells':>6}")
         for region in REGIONS:
             found = [members for (name, _), members in groups.items() if name == region]
+            # Lanes 2 and 3 exist only in the wider derivatives
+            if not found and region in ("lane2", "lane3"):
+                continue
             writer.writerow([region, len(found), sum(len(members) for members in found)])
             report.note(f"spares: {region:<10} {len(found):>6} {sum(len(members) for members in found):>6}")
     report.note(f"spares: {'total':<10} {len(groups):>6} {len(spares):>6}, table in {table}")
