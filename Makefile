@@ -13,11 +13,13 @@ include flow/metal_eco.mk
 include scripts/own_checks.mk
 include scripts/power.mk
 include scripts/power_split.mk
+include scripts/views_rename.mk
+include scripts/lanes.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help signoff retime port-report views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config ci-metal bench lanes cases model-test formal memo-probe
+.PHONY: help signoff ci-l3 ci-bench retime port-report views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config ci-metal bench lanes cases model-test formal memo-probe
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -40,10 +42,13 @@ help:
 	@echo "make port-report port paths by interface and clock arrival at the port registers (PORT_STAGE)"
 	@echo "make retime      failing endpoints of a routed layout under the grade's constraints, by class"
 	@echo "GRADE=1100       any of these targets for the 1,100 MHz grade, in build/1100 (grades.mk)"
+	@echo "GRADE=l3         any of these targets for the three-lane derivative, in build/mattock_cvd_l3"
+	@echo "make lanes-check the synthesized netlist's lane count against the level's"
+	@echo "make views-rename  the hand-off views under the level's cell name (GRADE=l3), checked against the views"
 
 # Checks on every landing: all of the 1,000 MHz grade's, and the 1,100 MHz grade's lock, configuration and
 # placed layout
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-metal
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-l3 ci-metal
 	@echo "ci: every check passed"
 
 # The metal revision's configuration, read without running anything, and its patched copy of the RTL and
@@ -55,13 +60,21 @@ ci-metal: $(METAL_SRC)/design.json
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1100 ci-config ci-early
 
+# The three-lane derivative: its configuration, placed layout, floorplan and lane count, and the testbench at
+# three lanes
+ci-l3:
+	$(MAKE) --no-print-directory GRADE=l3 ci-config ci-early ci-floorplan lanes-check ci-bench
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-bench
+
 # The grade's configuration, read without running anything, its design description against the base one
 # (the same runs, files and macros, only the core clock and the grade's constraints differ), then its lock
 # and design description, which
 # sign-off checks together because a checkout without the shared lock has nothing for the lock to judge
 ci-config:
 	signoff validate $(SIGNOFF_CONFIG)
-	python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN) $(CLK_PERIOD_NS) $(GRADE_SDC)
+	python3 scripts/check_grade_design.py design.json $(GRADE_DESIGN) $(CLK_PERIOD_NS) $(GRADE_SDC) $(LANES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/ci-config
 
 # Lock, design description, testbench, mutants and coverage, as sign-off runs them
@@ -169,5 +182,8 @@ signoff:
 	if [ "$(GRADE)" = 1000 ]; then \
 	    $(MAKE) --no-print-directory metal-signoff || status=1; \
 	    $(MAKE) --no-print-directory metal-own-checks || status=1; \
+	fi; \
+	if [ "$(HANDOFF_CELL)" != "$(TOP)" ]; then \
+	    $(MAKE) --no-print-directory views-rename || status=1; \
 	fi; \
 	exit $$status

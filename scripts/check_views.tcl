@@ -6,7 +6,7 @@ set views $::env(VIEWS_DIR)
 set work $::env(CHECK_DIR)
 set corner $::env(VIEW_CORNER)
 set session $::env(CHECK_VIEWS)
-set top mattock_cvd
+set top [expr {[info exists ::env(CHECK_CELL)] ? $::env(CHECK_CELL) : "mattock_cvd"}]
 set failures 0
 file mkdir $work
 
