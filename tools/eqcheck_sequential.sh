@@ -9,6 +9,8 @@ budget_s=${EQCHECK_BUDGET_S:-1800}
 unset_registers=${UNSET_REGISTERS:-}
 # CANDIDATE=rtl synthesizes the RTL itself instead, as a control of the checker
 candidate=${CANDIDATE:-mutant}
+# LANES is the level's lane count, which make reads from its design description
+lanes=${LANES:-2}
 mkdir -p "$work"
 work=$(realpath "$work")
 platform=$(realpath "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7")
@@ -56,7 +58,7 @@ done
 lib_flags=()
 for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
 echo "eqcheck-sequential: reference of the RTL"
-gatesyn ref --top mattock_cvd -G LANES=2 "${lib_flags[@]}" --ignore-assertions --findings "$work/in/rtl.findings" \
+gatesyn ref --top mattock_cvd -G LANES=$lanes "${lib_flags[@]}" --ignore-assertions --findings "$work/in/rtl.findings" \
     -o "$work/in/rtl.v" "${rtl_files[@]}" > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; exit 4; }
 if [ "$candidate" = rtl ]; then
     candidate_files=("${rtl_files[@]}")
@@ -66,7 +68,7 @@ fi
 echo "eqcheck-sequential: netlist of the $candidate"
 # The 1,000 MHz grade's functional constraints: its core period, then the shared file
 cat constraints/grade_1000.sdc constraints/func.sdc > "$work/in/func.sdc"
-gatesyn tools/synth.tcl -top mattock_cvd -lanes 2 -sources "${candidate_files[*]}" -sdc "$work/in/func.sdc" \
+gatesyn tools/synth.tcl -top mattock_cvd -lanes $lanes -sources "${candidate_files[*]}" -sdc "$work/in/func.sdc" \
     -netlist "$work/in/mutant.v" -reports "$work/synth/reports" -stages "$work/synth/stages" -vts LVT \
     -effort medium -threads 4 > "$work/synth.log" 2>&1 || { tail -5 "$work/synth.log"; exit 4; }
 

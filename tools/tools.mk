@@ -2,8 +2,8 @@
 
 # Design
 TOP ?= mattock_cvd
-# The lane count defaults to the top's own parameter
-LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/mattock_cvd.sv)
+# The lane count: grades.mk reads it from the level's design description, else the top's default of 2
+LANES ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
