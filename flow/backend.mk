@@ -55,7 +55,7 @@ $(1): $(FLOW_DIR)/$(2).odb
 endef
 
 $(eval $(call backend_stage,stitch,6_stitch,$(FLOW_DIR)/5_place.odb $(BACKEND_SDC) $(FLOW_SCRIPTS) flow/stitch.tcl))
-$(eval $(call backend_stage,cts,7_cts,$(FLOW_DIR)/6_stitch.odb $(BACKEND_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) $(PNR_OPTIONS) flow/cts.tcl))
+$(eval $(call backend_stage,cts,7_cts,$(FLOW_DIR)/6_stitch.odb $(BACKEND_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) $(PNR_OPTIONS) $(LEVEL_TCL) flow/cts.tcl))
 $(eval $(call backend_stage,route,8_route,$(FLOW_DIR)/7_cts.odb $(BACKEND_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/route.tcl))
 $(eval $(call backend_stage,eco,10_eco,$(FLOW_DIR)/8_route.odb $(BACKEND_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/eco.tcl))
 

@@ -56,6 +56,10 @@ set clock_tree_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
   source $::env(PNR_OPTIONS)
 }
+
+# The level's own settings of this stage, if any
+source $::env(LEVEL_TCL)
+
 clock_tree_synthesis -root_buf $clock_buffer -tree_buf $clock_buffer \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_size 24 {*}$clock_tree_options
@@ -201,15 +205,18 @@ for {set index 0} {$index < [llength $memories]} {incr index} {
   set after [get_property $pin arrival_max_rise]
 
   # Behind a gate, try a small buffer in front of the gate's clock pin as well, halfway between
+  # A level that sets memory_clock_early_buffer tries it too where the level up lands before the median,
+  # and keeps whichever of the three lands nearest it.
   set buffered 0
-  if {$gate ne "NULL" && abs($after - $median) >= abs($before - $median)} {
+  set early_try [expr {[info exists memory_clock_early_buffer] && $after < $median}]
+  if {$gate ne "NULL" && (abs($after - $median) >= abs($before - $median) || $early_try)} {
     set location [$gate getLocation]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins "[$gate getName]/CLK"] \
       -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
       -buffer_name memory_delay_$index -net_name memory_delay_$index
     estimate_parasitics -placement
     set through [get_property $pin arrival_max_rise]
-    if {abs($through - $median) < abs($before - $median)} {
+    if {abs($through - $median) < abs($before - $median) && (!$early_try || abs($through - $median) < abs($after - $median))} {
       set after $through
       set buffered 1
     } else {

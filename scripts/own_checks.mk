@@ -36,7 +36,7 @@ scan-sim: $(OWN_CELLS)
 
 # Four-state run after both resets, on the RTL and the synthesized netlist
 xsim: $(OWN_CELLS)
-	$(OWN_SIM_ENV) python3 scripts/xprop_sim.py --rtl --netlist $(XPROP_NETLIST) --cells $(OWN_CELLS) \
+	$(OWN_SIM_ENV) python3 scripts/xprop_sim.py --rtl --design $(GRADE_DESIGN) --netlist $(XPROP_NETLIST) --cells $(OWN_CELLS) \
 	    --out $(OWN_DIR)/xprop --sim $(OWN_SIM)
 
 # Both ties of every metal revision bit, and a path from the loaded one to its read register, in NETLIST

@@ -15,7 +15,7 @@ RTL_MODELS = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/TIEHIx1_ASAP7_75t_L.sv
               "tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv"]
 
 
-def run(label, files, netlist, args):
+def run(label, files, netlist, args, defines=()):
     """Simulate one design and return the number of failed items."""
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
@@ -24,6 +24,7 @@ def run(label, files, netlist, args):
     os.makedirs(args.out, exist_ok=True)
     listing = os.path.join(args.out, f"{label}.f")
     with open(listing, "w") as out:
+        out.write("".join(f"+define+{define}\n" for define in defines))
         out.write("\n".join(os.path.abspath(path) for path in files) + "\n")
     log = os.path.join(args.out, f"{label}.log")
     command = shlex.split(args.sim) + ["--top", "xprop_tb", "--files", listing, "--log", log,
@@ -69,7 +70,8 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator hook command")
     parser.add_argument("--cells", help="file list of the cell models, for --netlist")
     parser.add_argument("--netlist", action="append", default=[], help="gate-level netlist to run")
-    parser.add_argument("--rtl", action="store_true", help="run the RTL of design.json")
+    parser.add_argument("--rtl", action="store_true", help="run the RTL of the design description")
+    parser.add_argument("--design", default="design.json", help="the level's design description, with its defines")
     parser.add_argument("--out", default="build/own-checks/xprop", help="work folder")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each simulation")
     args = parser.parse_args()
@@ -82,11 +84,14 @@ def main():
     # Run the RTL
     if args.rtl:
         try:
-            sources = json.load(open("design.json"))["files"]
-        except (OSError, KeyError, ValueError) as error:
-            print(f"FAIL xprop rtl: design.json: {error}")
+            design = json.load(open(args.design))
+            sources = design["files"]
+            defines = [f"{name}={value}" for name, value in (design.get("defines") or {}).items()]
+        except (OSError, KeyError, ValueError, AttributeError) as error:
+            print(f"FAIL xprop rtl: {args.design}: {error}")
             return 1
-        failures += run("rtl", RTL_MODELS + sources + [TESTBENCH], False, args)
+        print(f"xprop rtl: {args.design}, defines: {', '.join(defines) or 'none'}")
+        failures += run("rtl", RTL_MODELS + sources + [TESTBENCH], False, args, defines)
 
     # Run each netlist with the kit's cell models
     for netlist in args.netlist:
