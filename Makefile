@@ -171,13 +171,17 @@ port-report: $(BACKEND_SDC) $(SHIFT_SDC)
 
 # Clean rebuild from the RTL to GDS and the hand-off views, then the whole sign-off run and the own
 # checks. At 1,000 MHz the metal revision's ECO then runs on the new layout and is signed off too, with
-# its own checks. Every step runs even when one fails, and the target fails when any does.
+# its own checks. Every step runs even when one fails, and the target fails when any does. With
+# RELEASE=1 each sign-off run takes the release bars (--release), so that the clean run is also the release
+# run.
+SIGNOFF_MODE := $(if $(RELEASE),--release)
+
 signoff:
 	rm -rf $(CONSTRAINTS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(OWN_DIR) $(SIGNOFF_OUT)/full \
-	    $(METAL_DIR) $(SIGNOFF_OUT)/$(METAL_NAME)
+	    $(METAL_DIR) $(SIGNOFF_OUT)/$(METAL_NAME) $(RENAMED_DIR)
 	$(MAKE) --no-print-directory backend
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ "$(GRADE)" = 1000 ]; then \
 	    $(MAKE) --no-print-directory metal-signoff || status=1; \
@@ -185,5 +189,6 @@ signoff:
 	fi; \
 	if [ "$(HANDOFF_CELL)" != "$(TOP)" ]; then \
 	    $(MAKE) --no-print-directory views-rename || status=1; \
+	    $(MAKE) --no-print-directory views-check-renamed || status=1; \
 	fi; \
 	exit $$status

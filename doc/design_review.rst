@@ -822,3 +822,64 @@ in this section are its own.
      - minor
      - The memory gate's enable is forced low while ``scan_en`` is high, and its test input is tied low.
      - the scan shift simulation, which also counts the clock edges at every macro pin during shift
+
+Review of the three-lane derivative (release 1.6)
+=================================================
+
+The plan for the full-rate derivative (specification, section Three-lane derivative) was reviewed once,
+with the requirements, the plan's derivative section, the released project and the testbench, against the
+testbench's own timing, the lane count in every step that reads it, the hand-off names and the band. The
+ids D1 to D5 in this section are its own, and every finding is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - D1
+     - The first plan held a conflict-free memo hit to 8 cycles at three lanes, but the testbench allows 7
+       there and expects the triangle 4 edges after the hit in its back-pressure window, so a stage added on
+       the wider crossbars to close timing would fail the testbench on the RTL and the netlists.
+     - serious
+     - Exactly 7 cycles at three lanes, with no stage added; timing closes by placement, sizing and SLVT.
+     - the testbench's workload and back-pressure runs at three lanes on the RTL (run record Three-lane
+       derivative) and at gate level in the derivative's sign-off run
+   * - D2
+     - The three-lane rate and latency were last measured at release 1.2. About 530 lines of the units that
+       the lanes use changed in release 1.5 and ran at two lanes only, coverage and mutants never ran at
+       three lanes, and the goal of 1,000 has no margin (one bubble reads 999).
+     - serious
+     - Release 1.5's RTL runs at three lanes through the testbench, coverage and mutants first, and any
+       fault is mended with two-lane equivalence kept.
+     - the first run of the derivative's configuration (1,000 triangles, 7 cycles, coverage 99.2% and
+       98.4%, mutants 28 of 30 and 18 of 20, no fault); its full sign-off run
+   * - D3
+     - Both blocks would hand off a cell named ``mattock_cvd`` with different outlines and pins, so a library
+       or GDS merge that holds both keeps whichever it reads last, with no error.
+     - serious
+     - The top stays ``mattock_cvd`` for the testbench and sign-off; the derivative's views are written as
+       ``mattock_cvd_l3`` from its signed-off views, changed in the name only.
+     - ``make views-rename GRADE=l3`` and ``views-rename-bad``; the views check of the renamed views; the
+       merge of both blocks' GDS into one library (``make views-merge``)
+   * - D4
+     - Synthesis took ``LANES`` from the RTL's default and the sequential equivalence script fixed it at 2,
+       so the derivative would be synthesized and sized at two lanes while the testbench ran three, and CI
+       would pass.
+     - serious
+     - make reads the lane count from the level's design description for synthesis, equivalence, the
+       four-state, scan and power runs, and a check on the synthesized netlist counts the lanes and reads
+       ``ID``.
+     - ``make lanes-check`` in CI for the derivative, and ``lanes-check-bad`` on a two-lane netlist; sign-off's
+       equivalence check on the derivative
+   * - D5
+     - The band crossing had no budget: the wider core adds about 4% of vertical tracks while a third lane
+       adds half again the lanes' crossings, and release 1.4 had M7 over 95% in 231 band gcells.
+     - serious
+     - The crossings are counted per lane and layer on the two-lane layout, set against the band's tracks at
+       the new width, and the first floorplan is routed globally before closure.
+     - ``scripts/band_crossings.py`` on release 1.5's layouts (run record Band crossing budget); the first
+       floorplan's global route; the band measurement per layer on the final layout

@@ -1552,7 +1552,7 @@ Every own limit of the 1,000 MHz grade holds at 1,100 MHz too, measured by the s
   ``set_global_routing_layer_adjustment M2-M7 0.25`` in ``flow/route.tcl``, for both grades; the layout
   measurement reads it from that script, so the stage and the measurement cannot differ. A lower reserve
   for either grade is not a fix.
-- No gcell over 95% in the pass-through band (README, section Pass-through band, for the definition).
+- No gcell over 95% in the pass-through band (run record History, section Pass-through band, for the definition).
 - The 10 ps hold margin at FF and SS in both modes (section Hold margin); the ECO stage repairs to 11 ps at
   both grades.
 - The ``clk`` tree's own targets at SS: an insertion delay of 300 ps or less and a skew of 40 ps or less,
@@ -1569,6 +1569,97 @@ release run's build, with the OCV derates), the ``clk`` tree's sinks see 234.6 t
 hold buffer placed at FF costs three to four times its hold gain in setup at SS. Each such change is judged
 by timing it at both corners. OCV is taken on the part of the tree that launch and capture do not share.
 
+Three-lane derivative
+=====================
+
+The block serves 667 triangles per 1,000 cycles with two lanes. A ray-tracing unit that needs one triangle
+per cycle takes the derivative ``mattock_cvd_l3``: the same RTL at three lanes, with an outline, floorplan,
+grid and pins of its own, closed at 1,000 MHz beside both two-lane grades. ``make TARGET GRADE=l3`` builds
+and signs it off in ``build/mattock_cvd_l3``, with the configuration ``signoff/mattock_cvd_l3.toml``.
+
+What differs
+------------
+
+=============================== ============================== ===========================================
+item                            two-lane block                 three-lane derivative
+=============================== ============================== ===========================================
+design description              ``design.json``                ``design_l3.json``, which sets the
+                                                               ``CVD_LANES`` define to 3
+``LANES``, ``ID`` lane field    2                              3 (``ID`` reads 0x43560103)
+triangles per 1,000 cycles      667                            1,000
+conflict-free memo hit          8 cycles                       7 cycles
+synthesized cells (first)       56,389                         67,552
+core                            221.616 x 151.2 um             235.44 x 155.52 um
+die                             225.936 x 155.52 um            239.76 x 159.84 um
+pin positions                   the pin plan from the edges    the same runs, set from the new edges
+hand-off cell name              ``mattock_cvd``                ``mattock_cvd_l3``
+=============================== ============================== ===========================================
+
+The top module stays ``mattock_cvd`` in both, because the testbench and the gate-level runs take that
+name. The derivative's views are written again under ``mattock_cvd_l3`` from its signed-off views, changed
+in the name only (``make views-rename GRADE=l3``), so that both blocks can stand in one library. Clocks,
+modes, ports, port budgets, the drop analysis and every closure target are the 1,000 MHz grade's.
+
+The latency is exactly 7 cycles at three lanes, because the testbench expects the triangle 4 edges after
+the hit in its back-pressure window and allows 7 cycles on conflict-free hits. No stage may be added, so
+timing closes by placement, sizing and SLVT.
+
+Sizes
+-----
+
+The first synthesis at three lanes (commit a3a8b4a) has 67,552 cells and 14,428 flip-flops, against 56,389
+and 12,442 at two lanes. Each lane has 840 flip-flops, and the memo grows most (2,551 to 3,661 flip-flops),
+because its request queues are 10 deep in place of 8 and it takes a write and a delivery from each lane.
+The floorplan stage measures 9,811.0 um2 of standard cells and 7,022.4 um2 of memories. The core is sized
+at 46% of their sum, 36,594 um2, on the row step of 2.16 um in height and the site step of 0.432 um in
+width:
+
+- height 155.52 um (72 steps), so width 36,594 / 155.52 = 235.30 um, which rounds to 235.44 um
+- core 235.44 x 155.52 um (1.51 to 1), 45.97% at the floorplan
+- die 239.76 x 159.84 um with the 2.16 um margin, 38,323.2 um2, frozen as the goal ``die_area_um2`` at
+  most 38,324 in the derivative's configuration
+
+``flow/level_mattock_cvd_l3.tcl`` holds the outline, and ``flow/level_mattock_cvd.tcl`` the two-lane one.
+
+Floorplan
+---------
+
+The macros keep the two-lane arrangement, set from the core's edges and middle: the stream pairs along
+the north edge, in the north-west corner and in the middle, the directory in the north-east corner, the
+memo pairs in the south corners. The pass-through band takes the 258 highest free M6 tracks below the
+directory (y 53.65 to 71.63 um). The pins follow the pin plan: the same runs on the same edges, in bit
+order, set by the same script from the core's west edge and middle.
+
+.. figure:: images/routed_l3.png
+   :width: 80%
+
+   The derivative's final layout by unit (release 1.6): lanes side by side in the middle across the band.
+
+Three lanes take 128-bit windows from the stream banks in the north and trade vertices with the memo banks
+in the south, so their crossbars cross the band. The crossing budget was counted on release 1.5's final
+two-lane layout at 1,000 MHz before the first placement (run record Band crossing budget):
+
+===== ================= ======================== ================= ==========
+layer free tracks at    crossings, two lanes     three lanes,      use
+      235.44 um         (lane 0, lane 1, other)  scaled
+===== ================= ======================== ================= ==========
+M3    4,905             28, 25, 224              304               6.2%
+M5    3,369             23, 26, 404              478               14.2%
+M7    2,514             2, 0, 219                222               8.8%
+===== ================= ======================== ================= ==========
+
+The free tracks are those of the band across the core's width, less the straps and the router's 25%
+reserve. A lane's crossings need at most about 4 um of the band at the mean supply, and the measured lanes
+spread theirs over 7 to 13 um. The lanes therefore stand side by side, each across the band over about
+13 um, in the middle of the core east of the assembly's crossing stretch, where the two lanes cross today.
+
+The placer sets the lanes in that span itself, in the order lane 2, lane 1, lane 0 from the west. Holding
+them to lane 0 west, by placement regions for each lane's cells, overflowed global routing where the regions
+met the middle stream pair, in both attempts that kept timing (run record Three-lane derivative), so the
+derivative keeps the placer's order. The order changes no figure of the budget, because the lanes are alike.
+Global routing of the first floorplan gave no overflow; the band's per-layer figures and the north edge's
+gcells are measured on the final layout by ``make measure``.
+
 RTL freeze
 ==========
 
@@ -1578,3 +1669,23 @@ from a report, a review or a failing test, named in its commit message. The 1,10
 its timing closed by implementation, and the testbench run that failed at 909 ps in release 1.1 came
 from the test's reading of the memo, not from a path. Release 1.2 corrected the test (run record Memo-hit
 precondition of the miss test).
+
+Releases 1.4 and 1.5 changed the RTL after the freeze, and release 1.6 adds a define. Each commit names
+its reason:
+
+======= ============================================= ===================== ==============================
+release change                                        commits               reason
+======= ============================================= ===================== ==============================
+1.4     ``METAL_REV`` at 0x28, read from tie pairs    0c00abc               finding S1 of the spare-cell
+                                                                            review
+1.5     register gating, idle gates, memory gates and de9de8f, 825f200,     release 1.4's power table
+        the fix of the ``SCRATCH`` gate               d1665bc, 44a11fb
+1.6     the ``CVD_LANES`` define, which sets          a3a8b4a               the three-lane derivative
+        ``LANES`` of the top module
+======= ============================================= ===================== ==============================
+
+Release 1.5's RTL is that of commit 44a11fb, and both grades build it. Without ``CVD_LANES`` the top
+module keeps its default of two lanes, so the two-lane grades build the same RTL as before, and only the
+derivative's design description sets it to 3. The derivative has an outline of its own, 239.76 x 159.84 um,
+set from its first synthesis. The metal revision's RTL change is a patch in ``eco/``,
+applied to a copy, and changes no frozen file.

@@ -81,7 +81,7 @@ metal-eco-bad: $(FLOW_DIR)/10_eco.odb $(BACKEND_SDC) $(SHIFT_SDC)
 
 # Sign-off of the revision, after the release's
 metal-signoff: metal-eco
-	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(METAL_NAME)
+	signoff run $(METAL_CONFIG) $(SIGNOFF_MODE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(METAL_NAME)
 
 # The revision's own checks: its metal revision read path, with bit 4 read from the spare flip-flop that the
 # edits take, its spare groups, and its chains

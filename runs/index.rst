@@ -66,7 +66,17 @@ release 1.4, 1,100 MHz    0c00abc 50c7419 GDS, views   +19.0 ps  0      +33.0, +
 1.5: early leaves, 1000   44a11fb a964c09 GDS, views   +23.0 ps  0      +30.8, +12.0 0 (0)     0     not read
 release 1.5, 1,000 MHz    44a11fb 794e5c9 GDS, views   +31.3 ps  0      +31.5, +11.5 0 (0)     0     10,682 um2
 release 1.5, 1,100 MHz    44a11fb 794e5c9 GDS, views   +34.2 ps  0      +26.4, +10.3 0 (0)     0     10,777 um2
+l3: free placement        a3a8b4a e9890e1 GDS, views   +30.0 ps  0      +32.1, +11.1 0 (1)     0     not read
+l3: columns, 28 um        a3a8b4a e147fcf global route +12.0 ps  0      +19.9, +11.9 86        --    not read
+l3: columns, tops 98 um   a3a8b4a var.    global route +28.0 ps  0      +25.0, --    28        --    not read
+l3: named columns, 28 um  a3a8b4a var.    global route +24.7 ps  0      +16.3, --    1,228     --    not read
+l3: memory clock buffer   a3a8b4a 04b03e5 GDS, views   +21.2 ps  0      +28.8, +11.8 0 (0)     0     not read
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
+
+The rows marked l3 are the three-lane derivative's (``runs/three_lanes.rst``). The column runs are the
+lane columns of commit e147fcf and its variants (flow ``var.``), whose setup and hold come from the clock
+tree stage; the free placement and the memory clock buffer run went on to the ECO stage, and their overflow
+in brackets is the own layout measurement's of the final layout.
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
 the record of the first whole sign-off run. The band runs 1 to 3 are variants of the scripts of commit
@@ -98,6 +108,11 @@ release commit builds unchanged (``runs/release_1_5.rst``); their slacks and are
 
 Records
 -------
+
+``history.rst``
+    The releases from 1.0 to 1.5 in brief, release 1.5's full table of targets and results with the
+    layout pictures, the pass-through band's per-layer figures, and the detail of release 1.5's closed and
+    open items.
 
 ``trial_synthesis.rst``
     Synthesis and placement at two, three and four lanes, which set ``LANES`` to 2.
@@ -184,3 +199,16 @@ Records
 ``memo_write_probe.rst``
     Dropped memo walk writes and walks per (slot, group) on the workload and random runs, measured by a
     probe beside the testbench (``make memo-probe``).
+
+``band_budget.rst``
+    The nets that cross the pass-through band per lane and layer on release 1.5's layouts, scaled to three
+    lanes against the band's tracks at the derivative's width.
+
+``three_lanes.rst``
+    The three-lane derivative: release 1.5's RTL at three lanes through the testbench, coverage and
+    mutants, the first synthesis by unit, the outline, the placements of the lanes judged at global
+    routing, and the clock tree's memory step.
+
+``release_1_6.rst``
+    Release 1.6: the clean sign-off runs of both grades, the trial and the three-lane derivative, and the
+    derivative against the 1,000 MHz block.

@@ -11,11 +11,12 @@ RENAME_BAD_DIR := $(BUILD)/views_rename_bad
 
 .PHONY: views-rename views-rename-bad views-merge views-merge-bad views-check-renamed
 
-# Write every view under HANDOFF_CELL and compare it with its source
+# Write every view under HANDOFF_CELL, compare it with its source, and hold its LEF to the pin plan
 views-rename:
 	@test "$(HANDOFF_CELL)" != "$(TOP)" || { echo "views-rename: HANDOFF_CELL must differ from $(TOP)"; exit 1; }
 	$(PYTHON_EXE) scripts/rename_views.py --source $(VIEWS_DIR) --out $(RENAMED_DIR) --cell $(HANDOFF_CELL) \
 	    --source-cell $(TOP)
+	python3 scripts/check_pin_order.py $(RENAMED_DIR)/$(HANDOFF_CELL).lef
 
 # Alter one renamed view at a time in a scratch folder and expect the comparison to fail
 # The other views are linked, so each case reads only the view it alters.
