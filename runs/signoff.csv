@@ -33,6 +33,22 @@ mattock_cvd_1100,standard_cell_power_mw,11.8277
 mattock_cvd_1100,synth_cells,55660
 mattock_cvd_1100,timed_endpoints,52559
 mattock_cvd_1100,wire_length_um,567731
+mattock_cvd_l3,bench_hit_latency_cycles,7
+mattock_cvd_l3,bench_random_triangles_per_kilocycle,986
+mattock_cvd_l3,bench_triangles_per_kilocycle,1000
+mattock_cvd_l3,cell_area_um2,12599.1
+mattock_cvd_l3,core_area_um2,36615.6
+mattock_cvd_l3,die_area_um2,38323.2
+mattock_cvd_l3,excepted_endpoints,5598
+mattock_cvd_l3,exceptions,14
+mattock_cvd_l3,hold_slack_ns,0.011133
+mattock_cvd_l3,max_delays_ns,1
+mattock_cvd_l3,period_ns,1
+mattock_cvd_l3,power_mw,46.6408
+mattock_cvd_l3,setup_slack_ns,0.03133
+mattock_cvd_l3,synth_cells,67543
+mattock_cvd_l3,timed_endpoints,60541
+mattock_cvd_l3,wire_length_um,653853
 mattock_cvd_metal_rev1,bench_hit_latency_cycles,8
 mattock_cvd_metal_rev1,bench_random_triangles_per_kilocycle,667
 mattock_cvd_metal_rev1,bench_triangles_per_kilocycle,667
