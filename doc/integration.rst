@@ -12,24 +12,36 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
-This is release 1.5, commit ``56ab69b``, which holds two speed grades
-(section Speed grades); the repository has no tag for it. Release 1.5 lowers
-the block's power. It adds clock gates for the registers that load under an
-enable, idle gating of each unit's free-running registers, and a clock gate in
-front of each of the nine SRAM macros (section Memory clock gates). The
-function, the latency and the rate at the ports are those of release 1.4. The
-standard cells draw 27% less than in release 1.4 on the workload at
-1,000 MHz, and 58% less when the block is idle (section Power).
+This is release 1.6, commit ``529a32f``. It adds the three-lane derivative
+``mattock_cvd_l3``, which returns one triangle per cycle on memo hits where
+the two-lane block returns two in three, for a ray-tracing unit that needs the
+full rate (section Three-lane derivative). The two-lane block keeps its two
+speed grades (section Speed grades) and release 1.5's layouts. The only RTL
+change of release 1.6 is a define that sets the derivative's lane count, and
+without it the RTL builds two lanes as before: the synthesized netlist at
+1,000 MHz is byte for byte release 1.5's, and so is its floorplan DEF. The
+release runs of release 1.6 rebuild both grades and the derivative from a
+clean checkout. The release runs are given in the run record
+Release 1.6.
 
-The figures of these notes come from ``make signoff`` and
-``make signoff GRADE=1100`` on a clean checkout of commit 794e5c9 (RTL of
-commit 44a11fb). In both runs every check of the sign-off command passed except
-the record check, which compares the figures with those recorded in the run
-table and failed because the table still held release 1.4's. Once the table
-was renewed, the release run of each grade gave SIGNOFF PASS on the same
-layouts. The project's own checks passed (run record Release 1.5).
+Release 1.5 lowered the block's power. It added clock gates for the registers
+that load under an enable, idle gating of each unit's free-running registers,
+and a clock gate in front of each of the nine SRAM macros (section Memory
+clock gates). The function, the latency and the rate at the ports stayed those
+of release 1.4. The standard cells draw 27% less than in release 1.4 on the
+workload at 1,000 MHz, and 58% less when the block is idle (section Power).
 
-Release 1.5's GDS, netlist and Liberty models replace release 1.4's. Its LEF
+The figures of the two-lane grades in these notes are release 1.5's. They come
+from ``make signoff`` and ``make signoff GRADE=1100`` on a clean checkout of
+commit 794e5c9 (RTL of commit 44a11fb). In both runs every check of the
+sign-off command passed except the record check, which compares the figures
+with those recorded in the run table and failed because the table still held
+release 1.4's. Once the table was renewed, the release run of each grade gave
+SIGNOFF PASS on the same layouts. The project's own checks passed (run record
+Release 1.5). The derivative's figures come from its own runs (section
+Figures).
+
+Release 1.5's GDS, netlist and Liberty models replaced release 1.4's. Its LEF
 keeps release 1.4's outline, pins and pin order, which are release 1.3's. The
 pin-order check holds the LEF of each grade to the pin plan, and
 ``make views-compare`` finds the outline and all 1,093 pins of the two grades
@@ -39,8 +51,8 @@ outline anyway (section Routing over the block), so a top built on release
 1.4's abstract takes release 1.5 without a change to its floorplan or to its
 routes to the pins. You must time it again with release 1.5's models and
 parasitics. Release 1.4 stays buildable from commit 50c7419. Every figure of
-these notes that is not marked for the 1,100 MHz grade is the 1,000 MHz
-grade's.
+these notes that is not marked for the 1,100 MHz grade or given in section
+Three-lane derivative is the 1,000 MHz grade's.
 
 Figures
 =======
@@ -68,6 +80,17 @@ idle                 ``make idle-power`` on the final layout of each grade, of
 trial                metal revision 1 of release 1.5's 1,000 MHz layout, made
                      by the same ``make signoff`` run, with the ECO stage's
                      report and the frozen check of its sign-off configuration
+derivative           the sign-off command's run with ``--record`` on the
+                     three-lane derivative's final layout, built by the flow of
+                     commit 04b03e5 (``build/mattock_cvd_l3/signoff/full``),
+                     and its report
+derivative views     the floorplan stage's DEF and log and the hand-off views
+                     of that layout (``build/mattock_cvd_l3/flow`` and
+                     ``build/mattock_cvd_l3/views``), read as files
+derivative checks    the project's own checks on that layout
+                     (``make own-checks GRADE=l3``): the layout measurement,
+                     the spare cell measurement and the scan shift simulation
+derivative idle      ``make idle-power GRADE=l3`` on that layout, split by group
 ==================== ==========================================================
 
 Outline and placement
@@ -843,6 +866,398 @@ after the memo had dropped one of two walk writes that met on one bank. That was
 release 1.2 corrected it with no RTL change (run record Memo-hit precondition of the miss test). For your
 traffic it means that a warm-up of one hit per triangle does not promise memo hits after it: repeat the
 hits until ``WALK_COUNT`` stops moving, as Mattock-CVD interface, section Registers, says.
+
+Three-lane derivative
+=====================
+
+``mattock_cvd_l3`` is the block with three decode lanes in place of two, for a ray-tracing unit that
+needs one triangle per cycle. It is the same RTL with its lane count set to 3, in an outline of its own
+with its own floorplan, power grid and pin positions, and it runs ``clk`` at 1,000 MHz. Its clocks, modes,
+ports, port budgets and constraints are those of the 1,000 MHz grade, and so are the function at the ports
+and every register but ``ID``. ``make TARGET GRADE=l3`` builds each step into ``build/mattock_cvd_l3``.
+The other sections give the two-lane block's figures. Where the derivative's differ, they are given here.
+The derivative's release run on a clean checkout of commit 529a32f gave SIGNOFF PASS with every own check
+passed (run record Release 1.6), and its figures equal those of the recorded run (derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - two lanes, 1,000 MHz
+     - three lanes
+     - run
+   * - hand-off cell name
+     - ``mattock_cvd``
+     - ``mattock_cvd_l3``
+     - ``make views-rename GRADE=l3``
+   * - triangles per 1,000 cycles on conflict-free memo hits
+     - 667
+     - 1,000
+     - sign-off, derivative
+   * - hit to triangle on a conflict-free memo hit
+     - 8 cycles
+     - 7 cycles
+     - sign-off, derivative
+   * - ``ID`` register, lane count in bits [7:0]
+     - 0x43560102
+     - 0x43560103
+     - Mattock-CVD interface, section Registers
+   * - die
+     - 225.936 x 155.52 um, 35,137.6 um2
+     - 239.76 x 159.84 um, 38,323.2 um2
+     - sign-off, derivative views
+   * - core, inset 2.16 um on every side
+     - 221.616 x 151.2 um
+     - 235.44 x 155.52 um
+     - sign-off, derivative views
+   * - area of 144 copies
+     - 5.06 mm2
+     - 5.52 mm2
+     - sign-off, derivative views
+
+The rate and latency are those that Mattock-CVD interface, section Triangle data, gives for three lanes,
+and the testbench's workload measured them on the derivative's RTL and on its synthesized and final
+netlists. The latency is one cycle shorter than at two lanes, so a hit and its triangle are 7 ``clk``
+edges apart on a conflict-free memo hit.
+Read ``ID`` to tell the blocks apart in software: its bits [7:0] hold the lane count.
+
+Hand-off cell name
+------------------
+
+The RTL's top module is ``mattock_cvd`` in both blocks, because the testbench and the gate-level runs take
+that name, so the derivative's views in ``build/mattock_cvd_l3/views`` carry it as well. Two cells of one
+name with different outlines and pins cannot stand in one library or one GDS: whichever is read last
+replaces the other, with no error. ``make views-rename GRADE=l3`` therefore writes the derivative's
+hand-off views again under the name ``mattock_cvd_l3`` into ``build/mattock_cvd_l3/views_renamed``, and
+these are the views that you take. ``make signoff GRADE=l3`` writes them after its sign-off run and loads
+them as ``make views-check`` does:
+
+=============== ============================================================
+view            file
+=============== ============================================================
+GDS             ``mattock_cvd_l3.gds``
+LEF abstract    ``mattock_cvd_l3.lef``
+Liberty at SS   ``mattock_cvd_l3_ss.lib``, library ``mattock_cvd_l3_ss``
+Liberty at FF   ``mattock_cvd_l3_ff.lib``, library ``mattock_cvd_l3_ff``
+netlist         ``mattock_cvd_l3.v``
+parasitics      ``mattock_cvd_l3.spef``
+constraints     ``mattock_cvd_l3_ss.sdc``, ``mattock_cvd_l3_ff.sdc``
+=============== ============================================================
+
+Only the name changes: the LEF's ``MACRO``, ``FOREIGN`` and ``END`` statements, the Liberty library and
+cell names, the netlist's module, the parasitics' ``*DESIGN``, the constraints' ``current_design`` and the
+GDS's top cell. ``scripts/rename_views.py`` compares every renamed view with its source and fails on any
+other difference, and the pin-order check holds the renamed LEF to the pin plan.
+``make views-merge GRADE=l3`` merges the 1,000 MHz grade's GDS and the renamed one into one library. It
+fails where a cell that both hold, such as a standard cell or a via, differs in content, and where both
+tops have one name. What the renamed views are made from, and what they leave out, is as for the
+two-lane block (section Hand-off views). On the release layout every view differed from its source in the name only,
+the renamed LEF passed the pin-order check and the views check passed (run record Release 1.6).
+
+Outline and pins
+----------------
+
+The die is 239.76 x 159.84 um (38,323.2 um2) and the core 235.44 x 155.52 um, with the 2.16 um margin of
+the two-lane block on every side (derivative views). The core was sized at 46% utilization from the first
+three-lane synthesis, and the die is 13.824 um wider and 4.32 um taller than the two-lane block's. The
+rules of section Outline and placement hold as they are: R0 only, the origin on the 0.048 um and 0.064 um
+grid, the 2 um halo and the 18 um channel to another macro. Unlike the two speed grades, the derivative
+cannot stand in for the two-lane block without a change to your floorplan and to your routes to its
+pins.
+
+The pins follow the pin plan as in the two-lane block. The same 1,091 signal pins stand on the same edges,
+in the same order, each bus in one run in bit order, with the same layers, shapes and track pitch
+(0.096 um on M5). The floorplan sets every run from the new edges in one of three ways, and each run moves
+by as much as its reference does:
+
+- From the core's west edge, which has not moved: the scan, register port and configuration pins keep
+  their x.
+- From the core's middle, which lies 6.912 um further east, half the width difference of 13.824 um:
+  ``rst_n``, ``clk``, the hit port and the triangle's side fields move east by 6.912 um.
+- Centred between a point taken from the west edge and one taken from the middle: the fill port, between
+  the stream pairs, and the triangle data, between the south-west memo pair and the middle, move east by
+  half as much, 3.456 um.
+
+The spans below are the pin centres in the floorplan stage's DEF
+(``build/mattock_cvd_l3/flow/1_floorplan.def``), whose log prints the span of each run, and the final
+LEF has every pin at the same place (derivative views). Take the
+position of each bit from ``mattock_cvd_l3.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 40 12
+
+   * - pins, west to east
+     - count
+     - edge, layer
+     - span along the edge (um), bit order
+     - moved from the two-lane block
+   * - ``scan_in[8:0]``
+     - 9
+     - north, M5
+     - x 4.044 (bit 0) to 4.812 (bit 8)
+     - no
+   * - ``scan_out[8:0]``
+     - 9
+     - north, M5
+     - x 41.868 (bit 0) to 42.636 (bit 8)
+     - no
+   * - ``scan_mode``, ``scan_en``, ``reg_req``, ``reg_write``, ``reg_ack``
+     - 5
+     - north, M5
+     - x 46.092, 46.188, 46.284, 46.380, 46.476
+     - no
+   * - ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - 72
+     - north, M5
+     - x 46.572 to 47.244, 47.340 to 50.316, 50.412 to 53.388, each from bit 0
+     - no
+   * - ``cfg_rst_n``, ``cfg_clk``
+     - 2
+     - north, M5
+     - x 53.484, 53.580
+     - no
+   * - ``fill_tdata[127:0]``, then ``fill_tvalid``, ``fill_tready``, ``fill_tlast``
+     - 131
+     - north, M5
+     - x 67.692 (bit 0) to 79.884 (bit 127); the three controls at 79.980, 80.076, 80.172
+     - +3.456
+   * - ``rst_n``, ``clk``
+     - 2
+     - north, M5
+     - x 115.884, 122.988
+     - +6.912
+   * - ``hit_valid``, ``hit_ready``, then ``hit_slot[3:0]``, ``hit_triangle[5:0]``, ``hit_tag[15:0]``
+     - 28
+     - north, M5
+     - x 123.180, 123.276; 123.372 to 123.660, 123.756 to 124.236, 124.332 to 125.772, each from bit 0
+     - +6.912
+   * - ``tri_data[287:0]``, then ``tri_valid``, ``tri_ready``, ``tri_error``
+     - 291
+     - south, M5
+     - x 69.900 (bit 0) to 97.452 (bit 287); the three controls at 97.548, 97.644, 97.740
+     - +3.456
+   * - ``tri_tag[15:0]``, ``tri_triangle[5:0]``, ``tri_slot[3:0]``
+     - 26
+     - south, M5
+     - x 129.036 to 130.476, 130.572 to 131.052, 131.148 to 131.436, each from bit 0
+     - +6.912
+
+``ray_state_in[257:0]`` stands on the west edge (x = 0) and ``ray_state_out[257:0]`` on the east edge
+(x = 239.76 um), both on M6 from y 53.648 um (bit 0) to 71.632 um (bit 257), bit n of each at the same y.
+The band keeps the two-lane block's height and track use, but it stands 4.288 um higher, below the
+directory, and its two gaps of 0.832 um, where the block's M6 straps run, lie between bits 64 and 65 and
+between bits 221 and 222 (derivative views). The bits between the gaps therefore change their offset
+from the two-lane block's, and your straight M6 routes to the bus must follow the derivative's LEF.
+
+``VDD`` and ``VSS`` are M8 straps 1.6 um wide across the whole width, 10 of each, as in the two-lane block,
+but at other heights: ``VSS`` at y = 5.72 + 16 n um and ``VDD`` at y = 8.52 + 16 n um, n = 0 to 9
+(derivative views). Connect your M9 grid to them as section Supply pins says. The layers that the block
+takes and what you may route over it are as in section Routing over the block.
+
+Power and energy per triangle
+-----------------------------
+
+The derivative's power was measured as the two-lane block's was (section Power), on the testbench's
+workload at TT by its sign-off run and with the block idle by ``make idle-power GRADE=l3``. Every row that
+holds SRAM power is an estimate, because the SRAMs have typical-only views, and the activity comes from a
+simulation without cell delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - power at TT, workload
+     - two lanes, 1,000 MHz, release 1.5
+     - three lanes
+     - run
+   * - one copy (estimate)
+     - 45.3 mW
+     - 46.6 mW
+     - sign-off, derivative
+   * - of which the SRAMs, the limits' allowance of 29.0 mW included (estimate)
+     - 34.2 mW
+     - 34.8 mW
+     - sign-off, derivative
+   * - of which the standard cells
+     - 11.1 mW
+     - 11.9 mW
+     - sign-off, derivative
+   * - supply current of one copy at 0.7 V (estimate)
+     - 64.7 mA
+     - 66.6 mA
+     - sign-off, derivative
+   * - 144 copies (estimate)
+     - 6.52 W
+     - 6.72 W
+     - sign-off, derivative
+   * - 144 copies, standard cells
+     - 1.60 W
+     - 1.71 W
+     - sign-off, derivative
+
+The SRAM row of the derivative is the sign-off report's ``macro_power_mw``, which holds the same 29.0 mW
+of allowance as the two-lane block's (section Power on the workload). Split as for the two-lane block (``make power-split GRADE=l3``), it is 29.0 mW of allowance,
+4.5 mW of the SRAM model's clock charge and 1.2 mW of the SRAMs' access power and leakage (estimates).
+On the workload the derivative's standard cells draw 7% more than the two-lane block's, for 50% more
+triangles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - power at TT, idle
+     - two lanes, 1,000 MHz, release 1.5
+     - three lanes
+     - run
+   * - standard cells
+     - 3.38 mW
+     - 3.51 mW
+     - idle, derivative idle
+   * - SRAM allowance of the limits
+     - 29.0 mW
+     - 29.0 mW
+     - idle, derivative idle
+   * - SRAM model's clock charge (estimate)
+     - 0.0 mW
+     - 0.0 mW
+     - idle, derivative idle
+   * - SRAMs' leakage (estimate)
+     - 1.2 mW
+     - 1.2 mW
+     - idle, derivative idle
+   * - one copy (estimate)
+     - 33.5 mW
+     - 33.7 mW
+     - idle, derivative idle
+   * - supply current of one copy at 0.7 V (estimate)
+     - 47.9 mA
+     - 48.1 mA
+     - idle, derivative idle
+   * - 144 copies (estimate)
+     - 4.83 W
+     - 4.85 W
+     - idle, derivative idle
+   * - 144 copies, standard cells and the SRAMs' leakage (estimate)
+     - 0.65 W
+     - 0.67 W
+     - idle, derivative idle
+
+When the block is idle, the third lane adds little: the derivative's standard cells draw 0.13 mW (3.7%)
+more than the two-lane block's. Of their 3.51 mW, the clock tree's buffers and inverters take 2.08 mW,
+the pass-through's registers 0.65 mW and the spare cells 0.17 mW, and the registers of each lane
+0.024 mW (derivative idle). No SRAM is enabled, so the memory gates stay closed and the model charges no
+clock.
+
+The energy per triangle is the power on the workload divided by the triangle rate. At 1,000 MHz the
+derivative returns 1,000 triangles per 1,000 cycles, one triangle per ns, and the two-lane block 667,
+0.667 triangles per ns, so a figure in pJ per triangle is the power in mW divided by 1.0 and by 0.667.
+It assumes that the workload window over which the power is read runs at the measured rate throughout,
+so every row is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - energy per triangle at TT, workload (estimate)
+     - two lanes, 1,000 MHz, release 1.5
+     - three lanes
+     - run
+   * - one copy
+     - 67.9 pJ
+     - 46.6 pJ
+     - sign-off, derivative
+   * - one copy without the SRAM allowance
+     - 24.4 pJ
+     - 17.6 pJ
+     - sign-off, derivative
+   * - standard cells
+     - 16.6 pJ
+     - 11.9 pJ
+     - sign-off, derivative
+
+The allowance is not power that the SRAMs draw, and neither is the SRAM model's clock charge, which the
+second row still holds (section Power on the workload). Per triangle, the derivative's standard cells spend 29% less energy
+than the two-lane block's.
+
+Cells, timing and test
+----------------------
+
+The derivative's Liberty models, constraints, netlist and parasitics are its own, written from its own
+layout, and so are its clock and timing figures. The figures of sections Clocks, Port timing and Timing
+models are the two-lane block's: time your top with the derivative's views and take its figures from
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - two lanes, 1,000 MHz, release 1.5
+     - three lanes
+     - run
+   * - cells, synthesized
+     - 56,380
+     - 67,543
+     - sign-off, derivative
+   * - cells, routed
+     - 73,476
+     - 86,661
+     - sign-off, derivative
+   * - setup at SS, whole block, ``func``
+     - +31.3 ps
+     - +31.3 ps
+     - sign-off, derivative
+   * - hold at FF, whole block, ``func``
+     - +11.5 ps
+     - +11.1 ps
+     - sign-off, derivative
+   * - ``clk`` mean arrival at the port registers at SS, TT and FF
+     - 245.4, 183.8 and 149.9 ps
+     - 271.3, 203.4 and 166.4 ps
+     - sign-off, derivative
+   * - ``clk`` spread at the port registers (limit 50 ps)
+     - 14.7 ps
+     - 15.9 ps
+     - sign-off, derivative
+   * - ``clk`` tree at SS, every sink (skew limit 40 ps)
+     - 227.2 to 265.7 ps, skew 38.4 ps
+     - 252.4 to 289.6 ps, skew 37.2 ps, 14,481 sinks
+     - own checks, derivative checks
+   * - ``clk`` clock tree path in the Liberty models, min to max (rise, 20 ps slew), SS and FF
+     - 194.0 to 232.1 ps, 125.7 to 152.6 ps
+     - 214.8 to 251.8 ps, 135.2 to 165.0 ps
+     - views, derivative views
+   * - ``cfg_clk`` clock tree path, the same way
+     - 46.9 to 50.7 ps, 30.9 to 33.4 ps
+     - 46.0 to 49.7 ps, 30.2 to 32.9 ps
+     - views, derivative views
+   * - ``clk`` pin load, SS and FF
+     - 8.56 fF, 8.81 fF
+     - 11.79 fF, 12.04 fF
+     - views, derivative views
+   * - ``clk`` minimum period in the Liberty models, SS and FF
+     - 977.0 ps, 655.1 ps
+     - 978.9 ps, 660.8 ps
+     - views, derivative views
+   * - scan flip-flops, chains
+     - 12,564 on 9 chains
+     - 14,560 on 9 chains
+     - own checks, derivative checks
+   * - spare groups and cells
+     - 61 and 1,159
+     - 66 and 1,254 (1.45% of 86,661 cells)
+     - own checks, derivative checks
+
+Because the ``clk`` tree is longer, your tree must allow for the derivative's own insertion, as section
+Clocks describes. Your registers that talk to the block are clocked at the time that ``clk`` reaches the
+block's pin plus the derivative's mean arrival, not the two-lane block's.
+
+Each of the eight ``clk`` chains of the derivative holds 1,809 flip-flops and delivers its bits inverted,
+and the ``cfg_clk`` chain (8) holds 88 and does not invert. The scan shift simulation shifted a pattern
+through every chain with these lengths and saw no SRAM clocked during shift (derivative checks). Scan
+patterns must be made for the derivative's own chains.
 
 Spare cells and metal revision
 ==============================

@@ -112,7 +112,8 @@ Triangles leave in the order they complete, not in the order of their hits.
 Match a triangle to its hit by (``tri_tag``, ``tri_slot``, ``tri_triangle``).
 Among hits with the same three values, any order is legal.
 
-The rates and latency depend on ``LANES``, which is 2 as built. On memo hits
+The rates and latency depend on ``LANES``, which is 2 in both grades of the
+block and 3 in the derivative ``mattock_cvd_l3``. On memo hits
 of all three vertices in distinct banks with ``tri_ready`` high, you see:
 
 =================================== ============================ ==============
@@ -146,7 +147,8 @@ The counters are 32 bits, wrap, and clear on a write of any value.
 addr   name                   access reset      contents
 ====== ====================== ====== ========== ===================================
 0x00   ``ID``                 RO     0x43560102 {16'h4356, 8'h01, 8-bit
-                                                ``LANES``}
+                                                ``LANES``}: 0x43560103 in the
+                                                derivative
 0x04   ``STATUS``             RO     0          [15:0] slot valid bits, [16] fill
                                                 error (sticky), [17] fill in
                                                 progress

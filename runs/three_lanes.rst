@@ -15,16 +15,15 @@ define) went through the testbench, coverage and mutants on the derivative's con
     signoff run signoff/mattock_cvd_l3.toml --only lock,design,bench,coverage,mutants -j 6 \
         --out build/mattock_cvd_l3/signoff/first-function
 
-========================================= ================== ===================
-figure                                     three lanes        two lanes, release
-                                                              1.5 at 1,000 MHz
-========================================= ================== ===================
-triangles per 1,000 cycles (workload)      1,000              667
-hit latency, conflict-free memo hit        7 cycles           8 cycles
-triangles per 1,000 cycles (random)        986                667
-line and branch coverage                   99.2%, 98.4%       100%, 98.8%
-mutants caught, all and control            28 of 30, 18 of 20 30 of 30, 18 of 20
-========================================= ================== ===================
+===================================== ================== ===================================
+figure                                three lanes        two lanes, release 1.5 at 1,000 MHz
+===================================== ================== ===================================
+triangles per 1,000 cycles (workload) 1,000              667
+hit latency, conflict-free memo hit   7 cycles           8 cycles
+triangles per 1,000 cycles (random)   986                667
+line and branch coverage              99.2%, 98.4%       100%, 98.8%
+mutants caught, all and control       28 of 30, 18 of 20 30 of 30, 18 of 20
+===================================== ================== ===================================
 
 Every run passed (``SIGNOFF PARTIAL``, 5 passed, 941 s for the mutants). The throughput goal of 1,000 is met
 with no bubble, and the latency is the 7 cycles that the testbench demands at three lanes. No fault was
@@ -38,9 +37,10 @@ found, so no RTL change followed. The draw of mutants differs with the lane coun
 
 The testbench is locked, so no test was added. The two new survivors are listed as open weaknesses.
 
-Two-lane function is unchanged: ``make synth`` at the 1,000 MHz grade on the RTL with the define gives a
-netlist identical, byte for byte, to the one that release 1.5's ``make signoff`` synthesized at commit
-794e5c9, so both two-lane grades keep release 1.5's layouts and the metal revision trial its edit list.
+Two-lane function is unchanged: ``make synth`` and ``make synth GRADE=1100`` on the RTL with the define give
+netlists identical, byte for byte, to the ones that release 1.5's ``make signoff`` synthesized at commit
+794e5c9, and the two-lane floorplan stage with the level's outline file gives the same DEF, so both two-lane
+grades keep release 1.5's layouts and the metal revision trial its edit list.
 
 First synthesis
 ---------------
@@ -51,22 +51,22 @@ in a short simulation (``make lanes-check``). On the first three-lane netlist it
 and on release 1.5's two-lane netlist 0x43560102, which the three-lane check rejects
 (``make lanes-check-bad GRADE=l3``).
 
-================== ========== ========== =================================================================
+================== ========== =========== ================================================================
 unit               two lanes  three lanes
                    flip-flops flip-flops
-================== ========== ========== =================================================================
-each lane          840        840        one more lane, ``g_lane[2]``
-``u_memo``         2,551      3,661      request queues 10 deep in place of 8, a write and delivery path
-                                         for each lane
-``u_intake``       1,032      1,057      three requests a hit, one for each lane
-``u_assemble``     3,816      3,823      arrival paths from three lanes
-``u_directory``    4          6          lane group-read arbitration
-``u_stream``       6          8          window arbitration over three lanes
-other units        3,353      3,353      fill, registers, bridge, pass-through, synchronizers
+================== ========== =========== ================================================================
+each lane          840        840         one more lane, ``g_lane[2]``
+``u_memo``         2,551      3,661       request queues 10 deep in place of 8, a write and delivery path
+                                          for each lane
+``u_intake``       1,032      1,057       three requests a hit, one for each lane
+``u_assemble``     3,816      3,823       arrival paths from three lanes
+``u_directory``    4          6           lane group-read arbitration
+``u_stream``       6          8           window arbitration over three lanes
+other units        3,353      3,353       fill, registers, bridge, pass-through, synchronizers
 all                12,442     14,428
 cells              56,389     67,552
-area with memories 15,106.8   16,690.7   um2, synthesis's own report
-================== ========== ========== =================================================================
+area with memories 15,106.8   16,690.7    um2, synthesis's own report
+================== ========== =========== ================================================================
 
 Every unit that serves the lanes grew with them; the units that don't see the lanes kept their size.
 
@@ -100,8 +100,8 @@ routing where their timing after the tree allowed it, all on the first three-lan
 placement of the lanes                 setup at placing CTS stage, after   global routing
                                        (before repair)  repair at SS
 ====================================== ================ ================== ===================================
-free (the placer's own)                -4.2 ps          +13.4 ps, 8.4% SLVT 0 overflow, +2.0 ps, +24.0 ps after
-                                                                           repair; routed with 0 violations
+free (the placer's own)                -4.2 ps          +13.4 ps, 8.4%     0 overflow, +2.0 ps, +24.0 ps after
+                                                        SLVT               repair; routed with 0 violations
 named lane cells in 20 um columns      -221.2 ps        not run            not run
 from x 118 um, lane 0 west
 named lane cells in 28 um columns      -282.4 ps        +24.7 ps, 13.3%    1,228 gcell edges over capacity
