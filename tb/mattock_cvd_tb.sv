@@ -843,6 +843,8 @@ module mattock_cvd_tb;
   bit  reg_ack_before = 1'b0;
   bit  reg_req_before = 1'b0;
   bit  cfg_rst_n_before = 1'b0;
+  bit  reg_rdata_loaded = 1'b0;
+  logic [31:0] reg_rdata_before = '0;
 
   always @(posedge cfg_clk) begin
     cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
@@ -876,6 +878,15 @@ module mattock_cvd_tb;
     if (checks_live && cfg_rst_n_before && reg_ack && !reg_ack_before && !reg_req_before) begin
       fail("reg_ack rose with no request");
     end
+    // reg_rdata is loaded only at an edge at which reg_ack rises, and holds through both resets until then
+    if (checks_live && reg_rdata_loaded && reg_rdata !== reg_rdata_before && !(reg_ack && !reg_ack_before)) begin
+      fail($sformatf("reg_rdata changed from %08h to %08h without an acknowledge (cfg_rst_n %0b, rst_n %0b)",
+                     reg_rdata_before, reg_rdata, cfg_rst_n, rst_n));
+    end
+    if (reg_ack && !reg_ack_before) begin
+      reg_rdata_loaded = 1'b1;
+    end
+    reg_rdata_before = reg_rdata;
     reg_ack_before = reg_ack;
     reg_req_before = reg_req;
     cfg_rst_n_before = cfg_rst_n;
