@@ -15,17 +15,19 @@ include scripts/power.mk
 include scripts/power_split.mk
 include scripts/views_rename.mk
 include scripts/lanes.mk
+include scripts/bridge.mk
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: help signoff ci-l3 ci-bench retime port-report views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config ci-metal bench lanes cases model-test formal memo-probe
+.PHONY: help signoff ci-l3 ci-bridge ci-bench retime port-report views-compare views-compare-bad ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-config ci-metal bench lanes cases model-test formal memo-probe
 
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       the testbench in Verilator, all twelve runs at the grade's clock period"
 	@echo "make lanes       the testbench at the other lane counts"
 	@echo "make model-test  the reference model's own tests"
+	@echo "make bridge-order  the register bridge across a core reset, its crossings delayed apart"
 	@echo "make memo-probe  memo walk writes and drops beside the testbench, at both clock periods"
 	@echo "make formal      the proof that fill generations never refuse a memo write (open, see doc/design_review.rst)"
 	@echo "make cases       regenerate tests/cases from the model"
@@ -48,7 +50,7 @@ help:
 
 # Checks on every landing: all of the 1,000 MHz grade's, and the 1,100 MHz grade's lock, configuration and
 # placed layout
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-l3 ci-metal
+ci: ci-function ci-bridge ci-flow ci-equiv ci-early ci-floorplan ci-grade ci-l3 ci-metal
 	@echo "ci: every check passed"
 
 # The metal revision's configuration, read without running anything, and its patched copy of the RTL and
@@ -59,6 +61,10 @@ ci-metal: $(METAL_SRC)/design.json
 
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1100 ci-config ci-early
+
+# The register bridge across a core reset with its two crossings delayed apart, and the same test on the
+# bridge's former stale rule, which must hang
+ci-bridge: bridge-order bridge-order-bad
 
 # The three-lane derivative: its configuration, placed layout, floorplan and lane count, and the testbench at
 # three lanes

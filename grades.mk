@@ -15,7 +15,7 @@ ROUTED_PICTURE := doc/images/routed.png
 BAND_PICTURE := doc/images/band_congestion.png
 # Synthesis maps to LVT alone; the flow's repair may still take RVT and SLVT, and took 4.5% SLVT
 SYNTH_VTS := LVT
-# The clock tree's skew bound of 25 ps, in the router's options file
+# The clock tree's skew bound of 20 ps, in the router's options file
 PNR_OPTIONS := tools/pnr_options.tcl
 else ifeq ($(GRADE),1100)
 # The 1,100 MHz grade builds beside it, so that both can stand at once
@@ -28,8 +28,7 @@ BAND_PICTURE := doc/images/band_congestion_1100.png
 # edges at the register port's pins; with SLVT offered it missed by 128 ps there, routed without overflow and
 # kept 9.1% SLVT, against the 32% cap (runs/grade_1100.rst, attempt 1)
 SYNTH_VTS := LVT SLVT
-# The clock tree's skew bound of 20 ps: with 25 ps the routed tree had 50.7 ps of skew at SS, over the own
-# target of 40 ps; with 20 ps, 33.4 ps (runs/grade_1100.rst, attempt 2)
+# The clock tree's skew bound of 20 ps, in the router's options file (runs/grade_1100.rst, attempt 2)
 PNR_OPTIONS := tools/pnr_options_1100.tcl
 else ifeq ($(GRADE),l3)
 # The three-lane derivative at 1,000 MHz: its own outline, floorplan and pins, under the level name

@@ -111,7 +111,9 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks cfg_clk] -to [
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Bound the core-to-configuration paths to one core period. They are the acknowledge level and the core reset
-# into their synchronizers, and the read data, which the core holds from its acknowledge until the request falls
+# into their synchronizers, and the read data, which the core holds from its acknowledge until the request falls.
+# The bridge relies on no order between the acknowledge and the reset copy (make bridge-order), so neither path
+# needs a bound below
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Drop hold on the core-to-configuration paths, because the two clocks are asynchronous
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

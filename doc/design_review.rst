@@ -222,8 +222,8 @@ Second review
        the old and new values.
      - serious
      - The bridge takes no acknowledge while it sees the core reset, and an
-       acknowledge that it sees together with the reset is marked stale and
-       never taken. A request not yet acknowledged at the port when the
+       acknowledge that is already high when it first sees the reset is
+       marked stale and never taken. A request not yet acknowledged at the port when the
        bridge sees the reset is therefore carried out again after it.
      - ``+test=core_reset`` (a read and a write in flight, and a read late
        enough that the core may already have answered it)

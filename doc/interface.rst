@@ -301,8 +301,8 @@ bridge sees the reset end no request starts and no acknowledge is taken.
 Configuration reset
 -------------------
 
-A configuration reset leaves the core's registers as they are, and hits,
-fills, triangles and the pass-through are not affected. The bridge starts a new
+A configuration reset leaves the core's registers and ``reg_rdata`` as they
+are, and hits, fills, triangles and the pass-through are not affected. The bridge starts a new
 request only once its acknowledge synchronizer holds samples taken after the
 reset, which keeps an acknowledge from before the reset from ending the new
 request.

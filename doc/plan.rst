@@ -163,12 +163,15 @@ A reset of the core alone does the following:
   Registers).
 - ``hit_ready``, ``fill_tready`` and ``tri_valid`` are low until the reset ends.
 - The register bridge sees the early core reset through one more core
-  flip-flop and a synchronizer on ``cfg_clk``. Its copy changes a cycle before
-  the core's acknowledge can. While the bridge sees the reset, ``reg_ack`` is
-  low, no request starts and no acknowledge is taken. An acknowledge that the
-  bridge sees together with the reset is marked stale and is never taken, and
-  the mark clears once the core's acknowledge is seen low, so a request that
-  was not acknowledged at the port is carried out again after the reset.
+  flip-flop and a synchronizer on ``cfg_clk``. While the bridge sees the
+  reset, ``reg_ack`` is low, no request starts and no acknowledge is taken. An
+  acknowledge that is already high at the first edge at which the bridge sees
+  the reset is marked stale and is never taken, and the mark clears once the
+  core's acknowledge is seen low, so a request that was not acknowledged at
+  the port is carried out again after the reset. The reset copy and the
+  acknowledge cross on separate synchronizers, and an acknowledge raised as
+  the reset ends is taken once the bridge sees the end, whichever of the two
+  changes the bridge sees first (``make bridge-order``).
 
 The fill parser starts again with a header after a core reset. A sender that
 was cut off in the middle of a packet must send the packet again from its
@@ -181,7 +184,9 @@ carrying is dropped, and hits, fills and triangles go on unchanged. The
 address, data and write flag held by the bridge are not reset, so the core
 never sees them change under a request. They are loaded only at the
 ``cfg_clk`` edge at which a request starts, and ``reg_rdata`` only at the edge
-at which the bridge takes the core's acknowledge. After the reset the bridge
+at which the bridge takes the core's acknowledge. The bridge takes no
+acknowledge at an edge at which its port flip-flop or its logic is reset, so
+``reg_rdata`` keeps its value through the reset. After the reset the bridge
 waits two ``cfg_clk`` edges, so that its acknowledge synchronizer holds samples
 taken after the reset, and starts a request only when they show the core's
 acknowledge low.

@@ -39,6 +39,7 @@ module cvd_reg_bridge (
   logic [1:0] settle;
   logic       done;
   logic       stale;
+  logic       reset_seen;
   logic       start;
   logic       accept;
   logic       finish;
@@ -46,8 +47,9 @@ module cvd_reg_bridge (
   // Start only on acknowledge samples taken after the configuration reset, and never during a core reset
   assign start = reg_req & ~req_level & ~done & settle[1] & ~core_ack & ~core_reset;
 
-  // Take an acknowledge only if the core raised it after its last reset
-  assign accept = req_level & core_ack & ~core_reset & ~stale;
+  // Take an acknowledge only if the core raised it after its last reset, and never at an edge at which the
+  // port flip-flop or the logic is reset
+  assign accept = req_level & core_ack & ~core_reset & ~stale & ~cfg_port_rst & ~cfg_rst;
 
   assign finish = done & ~reg_req;
 
@@ -55,11 +57,17 @@ module cvd_reg_bridge (
     if (cfg_rst) begin
       settle <= 2'b00;
       stale <= 1'b0;
+      reset_seen <= 1'b0;
       req_level <= 1'b0;
       done <= 1'b0;
     end else begin
       settle <= {settle[0], 1'b1};
-      stale <= core_ack & (stale | core_reset);
+      // Mark as stale only an acknowledge that is already high at the first edge that sees the core reset,
+      // and keep the mark until the acknowledge is seen low. An acknowledge that rises as the reset ends is
+      // not marked, whichever of the two synchronizers passes its change first, and is taken once the end is
+      // seen.
+      reset_seen <= core_reset;
+      stale <= core_ack & (stale | (core_reset & ~reset_seen));
       if (start) begin
         req_level <= 1'b1;
       end else if (accept) begin

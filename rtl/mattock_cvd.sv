@@ -72,8 +72,8 @@ module mattock_cvd #(
     .rst         (cfg_rst)
   );
 
-  // Register the early core reset for the bridge's synchronizer, so that it changes a cycle before the core's
-  // acknowledge can
+  // Register the early core reset for the bridge's synchronizer. The bridge does not rely on the order in
+  // which this copy and the core's acknowledge reach it.
   logic core_rst_flop;
 
   always_ff @(posedge clk) begin
