@@ -1264,8 +1264,8 @@ Spare cells and metal revision
 
 From release 1.4 the block holds spare cell groups for metal-only ECOs, and a
 register, ``METAL_REV`` at 0x28, that tells a metal revision from the base
-(Mattock-CVD interface, section Registers). Read it once after reset: bits
-[3:0] are the revision, 0 for release 1.5 as delivered.
+(Mattock-CVD interface, section Registers, gives what each block reads). Read
+it once after reset.
 
 Each group is 19 fixed cells over three rows (NAND2, NOR2, inverters, buffers,
 AOI22, OAI22, XOR2, AO22, AO21, two hold cells, two scan flip-flops and a TIEHI

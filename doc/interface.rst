@@ -65,6 +65,9 @@ edge, triangles on the south edge. ``ray_state_in`` enters on the west edge and
 
 In functional mode, ``scan_en`` and ``scan_mode`` must be low.
 
+``cfg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low. Hits, fills and
+triangles do not need it.
+
 Handshakes
 ==========
 
@@ -188,18 +191,23 @@ the core is reset, so once a series of hits has started no walk, a later hit on
 any of their triangles is a memo hit until then.
 
 ``FILL_COUNT`` and ``FILL_ERROR_COUNT`` count a packet when it has taken effect
-after its ``fill_tlast``. A counter changes two core edges after its event (the
-triangle's transfer edge, the edge at which a walk starts, or the edge at which
-a packet takes effect), and ``HIT_COUNT`` three edges after the hit's transfer
-edge. A read right after a slot's valid bit has risen can therefore still show
-the old ``FILL_COUNT``, and a read during traffic returns a count between those
-at the rise of ``reg_req`` and at the rise of ``reg_ack``.
+after its ``fill_tlast``. ``FILL_ERROR`` and ``STATUS[16]`` are set when a
+failed packet has taken effect after its ``fill_tlast``, at the edge at which
+``FILL_ERROR_COUNT`` counts it. A counter changes two core edges after its
+event (the triangle's transfer edge, the edge at which a walk starts, or the
+edge at which a packet takes effect), and ``HIT_COUNT`` three edges after the
+hit's transfer edge. A read right after a slot's valid bit has risen can
+therefore still show the old ``FILL_COUNT``, and a read during traffic returns
+a count between those at the rise of ``reg_req`` and at the rise of
+``reg_ack``.
 
 Read ``METAL_REV`` to tell a metal-only revision of the block from the base
 layout, and so to decide whether your software applies or skips a workaround.
-Bits [3:0] hold the revision, which is 0 in release 1.4. Bits [7:4] are reserved
-and read 0. Tie cells drive them, as they drive the revision bits, so that a
-metal-only change can bring a status bit out there. Bits [31:8] read 0.
+Bits [3:0] hold the revision, which is 0 in every block of the current
+release. Bits [7:4] are reserved and read 0. Tie cells drive them, as they
+drive the revision bits, so that a metal-only change can bring a status bit out
+there. Bits [31:8] read 0. Metal revision 1 of the 1,000 MHz block reads 1,
+with bit 4 set by a write to ``SCRATCH`` and cleared by the core reset.
 
 Register port protocol
 ----------------------
@@ -225,7 +233,7 @@ and ``reg_wdata`` at that edge. ``reg_ack`` rises three or four edges later
 (about 14 ns), depending on the phase of the two clocks. ``reg_ack`` falls at
 the first edge that samples ``reg_req`` low. ``reg_rdata`` holds the read value
 while ``reg_ack`` is high and until the next request is acknowledged. A request
-that you raise very soon after ``reg_ack`` has fallen may start a few edges
+that you raise very soon after ``reg_ack`` has fallen may start up to two edges
 late, because the bridge first waits to see the core's acknowledge of the
 previous request fall.
 
@@ -255,7 +263,7 @@ port change         edge   what you see
                            can still transfer at edge 4.
 ``rst_n`` rises     3      The core is reset for the last time.
 ``rst_n`` rises     4      The core runs, and ``hit_ready`` and ``fill_tready``
-                           can be high after it.
+                           are high after it.
 ``rst_n`` rises     5      A hit or fill beat can transfer for the first time.
 ``cfg_rst_n`` falls 1, 2   ``reg_ack`` can still rise.
 ``cfg_rst_n`` falls 3      ``reg_ack`` is low after it.
@@ -296,7 +304,9 @@ after ``rst_n`` rises at the earliest, and is taken as new traffic.
 The register bridge sees the core reset through a further synchronizer on
 ``cfg_clk``. ``reg_ack`` is low within three ``clk`` cycles and three
 ``cfg_clk`` cycles after ``rst_n`` falls (about 15 ns), and from then until the
-bridge sees the reset end no request starts and no acknowledge is taken.
+bridge sees the reset end no request starts and no acknowledge is taken. A
+request that waited for the reset starts within three ``clk`` cycles and four
+``cfg_clk`` cycles after ``rst_n`` rises.
 
 Configuration reset
 -------------------
@@ -432,7 +442,8 @@ it being high:
 - after a header transfers at edge n, until the header has taken effect, so
   the next hit transfers at edge n + 5 at the earliest,
 - after a ``fill_tlast`` transfer at edge m, until the packet has taken effect,
-  so the next hit transfers at edge m + 8 at the earliest,
+  so the next hit transfers at edge m + 8 at the earliest (m + 6 when the
+  header itself carries ``fill_tlast``),
 - in every other cycle while a walk or a fill write waits for the directory
   port,
 - while the assembly buffer or the request buffer could not take another hit,

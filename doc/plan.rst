@@ -796,6 +796,10 @@ first hit that can transfer                                 edge n + 5
 slot's final state registered                               edge m + 6
 ``hit_hold`` low again                                      cycle m + 7
 first hit that can transfer, seeing the new cluster         edge m + 8
+header that itself carries ``fill_tlast``: final state      edge m + 4
+registered
+``hit_hold`` low again, for that header                     cycle m + 5
+first hit that can transfer, for that header                edge m + 6
 =========================================================== =================
 
 A hit transferred at or before the header's edge therefore sees the old
