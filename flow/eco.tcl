@@ -23,6 +23,117 @@ if {[file exists $spef]} {
 }
 report_corners "eco: start"
 
+# Note each cell's place and size, so that only what the ECO touches is legalized and rerouted
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Even out the ends of the clk tree by resizing buffers on their clock paths
+# After routing, the 1,000 MHz tree's earliest sink was the directory's memory behind its own buffer, and
+# its latest the fill buffer's gated registers and the registers behind clkbuf_4_1__f, all below one
+# heavily loaded buffer: 47.6 ps apart at SS, against the tree's bound of 40 ps. The spread is taken as
+# the layout measurement takes it, from the clock latency report at SS without the derates. While it is
+# over 34 ps, each round tries the next larger size of every buffer on the latest sink's clock path and
+# the next smaller size of every buffer on the earliest sink's path, and keeps the one change that
+# narrows the spread most. It stops at 34 ps, after 12 changes, or when no change narrows the spread by
+# 0.5 ps; the 6 ps below the bound are for the rerouting of the changed nets. The resized buffers are
+# legalized and their nets rerouted with the repairs below.
+set skew_target 34.0
+set buffer_sizes {2 3 4 5 6f 8 10 12 16f 24}
+proc clk_latency_ends {} {
+  set report [sta::redirect_string_begin; report_clock_latency -clock clk -scenes slow -digits 2; sta::redirect_string_end]
+  if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+network latency (\S+)\n\s+([-\d.]+) network latency (\S+)\n} \
+      $report -> earliest first latest last]} {
+    error "eco: unparsed clock latency report"
+  }
+  return [list $earliest $first $latest $last]
+}
+proc clk_spread {} {
+  lassign [clk_latency_ends] earliest first latest last
+  return [expr {$latest - $earliest}]
+}
+# The buffers that drive a sink's clock, from the sink up to the port, through clock gates
+proc clock_path_buffers {name} {
+  set buffers {}
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend buffers $inst
+        set next [[$inst findITerm A] getNet]
+      } elseif {[regexp {^ICG} $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      }
+    }
+    set net $next
+  }
+  return $buffers
+}
+proc next_size {inst step} {
+  global buffer_sizes
+  if {![regexp {^BUFx([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavor]} {
+    return NULL
+  }
+  set index [lsearch -exact $buffer_sizes $size]
+  while {$index >= 0} {
+    incr index $step
+    if {$index < 0 || $index >= [llength $buffer_sizes]} {
+      return NULL
+    }
+    set master [[ord::get_db] findMaster BUFx[lindex $buffer_sizes $index]_$flavor]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return NULL
+}
+set_mode func
+unset_timing_derate
+set spread [clk_spread]
+set clock_changes 0
+puts [format "eco: clk skew %.1f ps at SS" $spread]
+while {$spread > $skew_target && $clock_changes < 12} {
+  lassign [clk_latency_ends] earliest first latest last
+  set best [list $spread NULL NULL]
+  foreach {name step} [list $last 1 $first -1] {
+    foreach inst [clock_path_buffers $name] {
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      set master [next_size $inst $step]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set original [$inst getMaster]
+      $inst swapMaster $master
+      set candidate [clk_spread]
+      $inst swapMaster $original
+      if {$candidate < [lindex $best 0] - 0.5} {
+        set best [list $candidate $inst $master]
+      }
+    }
+  }
+  lassign $best candidate inst master
+  if {$inst eq "NULL"} {
+    break
+  }
+  puts [format "eco: clk skew %.1f to %.1f ps: %s from %s to %s" $spread $candidate [$inst getName] \
+    [[$inst getMaster] getName] [$master getName]]
+  $inst swapMaster $master
+  set spread $candidate
+  incr clock_changes
+}
+puts [format "eco: clk skew %.1f ps at SS after %d buffer changes" $spread $clock_changes]
+# Read the constraints again, with their derates, for the repairs
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC)
+
 # Find what is left to repair
 # Hold is repaired to 11 ps at both corners in both modes: the 10 ps that the block keeps for flat
 # timing at the top (derived in the plan's timing budget), and 1 ps because sign-off read 0.6 ps less
@@ -43,15 +154,9 @@ foreach scene $::scenes {
 set limits [limit_violations]
 puts "eco: setup [expr {$setup_misses ? "fails" : "met"}], hold [expr {$hold_misses ? "under the margin" : "met with margin"}], $limits slew, load and fanout violations"
 
-if {!$setup_misses && !$hold_misses && !$limits} {
+if {!$setup_misses && !$hold_misses && !$limits && !$clock_changes} {
   puts "eco: nothing to repair, the routed design is kept as it is"
 } else {
-  # Note each cell's place and size, so that only what the repair touches is rerouted
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-
   remove_fillers
   global_route -start_incremental
   if {$limits} {

@@ -38,6 +38,18 @@ create_blockage -region [list $band_west [expr {$band_low / double($dbu)}] $band
 puts [format "place: crossbar cells kept out of x %.2f to %.2f um, y %.2f to %.2f um" \
   $band_west $band_east [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}]]
 
+# A level may cap the cell density of a strip along the core's north edge (north_strip_um deep, at most
+# north_strip_density percent), so that the registers that feed the stream banks' write pins sit lower
+# and their wires cross the banks below the top rows, where M6 is the only free horizontal layer
+source $::env(LEVEL_TCL)
+if {[info exists north_strip_um]} {
+  set strip_top [expr {[$core yMax] / double($dbu)}]
+  set strip_bottom [expr {$strip_top - $north_strip_um}]
+  set north_strip [create_blockage -region [list [expr {[$core xMin] / double($dbu)}] $strip_bottom \
+    [expr {[$core xMax] / double($dbu)}] $strip_top] -max_density $north_strip_density]
+  puts [format "place: cell density at most %d%% from y %.2f to %.2f um" $north_strip_density $strip_bottom $strip_top]
+}
+
 # Place for timing against the slow corner, and for routes
 # A target density of 0.6 keeps the crossbars short and leaves the rest of the 46% floorplan
 # to the clock tree and the hold buffers. A looser 0.45 lost 25 ps and eased no congestion.
@@ -45,6 +57,12 @@ puts [format "place: crossbar cells kept out of x %.2f to %.2f um, y %.2f to %.2
 # because the crossbars filled the pass-through band's horizontal tracks to 97-100%, past the
 # 95% that the specification allows there. Aims of 0.8 and 0.6 left more gcells over 95%.
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.7 -density 0.6
+
+# The strip's cap steers global placement only: the spare groups along the north edge and legalization
+# take the sites as they are
+if {[info exists north_strip]} {
+  odb::dbBlockage_destroy $north_strip
+}
 
 # Add the spare groups and fix them where the regions' cells are
 source [file join [file dirname [info script]] spares.tcl]

@@ -203,6 +203,44 @@ unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set_case_analysis 0 [get_ports scan_mode]
 
+# Put each pass-through port's new buffer into the slice of the register behind it
+# The slices are fenced regions made at the floorplan, before these buffers exist, so legalization kept
+# the buffers out of them: in the derivative's first layout 222 of the 258 ray_state_out buffers stood in
+# the rows below the band at the east edge, and the wires from register to buffer to pin crowded the
+# band's lower edge there past the router's reserve
+set joined 0
+foreach bterm [$block getBTerms] {
+  if {![string match ray_state_* [$bterm getName]]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    set buffer [$iterm getInst]
+    if {[$buffer getGroup] ne "NULL"} {
+      continue
+    }
+    set group NULL
+    foreach pin [$buffer getITerms] {
+      set net [$pin getNet]
+      if {$group ne "NULL" || [$pin getSigType] ne "SIGNAL" || $net eq "NULL" || $net eq $port_net} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[[$other getInst] getGroup] ne "NULL"} {
+          set group [[$other getInst] getGroup]
+          break
+        }
+      }
+    }
+    if {$group eq "NULL"} {
+      error "stitch: the buffer of [$bterm getName] meets no pass-through slice"
+    }
+    $group addInst $buffer
+    incr joined
+  }
+}
+puts "stitch: $joined pass-through port buffers joined their registers' slices"
+
 # Stop on a port that still meets logic, leaving out clocks and tied outputs
 set unbuffered {}
 foreach bterm [$block getBTerms] {
