@@ -12,7 +12,19 @@ METAL_CONFIG := signoff/mattock_cvd_$(METAL_NAME).toml
 METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
 METAL_SYNTH := $(METAL_DIR)/synth/$(TOP).v
 
-.PHONY: metal-eco metal-eco-bad metal-signoff metal-own-checks
+.PHONY: metal-eco metal-eco-bad metal-signoff metal-own-checks metal-edits
+
+# Write the revision's edit list for the final layout of the work tree, whose spare group and reset copy
+# differ from layout to layout. The list is committed, so that the trial rebuilds from it.
+metal-edits: $(FLOW_DIR)/10_eco.odb
+	@mkdir -p $(METAL_DIR) && rm -f $(METAL_DIR)/edits.new
+	@METAL_LAYOUT=$(abspath $(FLOW_DIR)/10_eco.odb) METAL_EDITS_OUT=$(abspath $(METAL_DIR))/edits.new \
+	    METAL_LAYOUT_COMMIT=$$(git rev-parse --short HEAD) $(PNR) $(PNR_FLAGS) scripts/metal_rev1_edits.tcl \
+	    > $(METAL_DIR)/edits.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(METAL_DIR)/edits.log | tail -3; echo "metal-edits: failed, see $(METAL_DIR)/edits.log"; exit 1; }
+	@grep '^edits: ' $(METAL_DIR)/edits.log
+	@grep -q '^connect ' $(METAL_DIR)/edits.new || { echo "metal-edits: no edit list written"; exit 1; }
+	mv $(METAL_DIR)/edits.new $(METAL_EDITS)
 
 metal-eco: $(METAL_FLOW_DIR)/11_final.gds $(METAL_VIEWS_DIR)/$(TOP).lef $(METAL_VIEWS_DIR)/$(TOP)_ff.lib $(METAL_SYNTH)
 
