@@ -179,8 +179,9 @@ port-report: $(BACKEND_SDC) $(SHIFT_SDC)
 # checks. At 1,000 MHz the metal revision's ECO then runs on the new layout and is signed off too, with
 # its own checks. Every step runs even when one fails, and the target fails when any does. With
 # RELEASE=1 each sign-off run takes the release bars (--release), so that the clean run is also the release
-# run.
-SIGNOFF_MODE := $(if $(RELEASE),--release)
+# run. With RECORD=1 each sign-off run writes its main figures into runs/signoff.csv (--record), for a new
+# layout whose figures the table does not hold yet; the record item then has nothing to judge.
+SIGNOFF_MODE := $(if $(RELEASE),--release,$(if $(RECORD),--record))
 
 signoff:
 	rm -rf $(CONSTRAINTS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(OWN_DIR) $(SIGNOFF_OUT)/full \
