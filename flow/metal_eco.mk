@@ -96,8 +96,9 @@ metal-signoff: metal-eco
 	signoff run $(METAL_CONFIG) $(SIGNOFF_MODE) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(METAL_NAME)
 
 # The revision's own checks: its metal revision read path, with bit 4 read from the spare flip-flop that the
-# edits take, its spare groups, and its chains
-METAL_STATUS_BIT := 4:spare_regs_g59_flop0
+# edits take (the one whose D pin the edit list connects), its spare groups, and its chains
+METAL_STATUS_FLOP = $(shell sed -n 's|^connect *\(spare_[a-z]*_g[0-9]*_flop[0-9]*\)/D .*|\1|p' $(METAL_EDITS))
+METAL_STATUS_BIT = 4:$(METAL_STATUS_FLOP)
 
 metal-own-checks:
 	@status=0; \
