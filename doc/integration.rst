@@ -12,6 +12,18 @@ specified in Mattock-CVD interface, and its design in Mattock-CVD
 specification. These notes give what you need to place, route, clock, power
 and time the macro.
 
+Since release 1.6, commit ``b918e2a`` mends two faults of the register bridge in
+every block: a configuration reset that cut a pending request changed
+``reg_rdata`` with no acknowledge, and a request held through a core reset could
+wait for an acknowledge forever, depending on the order in which the bridge saw
+the end of the reset and the core's acknowledge. The ports, their protocol as
+the interface states it, the outline, the pins and their order are unchanged,
+and all three blocks and the trial were laid out again and signed off at commit
+``1abc09b`` (run record of the register bridge, and the README for their
+figures). Take the new GDS, netlist, Liberty and parasitics of each block
+together; the LEF pins are those of release 1.6. The figures in the rest of
+these notes are release 1.6's unless a section says otherwise.
+
 This is release 1.6, commit ``529a32f``. It adds the three-lane derivative
 ``mattock_cvd_l3``, which returns one triangle per cycle on memo hits where
 the two-lane block returns two in three, for a ray-tracing unit that needs the
@@ -1312,8 +1324,9 @@ Metal revision 1, the trial of the metal-only ECO stage on release 1.5's
 1,000 MHz layout, shows the size of such a change. It makes ``METAL_REV`` read
 1 and brings out on bit 4 a new status bit, set by a write to ``SCRATCH`` and
 cleared by the core reset. The bit is built from the register file's spare
-group (``spare_regs_g59``): a spare flip-flop, its NAND2, NOR2 and two
-inverters.
+group (``spare_regs_g59`` in release 1.6's layout, ``spare_regs_g57`` in the
+present one, which ``make metal-edits`` picks): a spare flip-flop, its NAND2,
+NOR2 and two inverters.
 
 =================================================== ================================== =======
 metal revision 1 against release 1.5                figure                             run

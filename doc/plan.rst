@@ -125,7 +125,13 @@ behind clock gates, the macro came out about 20 ps after the registers' median
 arrival. The clock tree stage therefore times each macro, and where it brings
 the macro nearer the median at SS it feeds the macro's buffer from one level
 further up the tree and puts a second buffer in front of the pin; a level up
-alone is about 45 ps earlier, too early for any macro.
+alone is about 45 ps earlier, too early for any macro. The ECO stage on the
+routed layout takes the ``clk`` skew from the clock latency report at SS
+without the derates, as the layout measurement does, and while it is over
+34 ps it resizes one buffer a round, the next size up on the latest sink's
+clock path or the next size down on the earliest sink's, keeping the change
+that narrows the skew most; the resized buffers are legalized and rerouted with
+the stage's repairs.
 
 Each clock domain has its own active-low reset, ``rst_n`` for the core and
 ``cfg_rst_n`` for the configuration domain. Each reset port passes a
@@ -1069,7 +1075,10 @@ The first stage is kept within 16 um of the west core edge and the second
 within 16 um of the east core edge, 18.2 um from the die edge and inside the
 limit of 20 um. Each stage stands in 17 slices of four rows (1.08 um), and each
 register sits in the slice that holds its pin's track, so that a wire leaves
-its register on its own track. With slices of 3 um in bit order, the wires
+its register on its own track. The buffer that the scan stitch adds to each
+port joins its register's slice, because the slices are fenced before the
+buffers exist and legalization would otherwise keep them out, below the band.
+With slices of 3 um in bit order, the wires
 changed tracks at the edge of the second stage, where every M6 track was taken,
 and global routing overflowed there. After the clock tree the second stage takes
 109 um2 and the first, with the hold buffers on its inputs, 142 um2 of the
@@ -1642,7 +1651,8 @@ order, set by the same script from the core's west edge and middle.
 .. figure:: images/routed_l3.png
    :width: 80%
 
-   The derivative's final layout by unit (release 1.6): lanes side by side in the middle across the band.
+   The derivative's final layout by unit (whole sign-off run of commit 1abc09b): lanes side by side in the
+   middle across the band.
 
 Three lanes take 128-bit windows from the stream banks in the north and trade vertices with the memo banks
 in the south, so their crossbars cross the band. The crossing budget was counted on release 1.5's final
@@ -1668,6 +1678,14 @@ met the middle stream pair, in both attempts that kept timing (run record Three-
 derivative keeps the placer's order. The order changes no figure of the budget, because the lanes are alike.
 Global routing of the first floorplan gave no overflow; the band's per-layer figures and the north edge's
 gcells are measured on the final layout by ``make measure``.
+
+Over a stream bank M6 is the only horizontal layer, and the register port's wires and the fill unit's write
+buses to the north-west and middle pairs (the write pins stand 19 to 37 um above each bank's foot) cross
+the banks there. In the banks' top 10 um M6 runs at 96 to 100% of the reserved capacity and 15 to 25 um
+lower at 65 to 80%. The derivative's global placement therefore holds the cell density of the core's top
+10 um to 30% (``north_strip_um`` and ``north_strip_density`` in its level file), so that the registers that
+feed the write pins sit lower and their wires cross lower; the cap is taken off before the spare groups
+and legalization (run record of the register bridge's layouts).
 
 RTL freeze
 ==========

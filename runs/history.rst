@@ -47,7 +47,8 @@ documents.
 Layout pictures
 ~~~~~~~~~~~~~~~
 
-The README shows the final layout of release 1.5 at 1,000 MHz (built from commit 794e5c9), drawn by
+Release 1.5's picture of its final layout at 1,000 MHz (built from commit 794e5c9) is
+``doc/images/routed.png`` as that commit holds it; the file now holds the present layout. It was drawn by
 ``scripts/routed_picture.py``. The SRAMs are labelled, the standard cells are coloured by unit, the spare
 cell groups are the black bars (61 groups of 19 cells, each on three rows), and the black outline is the
 pass-through band, which takes every free M6 track from y 49.3 to 67.4 um and holds only the
@@ -58,8 +59,9 @@ registers, are drawn smaller than they are.
 .. image:: ../doc/images/routed_1100.png
    :alt: Routed layout of the 1,100 MHz grade by unit
 
-The final layout of the 1,100 MHz grade in release 1.5 (built from commit 794e5c9), drawn the same way,
-with 61 spare groups. Its pins, band and macros stand where the 1,000 MHz grade has them.
+The present final layout of the 1,100 MHz grade (whole sign-off run of commit 1abc09b), drawn the same way,
+with 61 spare groups; release 1.5's is the file as commit 794e5c9 holds it. Its pins, band and macros stand
+where the 1,000 MHz grade has them.
 
 Targets and results of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -71,12 +71,28 @@ l3: columns, 28 um        a3a8b4a e147fcf global route +12.0 ps  0      +19.9, +
 l3: columns, tops 98 um   a3a8b4a var.    global route +28.0 ps  0      +25.0, --    28        --    not read
 l3: named columns, 28 um  a3a8b4a var.    global route +24.7 ps  0      +16.3, --    1,228     --    not read
 l3: memory clock buffer   a3a8b4a 04b03e5 GDS, views   +21.2 ps  0      +28.8, +11.8 0 (0)     0     not read
+bridge: first, 1000       b918e2a 46b3c19 GDS, views   +29.4 ps  0      +31.8, +11.8 0 (0)     0     not read
+bridge: first, 1100       b918e2a 46b3c19 GDS, views   +15.2 ps  0      +30.8, +12.3 0 (0)     0     not read
+bridge: first, l3         b918e2a 46b3c19 global route +8.8 ps   0      +24.9, +11.3 3         --    not read
+bridge: gates 10 ps, 1000 b918e2a var.    GDS, views   +43.9 ps  0      +32.0, +12.2 0 (0)     0     not read
+bridge: gates 10 ps, 1100 b918e2a var.    GDS, views   +24.9 ps  0      +29.9, +12.0 0 (0)     0     not read
+bridge: gates 20 ps, 1000 b918e2a var.    GDS, views   +30.1 ps  0      +31.5, +11.5 0 (0)     0     not read
+bridge: north strip, l3   b918e2a var.    GDS, views   +17.8 ps  0      +30.8, +11.2 0 (2)     0     not read
+bridge: final, 1000       b918e2a 58bb992 GDS, views   +23.7 ps  0      +35.8, +12.4 0 (0)     0     10,779 um2
+bridge: final, 1100       b918e2a 58bb992 GDS, views   +25.3 ps  0      +29.7, +11.4 0 (0)     0     10,668 um2
+bridge: final, l3         b918e2a 58bb992 GDS, views   +17.2 ps  0      +30.3, +11.4 0 (0)     0     12,600 um2
 ========================= ======= ======= ============ ========= ====== ============ ========= ===== ===========
 
 The rows marked l3 are the three-lane derivative's (``runs/three_lanes.rst``). The column runs are the
 lane columns of commit e147fcf and its variants (flow ``var.``), whose setup and hold come from the clock
 tree stage; the free placement and the memory clock buffer run went on to the ECO stage, and their overflow
 in brackets is the own layout measurement's of the final layout.
+
+The rows marked bridge are the layouts of the mended register bridge (``runs/register_bridge.rst``): the
+first layouts, the clock-gate step at the tree that was dropped (gates 10 ps and 20 ps past the median),
+the derivative's north strip before the pass-through buffers joined their slices, and the final layouts
+of the scripts that the whole sign-off runs of commit 1abc09b rebuilt. The first derivative's figures come
+from the clock tree stage, since its routing stopped on the overflow; the others from the ECO stage.
 
 The placement experiments on the pass-through band, made between the first two whole passes, are in
 the record of the first whole sign-off run. The band runs 1 to 3 are variants of the scripts of commit
@@ -212,3 +228,8 @@ Records
 ``release_1_6.rst``
     Release 1.6: the clean sign-off runs of both grades, the trial and the three-lane derivative, and the
     derivative against the 1,000 MHz block.
+
+``register_bridge.rst``
+    The register bridge's two reset faults and their mends, the bridge-order test, the layouts of all
+    three blocks that followed, the figures of the two crossings in sign-off's timing, and the whole
+    sign-off runs of commit 1abc09b.

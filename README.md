@@ -17,75 +17,76 @@ in an outline of its own (239.76 x 159.84 um) with its own floorplan and pins. I
 
 ![Routed layout of the three-lane derivative by unit](doc/images/routed_l3.png)
 
-The three-lane derivative's final layout, drawn by `scripts/routed_picture.py` from the layout of the
-release runs of release 1.6 (commit 529a32f). The standard cells are coloured by unit, the black bars
-are the spare cell groups, and the black outline is the pass-through band. The two-lane layouts are
-pictured in `runs/history.rst`.
+The three-lane derivative's final layout, drawn by `scripts/routed_picture.py` from the layout of its
+whole sign-off run of commit 1abc09b. The standard cells are coloured by unit, the black bars are the
+spare cell groups, and the black outline is the pass-through band. The two-lane layouts are
+`doc/images/routed.png` and `doc/images/routed_1100.png`, from the same commit's runs.
 
 ## Targets and results
 
-Every figure comes from the release runs of release 1.6 (`runs/release_1_6.rst`): `make signoff RELEASE=1`
-for each block on a clean checkout of commit 529a32f, which rebuilds it from the RTL and runs the sign-off
-command with the release bars and the project's own checks. In the run column, `release` is that sign-off
-run's report, `flow` the routing stage's, `measure` and `scan-sim` the own checks in the same run, and
-`split` and `idle` the power split (`make power-split`) and the idle power (`make idle-power`) of the same
-layouts. Both two-lane layouts are those of release 1.5, rebuilt byte for byte. Figures through the SRAMs,
-their power included, are estimates.
+Every figure comes from the whole sign-off runs of commit 1abc09b (`runs/register_bridge.rst`, section
+Sign-off): `make signoff RECORD=1` for each block on a clean checkout, which rebuilds it from the RTL, runs
+the sign-off command and the project's own checks, and at 1,000 MHz makes and signs off the metal revision
+trial. `RECORD=1` writes the runs' figures into `runs/signoff.csv`, because the new layouts' figures left the
+table's 2%, so the record item had nothing to judge in these runs. Later commits change documents, the
+table and the trial's own read-path check (commit b4d27be) only. In the run column, `sign-off` is that run's report, `flow` the routing stage's, `measure` and
+`scan-sim` the own checks in the same run, `split` the power split of the same run (`make power-split`)
+and `idle` the idle power of the same layout (`make idle-power`, on the work tree's build, whose netlist and
+parasitics equal the run's byte for byte). Figures through the SRAMs, their power included, are estimates.
 
 | Target | Limit | 1,000 MHz | 1,100 MHz | Three lanes | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release |
-| Setup WNS at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | at least 0 at 1,000 ps (909 ps at 1,100 MHz) | +31.3 ps | +34.2 ps | +31.3 ps | release |
-| Port budgets, `cfg_clk` and scan shift | met | met | met | met | release |
-| Hold at FF, both modes | at least 0, and 10 ps kept for flat timing | +11.5 ps | +10.3 ps | +11.1 ps | release |
-| SLVT share | at most 32% of cells | 7.6% | 15.6% | 7.0% | measure |
-| Static IR drop | at most 3% per rail | 1.18% | 1.38% | 1.20% | release |
-| Clock tree at SS, SRAM pins included | insertion at most 300 ps, skew at most 40 ps | 227.2 to 265.7 ps, skew 38.4 ps | 241.9 to 278.2 ps, skew 36.3 ps | 252.4 to 289.6 ps, skew 37.2 ps | measure |
-| Clock spread at the port registers | 5% of the period | 14.7 ps | 9.2 ps | 15.9 ps | release |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Setup WNS at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | at least 0 at 1,000 ps (909 ps at 1,100 MHz) | +30.8 ps | +30.2 ps | +23.4 ps | sign-off |
+| Port budgets, `cfg_clk` and scan shift | met | met | met | met | sign-off |
+| Hold at FF, both modes | at least 0, and 10 ps kept for flat timing | +12.0 ps | +11.3 ps | +10.7 ps | sign-off |
+| SLVT share | at most 32% of cells | 6.0% | 15.3% | 5.7% | measure |
+| Static IR drop | at most 3% per rail | 0.92% | 1.03% | 0.90% | sign-off |
+| Clock tree at SS, SRAM pins included | insertion at most 300 ps, skew at most 40 ps | 218.8 to 255.6 ps, skew 36.8 ps | 225.2 to 259.6 ps, skew 34.4 ps | 237.8 to 270.6 ps, skew 32.8 ps | measure |
+| Clock spread at the port registers | 5% of the period | 8.7 ps | 11.6 ps | 11.7 ps | sign-off |
 | Global-routing overflow at the 25% reserve | none | 0 | 0 | 0 | flow, measure |
-| Pass-through band gcells over 95% use | none | none, peak 83.3% | none, peak 86.1% | none, peak 91.4% | measure |
-| Hit to triangle, conflict-free memo hit | at most 8 cycles (7 at three lanes, by the testbench) | 8 | 8 | 7 | release |
-| Triangles per 1,000 cycles, conflict-free memo hits | at least 500 at two lanes, 1,000 at three | 667 | 667 | 1,000 | release |
-| Cells, synthesized and routed | at most 100,000 | 56,380 and 73,476 | 55,660 and 74,111 | 67,543 and 86,661 | release |
-| Die area | at most 35,138 um2 (three lanes 38,324 um2) | 35,137.6 um2 | 35,137.6 um2 | 38,323.2 um2 | release |
-| Power on the workload at TT | reported | 45.3 mW | 49.2 mW | 46.6 mW | release, split |
-| Standard cells' power at TT, workload and idle | two lanes: 15% and 50% below release 1.4 | 11.08 mW (26.8% below), 3.38 mW (57.6% below) | 11.83 mW (29.0% below), 3.43 mW (61.0% below) | 11.87 mW, 3.51 mW | release, split, idle |
-| Energy per triangle on the workload (power over the conflict-free rate) | reported | 67.9 pJ, standard cells 16.6 pJ | 67.1 pJ, standard cells 16.1 pJ | 46.6 pJ, standard cells 11.9 pJ | release |
-| Scan | full scan, every chain shifts, no SRAM clocked in shift | 12,564 flip-flops on 9 chains, all shift | the same | 14,560 flip-flops on 9 chains, all shift | scan-sim |
-| Spare cells | about 1% of routed cells, every row point within 25 um | 61 groups, 1.58%, 21.2 um | 61 groups, 1.56%, 22.0 um | 66 groups, 1.45%, 21.2 um | measure |
+| Pass-through band gcells over 95% use | none | none, peak 94.4% | none, peak 89.2% | none, peak 85.7% | measure |
+| Hit to triangle, conflict-free memo hit | at most 8 cycles (7 at three lanes, by the testbench) | 8 | 8 | 7 | sign-off |
+| Triangles per 1,000 cycles, conflict-free memo hits | at least 500 at two lanes, 1,000 at three | 667 | 667 | 1,000 | sign-off |
+| Cells, synthesized and routed | at most 100,000 | 56,534 and 73,670 | 55,640 and 73,655 | 67,328 and 85,728 | sign-off |
+| Die area | at most 35,138 um2 (three lanes 38,324 um2) | 35,137.6 um2 | 35,137.6 um2 | 38,323.2 um2 | sign-off |
+| Power on the workload at TT | reported | 44.7 mW | 49.2 mW | 46.5 mW | sign-off, split |
+| Standard cells' power at TT, workload and idle | two lanes: 15% and 50% below release 1.4 | 10.49 mW (30.7% below), 2.96 mW (62.9% below) | 11.82 mW (29.0% below), 3.61 mW (59.0% below) | 11.69 mW, 3.32 mW | sign-off, split, idle |
+| Energy per triangle on the workload (power over the conflict-free rate) | reported | 67.1 pJ, standard cells 15.7 pJ | 67.1 pJ, standard cells 16.1 pJ | 46.5 pJ, standard cells 11.7 pJ | sign-off |
+| Scan | full scan, every chain shifts, no SRAM clocked in shift | 12,561 flip-flops on 9 chains, all shift | 12,565 flip-flops on 9 chains, all shift | 14,553 flip-flops on 9 chains, all shift | scan-sim |
+| Spare cells | about 1% of routed cells, every row point within 25 um | 59 groups, 1.52%, 21.9 um | 61 groups, 1.57%, 21.5 um | 62 groups, 1.37%, 24.2 um | measure |
 
 The band figure is each gcell's use summed over the layers of its busier direction. Per layer, M7 passes
-95% in 256 band gcells of the derivative and 231 of the 1,000 MHz block, M6 in 2 and 320, and M4 in 6
-and 3 (`runs/release_1_6.rst`). The metal revision trial gave SIGNOFF PASS with the release bars in the
-same run as the 1,000 MHz grade, with no cell added, removed, moved or resized.
+95% in 231, 231 and 256 band gcells (1,000 MHz, 1,100 MHz, three lanes), M6 in 332, 320 and 0, M4 in 2, 11
+and 0, and M3 in 0, 4 and 0 (`make measure`, same runs). The metal revision trial gave SIGNOFF PASS in the same `make signoff` as the 1,000 MHz grade, with no cell added, removed, moved or resized (frozen 4 of 4, goals 7 of 7); its own read-path check failed in that run on a spare name left from release 1.6 and passed on the same layout at commit b4d27be.
 
 ## Status
 
-Closed in release 1.6:
+Closed since release 1.6 (commit 529a32f):
 
-- The three-lane derivative gives one triangle per cycle (1,000 per 1,000 cycles) and a conflict-free memo hit in exactly 7 cycles, with no stage added.
-- All three blocks and the trial metal revision gave SIGNOFF PASS in their release runs on one commit, 529a32f.
-- The two-lane grades rebuild release 1.5's layouts byte for byte, and the trial runs in full with its renewed record.
-- make takes the lane count from each level's design description, and CI checks the derivative's netlist for three lanes.
-- The derivative's views are handed off as `mattock_cvd_l3`, changed in the name only, and merge with the two-lane block's GDS without a collision.
-- The derivative carries everything the two-lane block carries: scan, clock gating, memory gates, spares, `METAL_REV` and the pin plan.
+- The register bridge takes no acknowledge at an edge at which its port flip-flop or its logic is in reset, so a configuration reset no longer changes `reg_rdata`; the locked testbench's new check passes.
+- A request held through a core reset is acknowledged after it whatever the order in which the reset copy and the acknowledge reach the bridge; `make bridge-order` (in CI) shows no hang where the former rule hung.
+- Every block was laid out again with the mended RTL and gave SIGNOFF PASS in its whole run, with the own checks passed; the trial metal revision was carried onto the new 1,000 MHz layout by `make metal-edits`.
+- The interface states the edge after a one-beat packet, when the fill error is set, how late a request starts, ready after a core reset, the wait of a request held through a core reset, what `METAL_REV` reads and that `cfg_clk` may stop.
 
 Open:
 
+- The record table was renewed by these runs, and no run has yet judged the renewed table; the release bars (`--release`) were not run on these layouts.
 - The derivative's lanes stand in the placer's order, lane 2 west and lane 0 east, because columns in the planned order overflowed global routing.
 - Four mutants survive at three lanes (two new, in `cvd_stream.sv` and `cvd_intake.sv`), and the locked testbench gets no new test.
 - The fill generation mutant survives, and `make formal` fails because its proof rests on an unproven assumption.
 - The locked testbench has known weaknesses (`runs/miss_precondition.rst`, section Weaknesses).
 - Figures through the SRAMs are estimates, and sign-off's DRC judges a sample of the die's windows a run.
-- Per layer, M7 passes 95% in 256 band gcells of the derivative, where the band's target judges the gcell's summed use.
-- The skew at 1,000 MHz keeps 1.6 ps of its 40 ps target, and hold at FF at 1,100 MHz keeps the margin by 0.3 ps.
+- Per layer, M7 passes 95% in 231 to 256 band gcells of each block and M6 in 320 and 332 of the two-lane blocks', where the band's target judges the gcell's summed use.
+- The north edge over the stream banks is tight: M6, the only horizontal layer there, runs at 96 to 100% in the banks' top 10 um; the derivative needs its density cap there, and 13 gcells exceed 95% in front of the north pins of each block.
+- The bridge-order test is zero-delay apart from its two delays, so it shows no metastable settling; the mended bridge does not depend on the order, so none is needed for the fault, but none is shown.
+- Hold at FF keeps the 10 ps margin by 0.7 ps in the derivative and by 1.3 ps at 1,100 MHz.
 - Energy per triangle is the workload's power over the conflict-free rate, not a count of the workload's triangles.
 - The directory is read for a hit that fails its checks, and a window fetch may read two banks where one would do.
 - The 6 ps of the hold margin for flat timing come from the sign-off tool's notes, not from a GPU netlist.
-- The pass-through's wires are not held to M6 (P1), and port registers and pin buffers stay with the placer (P2).
-- In front of the north edge 16, 14 and 17 gcells exceed 95% (1,000 MHz, 1,100 MHz, three lanes).
-- Spare groups exceed the specification's about 50 (61, 61 and 66), and the derivative's scan patterns are new.
-- `eco/metal_rev1.edits` names the 1,000 MHz layout's own instances, and the trial is made at that grade only.
+- The pass-through's wires are not held to M6 (P1), and port registers stay with the placer (P2).
+- Spare groups exceed the specification's about 50 (59, 61 and 62), and the derivative's scan patterns are new.
+- `eco/metal_rev1.edits` names the present 1,000 MHz layout's instances and is written from it by `make metal-edits`; the trial is made at that grade only. Release 1.6's list stays in `eco/release_1_6/`, outside make and CI, and runs at commit 529a32f.
 - No spare cell is listed under `[[allow]]` in the structure check, because the check finds none to allow.
 - `make lanes`, `make memo-probe` and the extra DRC seeds were not repeated after release 1.4.
 
