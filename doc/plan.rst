@@ -1697,8 +1697,8 @@ its timing closed by implementation, and the testbench run that failed at 909 ps
 from the test's reading of the memo, not from a path. Release 1.2 corrected the test (run record Memo-hit
 precondition of the miss test).
 
-Releases 1.4 and 1.5 changed the RTL after the freeze, and release 1.6 adds a define. Each commit names
-its reason:
+Releases 1.4 and 1.5 changed the RTL after the freeze, release 1.6 adds a define, and after release 1.6
+the register bridge was mended. Each commit names its reason:
 
 ======= ============================================= ===================== ==============================
 release change                                        commits               reason
@@ -1709,9 +1709,13 @@ release change                                        commits               reas
         the fix of the ``SCRATCH`` gate               d1665bc, 44a11fb
 1.6     the ``CVD_LANES`` define, which sets          a3a8b4a               the three-lane derivative
         ``LANES`` of the top module
+after   the bridge takes no acknowledge in reset, and b918e2a               the testbench's ``cfg_reset``
+1.6     marks stale only an acknowledge high when it                        run and a directed run of the
+        first sees a core reset                                             bridge that hung
 ======= ============================================= ===================== ==============================
 
-Release 1.5's RTL is that of commit 44a11fb, and both grades build it. Without ``CVD_LANES`` the top
+The present RTL is that of commit b918e2a, which all three blocks build. Release 1.5's RTL is that of
+commit 44a11fb. Without ``CVD_LANES`` the top
 module keeps its default of two lanes, so the two-lane grades build the same RTL as before, and only the
 derivative's design description sets it to 3. The derivative has an outline of its own, 239.76 x 159.84 um,
 set from its first synthesis. The metal revision's RTL change is a patch in ``eco/``,

@@ -237,3 +237,31 @@ of 30 and 18 of 20 of the control draw; at three lanes 99.2%, 98.4%, 28 of 30 an
 release 1.6's. Each draw holds one mutant of the bridge, ``req_level`` stuck at 1, caught by the tags run,
 and none on the changed lines (``accept``, ``reset_seen``, ``stale``); that a wrong stale rule is caught is
 shown by ``make bridge-order-bad``, not by the locked testbench.
+
+Release bars
+------------
+
+With the renewed rows committed (commit f90d671, which changes documents, the table and the trial's own
+check only), each clone was checked out at that commit and sign-off ran with the release bars on the same
+builds, two at a time, each with its own output folder::
+
+    signoff run signoff/mattock_cvd.toml --release -j 6 --out build/signoff/release
+    signoff run signoff/mattock_cvd_metal_rev1.toml --release -j 6 --out build/signoff/release_metal
+    signoff run signoff/mattock_cvd_l3.toml --release -j 6 --out build/mattock_cvd_l3/signoff/release
+    signoff run signoff/mattock_cvd_1100.toml --release -j 6 --out build/1100/signoff/release
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mattock_cvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       4 of 4 items passed, 166 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mattock_cvd_metal_rev1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mattock_cvd_l3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mattock_cvd_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of commit f90d671, ``make bridge-order``
+and ``make bridge-order-bad`` among its steps.

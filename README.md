@@ -29,7 +29,8 @@ Sign-off): `make signoff RECORD=1` for each block on a clean checkout, which reb
 the sign-off command and the project's own checks, and at 1,000 MHz makes and signs off the metal revision
 trial. `RECORD=1` writes the runs' figures into `runs/signoff.csv`, because the new layouts' figures left the
 table's 2%, so the record item had nothing to judge in these runs. Later commits change documents, the
-table and the trial's own read-path check (commit b4d27be) only. In the run column, `sign-off` is that run's report, `flow` the routing stage's, `measure` and
+table and the trial's own read-path check (commit b4d27be) only; the runs with the release bars on the same
+builds at commit f90d671 are in the same record. In the run column, `sign-off` is that run's report, `flow` the routing stage's, `measure` and
 `scan-sim` the own checks in the same run, `split` the power split of the same run (`make power-split`)
 and `idle` the idle power of the same layout (`make idle-power`, on the work tree's build, whose netlist and
 parasitics equal the run's byte for byte). Figures through the SRAMs, their power included, are estimates.
@@ -67,11 +68,11 @@ Closed since release 1.6 (commit 529a32f):
 - The register bridge takes no acknowledge at an edge at which its port flip-flop or its logic is in reset, so a configuration reset no longer changes `reg_rdata`; the locked testbench's new check passes.
 - A request held through a core reset is acknowledged after it whatever the order in which the reset copy and the acknowledge reach the bridge; `make bridge-order` (in CI) shows no hang where the former rule hung.
 - Every block was laid out again with the mended RTL and gave SIGNOFF PASS in its whole run, with the own checks passed; the trial metal revision was carried onto the new 1,000 MHz layout by `make metal-edits`.
+- With the renewed record table (commit f90d671), `signoff run --release` of each block and of the trial on the same builds gave SIGNOFF PASS, the record item passing (28, 28, 28 and 29 passed).
 - The interface states the edge after a one-beat packet, when the fill error is set, how late a request starts, ready after a core reset, the wait of a request held through a core reset, what `METAL_REV` reads and that `cfg_clk` may stop.
 
 Open:
 
-- The record table was renewed by these runs, and no run has yet judged the renewed table; the release bars (`--release`) were not run on these layouts.
 - The derivative's lanes stand in the placer's order, lane 2 west and lane 0 east, because columns in the planned order overflowed global routing.
 - Four mutants survive at three lanes (two new, in `cvd_stream.sv` and `cvd_intake.sv`), and the locked testbench gets no new test.
 - The fill generation mutant survives, and `make formal` fails because its proof rests on an unproven assumption.
@@ -94,22 +95,23 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: at 1,000 MHz, sign-off's lock, design, testbench, mutants and coverage checks, synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check, and the floorplan, scan, spare and `METAL_REV` checks; for the metal revision, its configuration and patched copy; at 1,100 MHz and for the three-lane derivative, the configuration, its design description against `design.json`, the lock and sign-off's early check on the placed layout; for the derivative also the floorplan check, the lane check of its netlist and its testbench |
-| `make signoff`, `make signoff RELEASE=1` | A clean rebuild to GDS and the hand-off views, the whole sign-off run and the own checks, then at 1,000 MHz the metal revision's ECO and its sign-off run, and for the derivative the renamed views; `RELEASE=1` runs sign-off with the release bars |
+| `make ci` | The test command, which `.ci/run` calls: at 1,000 MHz, sign-off's lock, design, testbench, mutants and coverage checks, the register bridge across a core reset (`make bridge-order` and its bad input), synthesis and the flow through global placement, equivalence of the placed netlist with the RTL, sign-off's early check, and the floorplan, scan, spare and `METAL_REV` checks; for the metal revision, its configuration and patched copy; at 1,100 MHz and for the three-lane derivative, the configuration, its design description against `design.json`, the lock and sign-off's early check on the placed layout; for the derivative also the floorplan check, the lane check of its netlist and its testbench |
+| `make signoff`, `make signoff RELEASE=1`, `make signoff RECORD=1` | A clean rebuild to GDS and the hand-off views, the whole sign-off run and the own checks, then at 1,000 MHz the metal revision's ECO and its sign-off run, and for the derivative the renamed views; `RELEASE=1` runs sign-off with the release bars, `RECORD=1` writes the runs' figures into `runs/signoff.csv` |
 | `make TARGET GRADE=1100`, `make TARGET GRADE=l3` | Any target for the 1,100 MHz grade in `build/1100`, or for the three-lane derivative in `build/mattock_cvd_l3` with `signoff/mattock_cvd_l3.toml` (`grades.mk` holds what differs) |
 | `make bench`, `make lanes`, `make lanes-check` | The testbench at the grade's clock period, at three and four lanes on copies of the RTL, and the lane count of the synthesized netlist |
 | `make backend`, `make views` | Scan stitching, clock trees, routing, the ECO stage, the GDS, the layout picture and the hand-off views |
 | `make views-check`, `make views-compare` | Loads each view as an integrator would; compares both grades' LEFs and the pin order |
 | `make views-rename`, `make views-check-renamed`, `make views-merge` | The derivative's views under `mattock_cvd_l3`, loaded as an integrator would, and merged with the two-lane GDS |
 | `make own-checks` | Scan shift through every chain, the four-state run after both resets, the layout, spare and `METAL_REV` checks |
-| `make metal-eco`, `make metal-signoff` | The metal revision 1 trial on the final layout, and its sign-off run |
+| `make metal-edits`, `make metal-eco`, `make metal-signoff` | The metal revision 1 edit list written from the final layout, the trial on that layout, and its sign-off run |
 | `make idle-power`, `make power-split` | The idle power of the final layout, and sign-off's power table split by group |
 | `make retime`, `make port-report`, `make band-picture` | Failing endpoints by class, port slack and clock spread, the band's congestion map |
+| `make bridge-order` | The register bridge, synchronizers and register file with the reset copy or the acknowledge delayed on its way to the bridge: every request held through a core reset must be acknowledged |
 | `make memo-probe`, `make formal` | Memo walk writes beside the testbench, and the fill generation proof, both outside CI |
 
 `make own-checks-bad` shows each own check failing on a bad input, as `make metal-eco-bad`, `make idle-power-bad`,
-`make power-split-bad`, `make views-compare-bad`, `make lanes-check-bad`, `make views-rename-bad` and
-`make views-merge-bad` do for theirs. `build/` may be a link to a scratch folder.
+`make power-split-bad`, `make views-compare-bad`, `make lanes-check-bad`, `make views-rename-bad`,
+`make views-merge-bad` and `make bridge-order-bad` do for theirs. `build/` may be a link to a scratch folder.
 
 The project needs these installed tools:
 
@@ -128,3 +130,4 @@ The project needs these installed tools:
 - `doc/design_review.rst`: the review tables and the testbench runs that cover them
 - `runs/index.rst`: the table of runs and the records of the runs that decided something
 - `runs/history.rst`: the releases from 1.0 to 1.5 and the detail of each closed and open item
+- `runs/register_bridge.rst`: the register bridge's mends, the layouts that followed and their sign-off runs
